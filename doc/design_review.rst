@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it.
+Findings R1 to R19 come from that review, and S1 to S5 from a second review of the plan.
+Each fix is part of the specification, and the last column names the testbench run, model or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - One 16-beat read per chunk fills a link's two staging beats at once, and R then waits on that link's FIFO while the other links starve.
+       This gives about 52 ``lnk_clk`` cycles per chunk against 17.
+     - serious
+     - Reads are 64-byte bursts, each into reserved space, in round robin over the links.
+     - ``test=workload``, ``tx_lnk_cycles_per_chunk`` at 17 or less
+   * - R2
+     - Reserving TX space for a whole chunk lets the next chunk start only when the previous one has nearly drained, so each link idles for the read latency (about 23 to 25 cycles per chunk).
+     - serious
+     - Space is reserved per 64-byte read.
+     - ``test=workload``
+   * - R3
+     - With beat-aligned addresses a two-beat burst at page offset 0xFE0 crosses a 4 KB boundary.
+     - serious
+     - ``rd_issue`` and ``wr_issue`` split such a burst into single beats.
+     - ``test=limits``, with the memory model failing on a 4 KB crossing
+   * - R4
+     - The header fields left no room for the 4-bit target endpoint.
+     - serious
+     - The last-chunk index became a last-chunk flag, and the endpoint fits.
+     - header checks against the descriptor in all runs (``test=workload``)
+   * - R5
+     - A full chunk needs more flits than the 64-credit pool holds, so waiting for a whole chunk of credit never picks a link.
+     - serious
+     - Links are ranked by a credit view that may go negative, eligibility depends on local space, and only ``lnk_tx`` spends credits.
+     - ``test=limits`` (minimal link credit), ``chunk_protocol`` deadlock check
+   * - R6
+     - Two gather beats used as one group wait for W together, about 19.8 cycles per chunk.
+     - minor
+     - A ring of ``GATHER_DEPTH`` beats is filled in alternating groups.
+     - ``test=workload``, ``rx_lnk_cycles_per_chunk`` at depth two
+   * - R7
+     - Four chunks of one transfer finishing in consecutive cycles read a stale count from the table row, so no completion is ever sent.
+     - serious
+     - ``xfer_track`` merges back-to-back updates of one row through a bypass.
+     - ``test=backtoback``, ``rx_pipeline`` completion property
+   * - R8
+     - A full chunk does not fit in the 64-entry TX FIFO, so it can neither be kept there until credited nor be resent after a retrain.
+     - serious
+     - A resend list per link keeps chunk records and re-reads them over AXI4 after a retrain.
+     - ``test=retrain``, ``chunk_protocol``
+   * - R9
+     - A chunk resent after its transfer completed found its bit clear and was written again, and a later reuse of the generation could count it.
+     - serious
+     - A done row drops all headers and stays done until it is retired after the resend window.
+     - ``test=retrain``, ``chunk_protocol``
+   * - R10
+     - An lnk reset alone empties the sender's credits while the far side returns none, and a core reset alone strands the credits of flushed flits.
+     - serious
+     - ``lnk_rst_n`` always comes with a retrain at both ends, and during a core reset the lnk side discards flits and returns their credits.
+     - ``test=lnk_reset``, ``test=core_reset``
+   * - R11
+     - A sender's core reset cuts a chunk, and the receiver either writes the next chunk at the wrong place or keeps the bit set so the chunk is never resent.
+     - serious
+     - A head flit in mid-chunk, a cut marker after a retrain or a local reset aborts the open chunk and clears its bit.
+     - ``test=core_reset`` (sender in mid-chunk), ``chunk_protocol``
+   * - R12
+     - Counting a chunk only on OKAY leaves a transfer one chunk short after SLVERR, and a read error is sent on as good data.
+     - serious
+     - A chunk counts whatever its responses, a read error sets poison, and errors are flagged in the completion and in STATUS.
+     - ``test=errors``
+   * - R13
+     - A lockup latch on the capturing tree is still open when the early tree launches, and a ring-to-core hop misses hold in shift by about 90 ps at FF.
+     - serious
+     - The latch is clocked by the launching segment's tree at the end of that segment.
+     - shift-mode hold in sign-off, scan shift simulation
+   * - R14
+     - A ring access during a core reset is lost or hangs the ring.
+     - minor
+     - The ring node answers at once with status "core in reset".
+     - ``test=core_reset``
+   * - R15
+     - The don't-use list named DFFHQNx4, which does not exist, so flops would map to DFFHQx4, which has no scan twin.
+     - serious
+     - DFFHQx4 of all flavours is a don't-use cell.
+     - first synthesis report, floorplan and scan check (all flops swapped)
+   * - R16
+     - The cell ceiling of 100,000 was called too loose.
+     - not changed
+     - The ceiling is twice the plan on purpose, because synthesis settings alone move the count by half.
+       The planned 50,000 is measured and reported beside it.
+     - project cell count, sign-off size check
+   * - R17
+     - The macro footprints add up to 4,340 um², not 4,243, the link columns were not sized, and an outline taken before scan insertion lands near 55%.
+     - minor
+     - The outline is set from the area after scan insertion, and the queue SRAMs are set back from the pin edge.
+     - floorplan and scan check (utilization, channel widths, pin sides)
+   * - R18
+     - A 25 fF macro clock pin hung on a balanced leaf adds about 30 ps and breaks the 60 ps clock slew bar.
+     - minor
+     - Each macro clock pin gets a separate leaf buffer ahead of timing repair.
+     - sign-off clock and electrical checks, project skew script
+   * - R19
+     - The specification's limits did not bound ``set_max_delay``.
+     - minor
+     - The limits bound it at 10 ns.
+     - sign-off SDC check
+   * - S1
+     - A read error on a later burst of a chunk cannot reach a poison bit in the header, which has already left, so bad data completes as good.
+       Holding the header back would stop reads of the next chunk from overlapping.
+     - serious
+     - Poison moved to a status flit after the data, and a chunk counts only once that flit has arrived.
+       A full chunk is 66 flits, 16.5 cycles per chunk.
+     - ``test=errors`` (error on a later burst), ``test=workload``
+   * - S2
+     - A chunk of generation 0 waits on a retraining link's resend list while generation 0 completes and generation 1 of the id completes too, which returned the generation 0 row to idle.
+       The resend is then accepted and overwrites a reused buffer.
+     - serious
+     - A done row stays done until software retires it, after the resend window.
+     - ``test=retrain`` (resend after both generations completed), ``chunk_protocol``
+   * - S3
+     - A core reset alone while the NoC keeps running leaves an accepted AW without its W and reads outstanding, which are then paired with new transactions.
+     - serious
+     - The AXI4 port is reset with ``core_rst_n`` and discards outstanding transactions, as an integration requirement.
+     - ``test=core_reset``, with the memory model reset by ``core_rst_n`` and its protocol check
+   * - S4
+     - A core reset at the sender leaves the receiver's row open with bits set for ever, so a reuse of the id either reports success with data missing or never completes.
+     - serious
+     - The RETIRE register clears a row and its chunk record and closes a chunk of it still open on a link, and software retires the open transfers after a core reset at either end.
+     - ``test=core_reset`` (retire, then reuse of the id), ``rx_pipeline``
+   * - S5
+     - The LEF obstructed the reserved M7 bands, so the chip router could not use the tracks kept free for it, while all block checks passed.
+     - serious
+     - The bands are blockages inside the block only, and the LEF opens them and obstructs the other two thirds of M7 except the supply pins.
+     - M7 reservation check on the routed block and on the hand-off LEF

@@ -1,0 +1,576 @@
+Copy engine specification
+=========================
+
+Design
+------
+
+The copy engine moves bulk data between accelerators over the scale-up fabric.
+Software submits a descriptor, and we cut the transfer into 512-byte chunks, read each chunk over AXI4 and send it on one of four links.
+At the far end the same block checks each chunk header against a bitmap, drops chunks that a link retrain made it receive twice, writes the data at its offset over AXI4 and reports a finished transfer as one completion.
+Both directions run at once.
+
+The block is one flat level named ``copy_engine`` in ASAP7, closed at 1.125 GHz at SS, 0.63 V and 100 C.
+It is planned at about 50,000 placed cells and contains 12 macros.
+Everything seen at the ports and registers is defined in *Copy engine interface*, and the chip-level assumptions are in *Copy engine integration notes*.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 0.888 ns
+     - engine, AXI4 ports, core side of the eight FIFOs, registers
+   * - ``lnk_clk``
+     - 1.000 ns
+     - link side of the eight FIFOs, flit and credit ports
+   * - ``ring_clk``
+     - 10 ns
+     - register ring node
+   * - ``scan_clk``
+     - 10 ns
+     - all flops, in scan shift only
+
+The three functional clocks are asynchronous to each other.
+A signal crosses between them only inside a wrapper, as a Gray-coded pointer, through a two-flop synchronizer (``sync_2ff``) or under a request and acknowledge handshake.
+In the SDC each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of the receiving period together with ``set_false_path -hold``.
+We use no clock groups, so the crossing paths stay timed.
+
+Each domain has an active-low reset pin (``core_rst_n``, ``lnk_rst_n``, ``ring_rst_n``).
+The pin is sampled by ``reset_sync`` in its domain, and functional flops take the result as a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+Wide data registers have no reset.
+What a reset of one domain alone does is described under `Reset of one domain`_.
+
+There are two modes.
+In ``func`` the three functional clocks run.
+In ``shift``, ``test_mode`` and ``scan_en`` are 1, and a ``clock_mux`` at the root of each functional tree selects ``scan_clk``, so ``scan_clk`` reaches three trees of different latency.
+Capture is not a sign-off mode.
+
+Units and pipeline
+------------------
+
+The top contains four subsystems and four ``link_port`` instances (``g_link[0].u_link`` to ``g_link[3].u_link``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - In
+     - Clock
+     - Function
+   * - ``dsc_intake``
+     - ``tx_path``
+     - core
+     - takes descriptors into eight queues of 32 held in two 256x64 SRAMs (word 0 and word 1, row = queue × 32 + slot)
+   * - ``dsc_sched``
+     - ``tx_path``
+     - core
+     - round robin over non-empty queues, one descriptor read per two cycles
+   * - ``chunker``
+     - ``tx_path``
+     - core
+     - cuts a descriptor into chunks of at most 16 beats in chunk order and asks for a link
+   * - ``link_select``
+     - ``tx_path``
+     - core
+     - ranks the eligible links and debits the chosen one by the chunk's flits within two core cycles
+   * - ``rd_issue``
+     - ``tx_path``
+     - core
+     - issues 64-byte reads into reserved TX space, round robin over links, and re-reads resent chunks
+   * - ``resend_list`` (×4)
+     - ``tx_path``
+     - core
+     - up to four records per link of chunks not yet fully credited
+   * - ``tx_stage`` (×4)
+     - ``tx_path``
+     - core
+     - two-beat staging buffer, header and status flits, 64-bit writes into the TX FIFO
+   * - ``cdc_fifo_64x64`` (×2 per link)
+     - ``link_port``
+     - core and lnk
+     - two-clock 64x64 FIFO macro with a head-flag column, Gray pointers and a flush handshake
+   * - ``lnk_tx``
+     - ``link_port``
+     - lnk
+     - sends flits under link credits and counts credits and marks for the core side
+   * - ``lnk_rx``
+     - ``link_port``
+     - lnk
+     - writes flits into the RX FIFO, returns credits and marks a chunk cut by a retrain
+   * - ``rx_check``
+     - ``rx_path``
+     - core
+     - arbitrates headers from the four RX FIFOs and decides accept or drop from the bitmap and the transfer table
+   * - ``rx_gather`` (×4)
+     - ``rx_path``
+     - core
+     - packs 64-bit flits into 256-bit beats in a ring of ``GATHER_DEPTH`` beats
+   * - ``wr_issue``
+     - ``rx_path``
+     - core
+     - AXI4 AW, W and B, one burst per gather group
+   * - ``xfer_track``
+     - ``rx_path``
+     - core
+     - counts finished chunks, closes whole transfers and carries out retire commands
+   * - ``cpl_out``
+     - ``rx_path``
+     - core
+     - completion queue and port
+   * - ``csr_bank``
+     - top
+     - core
+     - configuration and statistics registers
+   * - ``ring_node``
+     - top
+     - ring
+     - register ring node, handshake into ``csr_bank``
+
+Macros, clock gates, clock muxes and synchronizers are instantiated only inside their wrappers (``sram_256x64``, ``sram_128x64``, ``cdc_fifo_64x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``).
+
+The transmit pipeline takes two cycles for the descriptor read, one for the chunk cut and address, two for the link choice and debit, and one for the AR issue.
+On receive, a header at the core side of its FIFO reads the bitmap and the transfer table in parallel and has its decision within 5 core cycles when no other link presents a header in that window.
+A second header of the same transfer right behind it keeps this bound through a bypass from the pending bitmap write.
+With four headers at once the round-robin arbiter adds at most 3 issue slots.
+Both latency bounds are checked by assertions in the RTL.
+
+Formats
+-------
+
+The descriptor, chunk header, status flit and completion are visible at the ports, and their bit layouts are given in *Copy engine interface*.
+In short:
+
+- A descriptor names a source and a destination beat address (32-byte beats), a length of 1 to 4096 beats, a target endpoint, a 6-bit transfer id and a 1-bit generation.
+- Chunk k covers beats 16k to min(16k + 15, length − 1), so a transfer has 1 to 256 chunks.
+- A chunk on a link is one header flit, four data flits per beat and one status flit, so a full chunk is 66 flits.
+- The header carries the chunk's destination, endpoint, transfer id, generation, chunk index, a last-chunk flag and its beat count.
+- The status flit carries the poison bit, which is set when any read of the chunk returned an error response.
+  Poison is sent after the data because a read error can arrive after the header has left.
+
+The bitmap (``u_bitmap``, 256x64) has one bit per chunk.
+Its row is {transfer id, chunk index[7:6]} and the bit is chunk index[5:0].
+The rows carry no generation, so the two generations of one id share them, and only one generation of an id may be open at a time.
+
+The transfer table (``u_xfer_table``, 128x64) has one row per {generation, transfer id}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - state: 0 idle, 1 open, 2 done
+   * - [10:2]
+     - counted chunks (0 to 256)
+   * - [18:11]
+     - last chunk index
+   * - [19]
+     - last index known
+   * - [20]
+     - read error (a counted chunk carried poison)
+   * - [21]
+     - write error (a B response of a counted chunk was not OKAY)
+   * - [63:22]
+     - zero
+
+Transmit rules
+--------------
+
+- A queue is first in, first out, and ``dsc_sched`` serves the non-empty queues in round robin.
+- The chunks of a descriptor are issued in chunk order, each to the link that ``link_select`` chooses.
+- A link is eligible when its resend list is not full and its TX space can take the next read.
+  Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
+- The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
+  A choice debits the chunk's flits (4 × beats + 2).
+- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark, falls by 1 every 16 core cycles down to 0 and saturates at 255.
+- Reads are 64-byte bursts at even beat offsets of the chunk.
+  A final odd beat, and a pair of beats starting at byte offset 0xFE0 of a 4 KB page, are read as single beats.
+- A read is issued only into TX space (staging and FIFO) already reserved for its link, in round robin over the links.
+- A record (source beat address, header, flit end count) stays on the resend list until the link's acked count reaches its flit end count.
+  Flits are numbered from 1 after each retrain.
+- Only ``lnk_tx`` spends flit credits.
+  It keeps a pool of 0 to 64 credits and sends a flit when the FIFO holds one, the pool is not empty and the link is not retraining.
+  The acked count is the number of credits received since the retrain ended, less 64, and not below zero.
+
+Receive rules
+-------------
+
+A header of row {generation, id} is decided as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row state
+     - Bitmap bit
+     - Decision
+   * - idle
+     - any
+     - accept, row becomes open
+   * - open
+     - clear
+     - accept
+   * - open
+     - set
+     - drop (duplicate)
+   * - done
+     - any
+     - drop
+
+- An accepted header sets its bit, and one with the last-chunk flag records the last index.
+- The flits behind a header are gathered while the decision is pending, and they are discarded if the chunk is dropped.
+- An accepted chunk that is aborted before its status flit has its bit cleared and is not counted.
+  A head flit in mid-chunk aborts it, and so does a cut marker that ``lnk_rx`` writes when the link retrains.
+  Beats already written stay written, and the resend rewrites them.
+- A data flit when no chunk is open is discarded.
+- A chunk is counted once its status flit has arrived and all its write responses have returned, whatever their status.
+  Counting adds the status flit's poison to the read error and any B response other than OKAY to the write error.
+- When the last index is known and the count reaches last index + 1, the transfer is whole.
+  ``xfer_track`` sets the row to done, clears the four bitmap rows {id, 0..3} and queues the completion.
+  A header of the row that is decided after the last chunk was counted must be dropped, so the row must read done before any of its bitmap rows is cleared.
+- A done row stays done until software retires it.
+  A retire sets the row to idle with all fields zero, clears the bitmap rows {id, 0..3} and closes any chunk of that transfer still open on a link, so that its later abort clears no bit.
+- Updates of one table row from ``rx_check`` and ``xfer_track`` in consecutive cycles are merged through a bypass, so no update is lost.
+  Back-to-back updates of one row are the normal case, because the chunks of a transfer are striped over four links and finish together.
+
+The retire command was added after the second design review (*Design review*, S2 and S4).
+Without it a late resend could reopen a row that the other generation had returned to idle, and a transfer abandoned by a core reset would keep its row open for ever.
+
+Credits and retrain
+-------------------
+
+Credits are end-to-end flit credits of the far RX FIFO.
+After a reset or a retrain the sender holds no credits, and the receiver advertises its free entries, up to 64, one credit per cycle.
+A retrain of the transmit direction of link i runs as follows:
+
+1. ``tx_retrain`` rises, or ``lnk_rst_n`` is released (``lnk_tx`` leaves reset in this state).
+   ``lnk_tx`` stops sending, empties the pool, clears acked and raises its retrain request.
+2. The core side sees the request, stops writing FIFO i and issuing reads for link i, waits for its outstanding reads of link i and discards their beats, clears the staging buffer and asks for a flush.
+3. The FIFO wrapper flushes both sides.
+4. Once the flush is over and ``tx_retrain`` is low, ``lnk_tx`` drops its request and may send.
+5. The core side sees the request low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
+
+Credits that arrive while ``tx_retrain`` is low are counted from the first cycle, even while steps 2 and 3 are still running, so the far side's advertisement is not lost.
+
+On the receive side, ``lnk_rx`` returns a credit in any cycle where the FIFO's free entries exceed the credits already given and not used, unless the link is retraining or a cut marker is waiting.
+When ``rx_retrain`` rises it forgets the credits given, and if a chunk is open (it tracks the chunk length from the header) it writes a cut marker into the FIFO before any credit is returned.
+
+Reset of one domain
+-------------------
+
+While a domain is in reset none of its ports accepts or offers a transfer.
+A reset of either side of a FIFO flushes it on both sides through the wrapper's handshake.
+
+- ``core_rst_n`` alone clears the queues, resend lists, gather buffers and registers, and abandons all open transfers in both directions.
+  The lnk side keeps running.
+  It discards arriving flits and returns their credits, so the far sender's accounting stays correct.
+  A TX FIFO flushed in mid-chunk ends that chunk early, and the far side aborts it when the next head flit arrives.
+  After the release ``rx_check`` clears the whole bitmap and table (256 cycles) before it takes the first header, and headers wait in the FIFOs meanwhile.
+  The AXI4 port is reset together with ``core_rst_n``.
+- ``lnk_rst_n`` always comes with a retrain of all four links at both ends.
+  The core side keeps its resend lists and resends after the retrain.
+  An open receive chunk is aborted by the first head flit after the flush.
+- ``ring_rst_n`` alone stops the ring node.
+  The registers keep their values, and a ring reset has no register effect.
+- While ``core_rst_n`` is low, seen through a synchronizer in ``ring_clk``, the ring node answers a request for itself at once with status "core in reset".
+
+Throughput and buffers
+----------------------
+
+A full chunk is 66 flits, so four busy links carry one chunk every 16.5 ``lnk_clk`` cycles.
+The target of one chunk per 17 cycles allows each link 68 cycles per chunk, which leaves 2 cycles (2.9%) for credit gaps and decision time.
+
+- Payload per direction is 512 bytes per 16.5 ns, or 31.0 GB/s, against 30.1 GB/s at the target rate.
+- AXI4 moves 32 bytes per core cycle, or 36.0 GB/s per direction, so R and W are each busy 86% of the time at full link rate (84% at the target).
+  AR runs at 0.43 bursts per core cycle.
+- A link takes one 64-bit FIFO write per core cycle, 1.125 times its drain rate.
+  Round robin gives each link a two-beat burst every eight core cycles, which is one flit per core cycle, so R does not wait on one link.
+
+The TX space of a link is the 64-entry FIFO and two staging beats (8 flits), 72 flits or 576 bytes.
+Reads are reserved into it 8 flits at a time, so at most nine bursts per link are outstanding.
+The link drains one flit per ``lnk_clk`` cycle, so the space covers a read loop of 72 ns, or 81 core cycles.
+The free-space synchronizer, read issue, port registers, staging and FIFO write take about 20 of these, which leaves about 60 core cycles of memory latency at the AXI4 pins.
+The testbench memory answers in 32 core cycles.
+
+A record enters the resend list when its chunk is chosen and leaves when its last flit is credited.
+The flits between those points are at most the 72 of TX space and the 64 that the far FIFO can hold, and a window of 136 flits touches at most four 66-flit chunks, so four records keep a link busy with full chunks.
+Short chunks fill the list sooner and then make the link ineligible, which lowers throughput for short transfers only.
+
+The 64 credits cover a credit round trip of 64 ``lnk_clk`` cycles.
+About 15 of them are spent inside the two engines (pin registers, FIFO pointers and credit logic), so the link layer must carry a flit and its credit within about 49 cycles together for a link to run at full rate.
+
+On receive, the core side pops each FIFO at one flit per core cycle, 1.125 times the link rate.
+The gather ring of ``GATHER_DEPTH`` beats per link is filled in groups of max(1, ``GATHER_DEPTH``/2) beats, so one group fills while the other is written.
+
+- At a depth of two, single-beat groups alternate.
+  A beat fills in 4.5 core cycles at link rate, and four links need 0.86 AW, W and B transfers per core cycle in total, so W keeps up.
+  The ring holds 8 flits, which also covers the worst header decision of 5 + 3 cycles without a stall.
+- At a depth of one, the link's only beat must be written before the next flit is popped, which takes about 8 core cycles per beat, or 0.56 flits per ``lnk_clk`` cycle.
+  The block still works, but the RX FIFO backs up and the far sender is throttled by credits.
+  The throughput target is therefore held only at a depth of two or more.
+
+``GATHER_DEPTH`` (1 to 4, default 2) is the only sizing parameter.
+Each step adds about 1,000 flops and 2,500 cells.
+It is set after the first synthesis to come nearest 50,000 placed cells while staying at 2 or more.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+     - Placement
+   * - ``u_dq_word0``, ``u_dq_word1``
+     - fakeram_256x64
+     - descriptor queues
+     - west side, stacked below the link row, pins facing east
+   * - ``u_bitmap``
+     - fakeram_256x64
+     - chunk bitmap
+     - east edge, middle, pins facing west
+   * - ``u_xfer_table``
+     - fakeram7_128x64
+     - transfer table
+     - east edge below the bitmap, pins facing west
+   * - ``u_tx_fifo``, ``u_rx_fifo`` in each link
+     - fakeregfile_64x64
+     - link FIFOs
+     - north row, 10 um below the edge, in link order
+
+The kit's simulation models of fakeram7_128x64 and fakeregfile_64x64 cannot be used, so behavioural models with the LEF's pins are kept in the simulation sources.
+The macro Liberty files are typical only, so sign-off derates them by 10%, and timing figures on macro paths are estimates.
+Each macro input needs about 50 ps of hold at all corners.
+
+Floorplan
+---------
+
+The outline is square.
+The figures below are estimates, and they hold only until the first synthesis.
+The outline is set explicitly from the synthesized standard-cell area with the scan cells counted, not from ``CORE_UTILIZATION`` on the netlist before scan insertion, and it is frozen at RTL freeze.
+The measured area and side are given in the README's results table.
+
+- The macro footprints in the LEFs add up to 4,340 um² (three 16.72 × 42 um, one 16.72 × 21.6 um and eight 8.36 × 28 um).
+- With logic of about 7,000 um² after the scan swap, 52% utilization gives a core of (7,000 + 4,340) / 0.52 = 21,800 um², about 148 um on a side.
+- The link row sets a lower bound.
+  Each of the four columns needs two 8.36 um FIFOs and a channel of at least 18 um, so the side must be at least 4 × 34.7 = 139 um.
+  If the logic comes out smaller than about 5,700 um², the side is held at 139 um and utilization falls below 52%.
+
+The north band is split into four link columns of a quarter of the width, in link order from west to east.
+In column i the TX FIFO sits at the west side, mirrored so its pins face east, and the RX FIFO at the east side with its pins facing west.
+The link logic sits in the channel between them (20.3 um at a side of 148 um), and neighbouring columns meet with their FIFOs back to back.
+The FIFO row lies 10 um below the north edge, and the ``lnk_clk`` flops sit in that band between the FIFOs and the north pins.
+
+TX staging sits in the link columns, so one 256-bit R bus runs north from the south edge.
+RX gather sits along the south edge next to the W pins, so four 64-bit flit buses run south.
+Each direction crosses the block on about 256 long wires.
+
+The descriptor queues and scheduler sit in the north-west, with the intake registers between the queue SRAMs and the descriptor pins.
+Completion and ring logic sit in the south-west, AR at the west half of the south edge and AW, W and B at the east half.
+``rx_check`` and ``xfer_track`` sit beside their macros on the east edge.
+Macros other than the FIFOs keep a channel of at least 10 um on their pin side for hold buffers, and soft blockages keep logic out of narrow channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+   * - north
+     - M5
+     - links 0 to 3 from west to east, ``lnk_clk`` between links 1 and 2, ``lnk_rst_n`` beside it
+     - 550
+   * - south, west half
+     - M5
+     - AXI4 AR and R
+     - 324
+   * - south, east half
+     - M5
+     - AXI4 AW, W and B
+     - 358
+   * - west
+     - M4
+     - descriptor (north), ``core_clk`` and completion (middle), ring and its clock, scan (south), ``core_rst_n``, ``ring_rst_n``
+     - 247
+
+The densest stretch is the east half of the south edge, with 358 pins in about 74 um, which uses about one M5 track in four.
+
+Signals route on M2 to M7.
+
+Power grid and IR budget
+------------------------
+
+- M1 rails and M2 followpins, M5 vertical and M6 horizontal straps, and M7 vertical straps that are the block's supply pins.
+- Macro grids on M5 reach the M4 supply pins of each macro.
+- The M7 straps lie in the part of M7 that the block keeps, outside the reserved bands.
+- For IR analysis the supply is fed at the points of the M7 straps where a chip M8 grid of 20 um pitch would cross them.
+
+The static IR-drop limit of 3% per rail covers the drop from the chip's supply to the cells, and the drops of the chip grid and of the block grid add.
+The block's share, measured from its M7 supply pins, is set in *Copy engine integration notes*, section Power.
+The analysis uses the workload run's activity at SS, with 3 mW for each 256x64 SRAM, 2 mW for the 128x64 SRAM and 1.5 mW for each 64x64 FIFO macro (23 mW of macros in total).
+
+M7 reservation
+--------------
+
+The chip reserves one third of the M7 tracks over the block for link-to-fabric buses that cross it.
+The block has about 2,310 M7 tracks across a 148 um side (0.064 um pitch), so about 770 are reserved.
+
+- Inside the block, routing blockages on M7 form vertical bands spread evenly across the width, over the full height, covering one third of the M7 tracks.
+  Block signals and M7 straps use the other two thirds.
+- In the LEF that the block hands off, the bands are left open, and the other two thirds of M7 are obstructed except for the supply pins, so the chip router can use the reserved bands and no other M7 tracks.
+
+Writing the bands as obstructions in the LEF would block the very tracks that they keep free, and the fault would show only when the chip is routed.
+The reservation check therefore reads both the routed block and the hand-off LEF.
+
+Scan and clock gating
+---------------------
+
+- Full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).
+  ``scan_out`` is tied low in the RTL, and the chains are stitched in layout.
+- Flops are swapped for SDFH cells by an odb script after floorplan and stitched by location after global placement, because ``scan_replace`` does not work on ASAP7.
+  DFFHQx4 of every flavour is a don't-use cell, because it has no scan twin.
+- A chain stays within one clock domain where the count allows.
+  A chain that changes domain does so once, through a DLLx1 lockup latch clocked by the launching segment's tree and placed at the end of that segment, so the bit moves half a scan period after the launch.
+- The chain order, lengths and domain hops are written to a report that the shift simulation reads, and each hop is timed in ``shift``.
+- Clock gates are ICG cells behind ``clock_gate``, used on register groups with an enable of 16 bits or more (staging, gather, statistics, queues).
+  Their test enable is ``scan_en``.
+
+Clock trees
+-----------
+
+- ``core_clk`` enters at the middle of the west edge and ``lnk_clk`` at the north edge between links 1 and 2.
+- Each functional tree starts at its ``clock_mux``.
+- The SRAM and FIFO clock pins (25 fF each, about as much as 55 flop clock pins) are taken off before the tree is built and hung on the register tree afterwards, each through its own leaf buffer, ahead of timing repair.
+- The SDC is read again after the clock tree with ``clock_tree_built`` set, so the port budgets follow the tree.
+
+Timing targets
+--------------
+
+All timing is at SS with 5% OCV unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Checked by
+   * - Setup uncertainty
+     - 27 ps ``core_clk``, 30 ps ``lnk_clk``, 300 ps ``ring_clk`` and ``scan_clk``
+     - sign-off
+   * - Hold uncertainty
+     - 10 ps
+     - sign-off
+   * - Link flit ports
+     - 400 ps of ``lnk_clk``, in and out
+     - sign-off
+   * - AXI4 ports
+     - 400 ps
+     - sign-off
+   * - Descriptor and completion ports
+     - 445 ps
+     - sign-off
+   * - Ring ports
+     - 4 ns
+     - sign-off
+   * - All ports in ``shift``
+     - 4 ns of ``scan_clk``
+     - sign-off
+   * - Port drive and load
+     - BUFx2_ASAP7_75t_R, 4 fF
+     - sign-off
+   * - Crossing and asynchronous input bound
+     - 10 ns at most
+     - sign-off
+   * - Setup and hold
+     - met in both modes at SS and FF, including FIFO macro pins and scan hops between domains
+     - sign-off
+   * - Hold at TT
+     - met in both modes
+     - project script
+   * - Skew
+     - 80 ps or less per domain
+     - project script
+   * - Insertion delay
+     - 350 ps or less for ``core_clk`` and ``lnk_clk``
+     - project script
+   * - Hold-buffer area
+     - 8% or less of standard-cell area at each corner
+     - project script
+   * - SLVT share
+     - 35% of cells or less
+     - project script
+   * - Static IR drop
+     - the block's share of 3% per rail, measured from the M7 pins
+     - sign-off
+   * - Throughput
+     - 17 ``lnk_clk`` cycles per chunk or less, each direction
+     - workload run
+   * - Link choice and debit
+     - 2 core cycles
+     - RTL assertion
+   * - Header decision
+     - 5 core cycles without contention
+     - RTL assertion
+   * - Placed cells
+     - about 50,000 planned, 100,000 ceiling
+     - project count, sign-off size check
+
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL.
+The self-checking top-level testbench is written from this specification and the interface document, not from the RTL.
+Its memory model checks AXI4 rules, including that no burst crosses 4 KB, and it keeps order within an AXI ID only.
+Each run checks the written data, each header field against its descriptor, and that each transfer completes once, after all its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - sustained traffic in both directions at once on four links, printing ``FIGURE tx_lnk_cycles_per_chunk`` and ``FIGURE rx_lnk_cycles_per_chunk`` (17 or less), and the activity for power
+   * - ``test=retrain``
+     - retrains in mid-chunk on each side, resends and duplicates, a resend after completion, an id reused with both generations and retired after the resend window
+   * - ``test=backtoback``
+     - back-to-back headers of one transfer on several links, four chunks of one transfer finishing together
+   * - ``test=core_reset``
+     - core reset alone at the sender and at the receiver in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it, retire of the abandoned transfers
+   * - ``test=lnk_reset``
+     - lnk reset alone with a retrain of all four links at both ends, in mid-traffic
+   * - ``test=ring_reset``
+     - ring reset alone in mid-traffic and in mid-packet, an access in the first cycle after it, no register effect
+   * - ``test=limits``
+     - lengths of 1 and 4096 beats, full queues, minimal link credit, addresses at 0xFE0 of a page, address wrap
+   * - ``test=errors``
+     - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status
+   * - ``test=ring``
+     - all registers, unknown addresses, hop counts, retire while busy
+
+Two Murphi models run under ``make model`` and are written before the RTL they cover.
+Both check that each chunk is written once, that each transfer has one completion, sent only after all its data, and that nothing deadlocks.
+
+- ``chunk_protocol`` models the messages: two links, two transfers of two chunks, one retrain, credits and the resend list.
+  A message that a state does not expect is an error.
+  It leaves out data values, addresses, AXI4 timing and the congestion weight.
+- ``rx_pipeline`` models ``rx_check`` and ``xfer_track`` cycle by cycle with the bitmap and the table, and only the stalls and bypasses stated here.
+  It leaves out the gather buffers and the AXI4 write channel beyond the order of B responses.
+
+Each counterexample the models find becomes a testbench case.
+
+Scripts of the project cover the rest:
+
+- a shift simulation through every scan chain, reading the chain report,
+- a four-state simulation (Icarus) in which no control output is unknown after reset,
+- the targets in the table above that sign-off does not measure,
+- the floorplan and scan check in CI (utilization, keep-outs, pin sides, macro orientation, chains, routing layers, the M7 reservation in the block and in the LEF).
+
+The block is one flat level, so no timing across a hierarchy is needed.
