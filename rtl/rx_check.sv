@@ -32,6 +32,8 @@ module rx_check (
   input  logic [5:0]      retire_id,
   input  logic            retire_gen,
   output logic            retire_ready,
+  output logic            retire_close,         // close open chunks of the retired row
+  output logic [6:0]      retire_close_row,
   output logic            stat_accept,
   output logic            stat_drop,
   output logic            bitmap_ce,
@@ -117,10 +119,11 @@ module rx_check (
   end
 
   // RETIRE SEQUENCE
-  // Bitmap rows 0 to 2 are cleared first and the table row goes idle with row 3, so a late
-  // header for the retired transfer meets a done row until its bitmap is clear.
+  // Bitmap rows 0 to 2 are cleared first and the table row goes idle with row 3. Link ops
+  // may issue between these four, so a header of the row issued before the last of them is
+  // dropped, as it could otherwise set a bit in a bitmap row already cleared.
   logic       retire_active;
-  logic [1:0] retire_step;
+  logic [2:0] retire_step;      // ops issued
 
   // ISSUE
   logic issue_open;
@@ -130,8 +133,8 @@ module rx_check (
 
   assign issue_open = issue_slot & !init_busy;
   assign issue_link = issue_open & link_found;
-  assign issue_retire = issue_open & !link_found & retire_active;
-  assign issue_track = issue_open & !link_found & !retire_active & track_op_valid;
+  assign issue_retire = issue_open & !link_found & retire_active & !retire_step[2];
+  assign issue_track = issue_open & !link_found & !issue_retire & track_op_valid;
 
   always_comb begin
     link_op_grant = '0;
@@ -147,8 +150,6 @@ module rx_check (
       retire_step <= '0;
       retire_ready <= 1'b0;
     end else begin
-      retire_ready <= 1'b0;
-
       if (issue_link) begin
         last_link <= link_pick;
       end
@@ -159,11 +160,13 @@ module rx_check (
       end
 
       if (issue_retire) begin
-        retire_step <= retire_step + 2'd1;
-        if (retire_step == 2'd3) begin
-          retire_active <= 1'b0;
-          retire_ready <= 1'b1;
-        end
+        retire_step <= retire_step + 3'd1;
+      end
+
+      // Ready after the last write
+      retire_ready <= retire_close;
+      if (retire_close) begin
+        retire_active <= 1'b0;
       end
     end
   end
@@ -198,9 +201,9 @@ module rx_check (
       issue_table_read = !link_op_abort[link_pick];
     end else if (issue_retire) begin
       issue_kind = OP_RETIRE;
-      issue_bitmap_row = {retire_id, retire_step};
+      issue_bitmap_row = {retire_id, retire_step[1:0]};
       issue_table_row = {retire_gen, retire_id};
-      issue_last = (retire_step == 2'd3);
+      issue_last = (retire_step[1:0] == 2'd3);
     end else if (issue_track) begin
       issue_kind = track_op_count ? OP_COUNT : OP_CLEAR;
       issue_table_read = track_op_count;
@@ -218,6 +221,7 @@ module rx_check (
   logic        capture_last;
   logic        capture_poison;
   logic        capture_write_error;
+  logic        capture_retiring;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,6 +250,7 @@ module rx_check (
     capture_last <= issue_last;
     capture_poison <= track_op_poison;
     capture_write_error <= track_op_write_error;
+    capture_retiring <= retire_active & !retire_step[2];
   end
 
   // WRITE STAGE REGISTERS
@@ -273,6 +278,7 @@ module rx_check (
   logic        compare_table_hit;
   logic        compare_forward_bit;  // chunk bit in the op ahead's bitmap word
   logic        compare_forward_whole;
+  logic        compare_retiring;     // row under retire, header dropped
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,6 +315,7 @@ module rx_check (
     compare_forward_whole <= write_table_data[ROW_LAST_KNOWN_BIT] & (write_table_data[ROW_COUNT_LSB +: 9] == {1'b0, write_table_data[ROW_LAST_LSB +: 8]});
     compare_bitmap_raw <= bitmap_rdata;
     compare_table_raw <= table_rdata;
+    compare_retiring <= capture_retiring & (capture_table_row == {retire_gen, retire_id});
   end
 
   // Decision
@@ -326,7 +333,7 @@ module rx_check (
   assign bit_mask = 64'd1 << compare_bit;
   assign bit_now = compare_bitmap_hit ? compare_forward_bit : compare_bitmap_raw[compare_bit];
   assign row_state = compare_table_hit ? write_table_data[ROW_STATE_LSB +: 2] : compare_table_raw[ROW_STATE_LSB +: 2];
-  assign header_accept = (row_state != ROW_DONE) & ((row_state == ROW_IDLE) | !bit_now);
+  assign header_accept = (row_state != ROW_DONE) & ((row_state == ROW_IDLE) | !bit_now) & !compare_retiring;
   assign is_header = compare_valid & (compare_kind == OP_HEADER);
 
   always_comb begin
@@ -369,10 +376,12 @@ module rx_check (
       write_bitmap_we <= 1'b0;
       write_table_we <= 1'b0;
       write_clear <= 1'b0;
+      retire_close <= 1'b0;
     end else begin
       write_bitmap_we <= compare_valid & (compare_kind == OP_HEADER ? header_accept : compare_kind != OP_COUNT);
       write_table_we <= compare_valid & ((is_header & header_accept) | (compare_kind == OP_COUNT) | ((compare_kind == OP_RETIRE) & compare_last));
       write_clear <= compare_valid & (compare_kind == OP_CLEAR);
+      retire_close <= compare_valid & (compare_kind == OP_RETIRE) & compare_last;
     end
   end
 
@@ -401,6 +410,7 @@ module rx_check (
   end
 
   assign track_clear_written = write_clear;
+  assign retire_close_row = write_table_row;
 
   // MEMORY PORTS
   assign bitmap_ce = init_busy | (issue_open & issue_bitmap_read) | write_bitmap_we;

@@ -29,7 +29,9 @@ module rx_gather #(
   output logic         group_poison,
   output logic [6:0]   group_row,
   output logic [255:0] beat_data,
-  input  logic         beat_take
+  input  logic         beat_take,
+  input  logic         retire_close,
+  input  logic [6:0]   retire_row
 );
 
   import ce_pkg::*;
@@ -89,6 +91,15 @@ module rx_gather #(
   logic [GROUPS-1:0]       slot_poison;
   logic [GROUPS-1:0]       slot_cross;
 
+  // INPUT REGISTER
+  logic        held_valid;
+  logic        held_head;
+  logic [63:0] held_data;
+  logic        flit_valid;
+  logic        flit_head;
+  logic [63:0] flit_data;
+  logic        flit_take;
+
   // FLIT CLASSES
   logic flit_cut;
   logic decided_accept;
@@ -112,8 +123,42 @@ module rx_gather #(
   logic chunk_beat_end;
   logic group_end;
   logic [1:0] storage_beat;
+  logic retire_match;
+  logic retire_hit;
+  logic abort_cancel;
 
-  assign flit_cut = fifo_data[HDR_CUT_BIT];
+  // The FIFO is popped whenever the input register is empty, so its ready comes from a flop
+  // and not from the flit decode below. A flit that cannot be taken at once waits in the
+  // register, and the FIFO output is used directly while the register is empty.
+  assign flit_valid = held_valid | (fifo_valid & fifo_ready);
+  assign flit_head = held_valid ? held_head : fifo_head;
+  assign flit_data = held_valid ? held_data : fifo_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      fifo_ready <= 1'b0;
+    end else begin
+      held_valid <= flit_valid & !flit_take;
+      fifo_ready <= !(flit_valid & !flit_take);
+    end
+  end
+
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(fifo_valid & fifo_ready),
+    .test_en(scan_en),
+    .gclk(held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_head <= fifo_head;
+    held_data <= fifo_data;
+  end
+
+  assign flit_cut = flit_data[HDR_CUT_BIT];
   assign decision_accept = chunk_pending & dec_valid & dec_accept;
   assign decision_drop = chunk_pending & dec_valid & !dec_accept;
   assign decided_accept = chunk_accepted | decision_accept;
@@ -122,18 +167,24 @@ module rx_gather #(
 
   assign fill_writable = (slot_state[fill_slot] == SLOT_FREE) | ((slot_state[fill_slot] == SLOT_FILL) & !slot_complete[fill_slot]);
 
-  assign header_fresh = fifo_valid & fifo_head & !flit_cut & !chunk_open & !abort_request;
-  assign discard_idle = fifo_valid & !chunk_open & (!fifo_head | flit_cut);
-  assign data_flit = fifo_valid & chunk_open & !fifo_head & !data_done;
-  assign status_flit = fifo_valid & chunk_open & !fifo_head & data_done;
+  assign header_fresh = flit_valid & flit_head & !flit_cut & !chunk_open & !abort_request;
+  assign discard_idle = flit_valid & !chunk_open & (!flit_head | flit_cut);
+  assign data_flit = flit_valid & chunk_open & !flit_head & !data_done;
+  assign status_flit = flit_valid & chunk_open & !flit_head & data_done;
   assign write_flit = data_flit & !decided_drop & fill_writable;
   assign skip_flit = data_flit & decided_drop;
   assign take_status = status_flit & !still_pending;
-  assign head_in_chunk = fifo_valid & chunk_open & fifo_head;
+  assign head_in_chunk = flit_valid & chunk_open & flit_head;
   assign abort_now = head_in_chunk & decided_accept;
   assign end_dropped = head_in_chunk & decided_drop;
 
-  assign fifo_ready = rst_n & (header_fresh | discard_idle | write_flit | skip_flit | take_status);
+  assign flit_take = header_fresh | discard_idle | write_flit | skip_flit | take_status;
+
+  // A retire closes a decided chunk of its row without an abort op, because the abort
+  // would clear a bit that may already belong to the next use of the transfer id.
+  assign retire_match = retire_close & ({chunk_gen, chunk_id} == retire_row);
+  assign retire_hit = retire_match & chunk_open & !chunk_pending;
+  assign abort_cancel = retire_match & abort_request;
 
   assign group_start = write_flit & (lane == 2'd0) & !beat_in_group;
   assign beat_end = (write_flit | skip_flit) & (lane == 2'd3);
@@ -188,10 +239,14 @@ module rx_gather #(
       if (abort_now) begin
         chunk_open <= 1'b0;
         chunk_accepted <= 1'b0;
-        abort_request <= 1'b1;
+        abort_request <= !retire_hit;
       end
 
-      if (end_dropped | take_status) begin
+      if (abort_cancel) begin
+        abort_request <= 1'b0;
+      end
+
+      if (end_dropped | take_status | retire_hit) begin
         chunk_open <= 1'b0;
         chunk_accepted <= 1'b0;
       end
@@ -234,11 +289,11 @@ module rx_gather #(
   );
 
   always_ff @(posedge header_clock) begin
-    chunk_id <= fifo_data[HDR_ID_LSB +: 6];
-    chunk_gen <= fifo_data[HDR_GEN_BIT];
-    chunk_index <= fifo_data[HDR_INDEX_LSB +: 8];
-    chunk_last <= fifo_data[HDR_LAST_BIT];
-    chunk_beats_less_one <= fifo_data[HDR_BEATS_LSB +: 4];
+    chunk_id <= flit_data[HDR_ID_LSB +: 6];
+    chunk_gen <= flit_data[HDR_GEN_BIT];
+    chunk_index <= flit_data[HDR_INDEX_LSB +: 8];
+    chunk_last <= flit_data[HDR_LAST_BIT];
+    chunk_beats_less_one <= flit_data[HDR_BEATS_LSB +: 4];
   end
 
   // A chunk crosses at most one page boundary, and its first beat ends at least four cycles
@@ -254,8 +309,8 @@ module rx_gather #(
 
   always_ff @(posedge address_clock) begin
     if (header_fresh) begin
-      address_low <= fifo_data[HDR_ADDR_LSB +: 7];
-      address_page <= fifo_data[HDR_ADDR_LSB + 7 +: 28];
+      address_low <= flit_data[HDR_ADDR_LSB +: 7];
+      address_page <= flit_data[HDR_ADDR_LSB + 7 +: 28];
     end else begin
       address_low <= address_low + 7'd1;
       if (address_low == 7'h7F) begin
@@ -298,6 +353,10 @@ module rx_gather #(
         if (group_end | (take_status & decided_accept)) begin
           slot_state_next[g] = decided_accept ? SLOT_READY : SLOT_FILL;
           slot_complete_next[g] = 1'b1;
+        end
+
+        if (retire_hit & (slot_state_next[g] == SLOT_FILL)) begin
+          slot_state_next[g] = SLOT_FREE;
         end
       end
     end
@@ -375,7 +434,7 @@ module rx_gather #(
 
         if (take_status) begin
           slot_last[g] <= 1'b1;
-          slot_poison[g] <= fifo_data[STATUS_POISON_BIT];
+          slot_poison[g] <= flit_data[STATUS_POISON_BIT];
         end
       end
     end
@@ -397,7 +456,7 @@ module rx_gather #(
       );
 
       always_ff @(posedge lane_clock) begin
-        lane_data <= fifo_data;
+        lane_data <= flit_data;
       end
 
       assign storage[b][64*j +: 64] = lane_data;

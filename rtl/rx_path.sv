@@ -50,6 +50,8 @@ module rx_path #(
   logic [3:0]       link_op_grant;
   logic [3:0]       dec_valid;
   logic [3:0]       dec_accept;
+  logic             retire_close;
+  logic [6:0]       retire_close_row;
 
   // GROUPS AND BEATS
   logic [3:0]        group_valid;
@@ -133,7 +135,9 @@ module rx_path #(
       .group_poison(group_poison[link]),
       .group_row(group_row[link]),
       .beat_data(beat_data[link]),
-      .beat_take(beat_take[link])
+      .beat_take(beat_take[link]),
+      .retire_close(retire_close),
+      .retire_row(retire_close_row)
     );
   end
 
@@ -171,6 +175,8 @@ module rx_path #(
     .retire_id(retire_id),
     .retire_gen(retire_gen),
     .retire_ready(retire_ready),
+    .retire_close(retire_close),
+    .retire_close_row(retire_close_row),
     .stat_accept(stat_accept),
     .stat_drop(stat_drop),
     .bitmap_ce(bitmap_ce),

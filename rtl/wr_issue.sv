@@ -302,6 +302,7 @@ module wr_issue (
       jobs_addressed <= '0;
       w_beat <= 1'b0;
       axi_wvalid <= 1'b0;
+      axi_wlast <= 1'b0;
     end else begin
       if (push) begin
         job_tail <= (job_tail == 3'(JOBS - 1)) ? 3'd0 : job_tail + 3'd1;
@@ -316,6 +317,7 @@ module wr_issue (
 
       if (w_load) begin
         w_beat <= !w_burst_end;
+        axi_wlast <= w_burst_end;
       end
 
       if (w_load) begin
@@ -335,7 +337,6 @@ module wr_issue (
 
   always_ff @(posedge w_clock) begin
     axi_wdata <= beat_data[w_link];
-    axi_wlast <= w_burst_end;
   end
 
   assign axi_wstrb = '1;
