@@ -32,22 +32,91 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "lnk_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "lnk_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lnk_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lnk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "copy_engine_tb",
+    "files": [
+      "tb/copy_engine_tb_pkg.sv",
+      "tb/axi_memory.sv",
+      "tb/link_partner.sv",
+      "tb/scoreboard.sv",
+      "tb/copy_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=retrain",
+      "+test=backtoback",
+      "+test=core_reset",
+      "+test=lnk_reset",
+      "+test=ring_reset",
+      "+test=limits",
+      "+test=errors",
+      "+test=ring"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/copy_engine_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "period_ns", "claimed": 0.888},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 0.888
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

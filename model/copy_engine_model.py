@@ -1,0 +1,259 @@
+from dataclasses import dataclass, field
+
+BEAT_BYTES = 32
+CHUNK_BEATS = 16
+MAX_BEATS = 4096
+ADDRESS_MASK = (1 << 35) - 1
+FLITS_PER_BEAT = 4
+
+IDLE = 0
+OPEN = 1
+DONE = 2
+
+
+def field_bits(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+# DESCRIPTOR
+
+@dataclass(frozen=True)
+class Descriptor:
+    source: int          # beat address
+    destination: int     # beat address
+    beats: int           # 1 to 4096
+    endpoint: int
+    transfer_id: int
+    generation: int
+
+    def __post_init__(self):
+        if not 1 <= self.beats <= MAX_BEATS:
+            raise ValueError(f"length of {self.beats} beats is out of range")
+        if not 0 <= self.source <= ADDRESS_MASK or not 0 <= self.destination <= ADDRESS_MASK:
+            raise ValueError("beat address wider than 35 bits")
+        if not 0 <= self.endpoint < 16 or not 0 <= self.transfer_id < 64 or self.generation not in (0, 1):
+            raise ValueError("endpoint, transfer id or generation out of range")
+
+    def encode(self):
+        return (self.source
+                | self.destination << 35
+                | (self.beats - 1) << 70
+                | self.endpoint << 82
+                | self.transfer_id << 86
+                | self.generation << 92)
+
+    @classmethod
+    def decode(cls, word):
+        return cls(source=field_bits(word, 0, 35),
+                   destination=field_bits(word, 35, 35),
+                   beats=field_bits(word, 70, 12) + 1,
+                   endpoint=field_bits(word, 82, 4),
+                   transfer_id=field_bits(word, 86, 6),
+                   generation=field_bits(word, 92, 1))
+
+    @property
+    def row(self):
+        return self.generation << 6 | self.transfer_id
+
+
+# CHUNKING
+
+@dataclass(frozen=True)
+class Chunk:
+    index: int
+    source: int
+    destination: int
+    beats: int
+    last: bool
+
+    @property
+    def flits(self):
+        return FLITS_PER_BEAT * self.beats + 2
+
+
+def chunk_count(beats):
+    return (beats + CHUNK_BEATS - 1) // CHUNK_BEATS
+
+
+def chunks(descriptor):
+    count = chunk_count(descriptor.beats)
+    result = []
+    for index in range(count):
+        offset = CHUNK_BEATS * index
+        result.append(Chunk(index=index,
+                            source=(descriptor.source + offset) & ADDRESS_MASK,
+                            destination=(descriptor.destination + offset) & ADDRESS_MASK,
+                            beats=min(CHUNK_BEATS, descriptor.beats - offset),
+                            last=index == count - 1))
+    return result
+
+
+def read_bursts(chunk):
+    """Beat address and beat count of every AXI read of a chunk, in issue order."""
+    bursts = []
+    offset = 0
+    while offset < chunk.beats:
+        address = (chunk.source + offset) & ADDRESS_MASK
+        crosses_page = (address << 5) & 0xFFF == 0xFE0
+        if chunk.beats - offset >= 2 and not crosses_page:
+            bursts.append((address, 2))
+        else:
+            bursts.append((address, 1))
+            if chunk.beats - offset >= 2:
+                bursts.append(((address + 1) & ADDRESS_MASK, 1))
+        offset += 2
+    return bursts
+
+
+# FLIT ENCODINGS
+
+def header_word(descriptor, chunk):
+    return (chunk.destination
+            | descriptor.endpoint << 35
+            | descriptor.transfer_id << 39
+            | descriptor.generation << 45
+            | chunk.index << 46
+            | int(chunk.last) << 54
+            | (chunk.beats - 1) << 55)
+
+
+@dataclass(frozen=True)
+class Header:
+    destination: int
+    endpoint: int
+    transfer_id: int
+    generation: int
+    index: int
+    last: bool
+    beats: int
+    cut: bool
+
+    @property
+    def row(self):
+        return self.generation << 6 | self.transfer_id
+
+    @property
+    def bitmap_row(self):
+        return self.transfer_id << 2 | self.index >> 6
+
+    @property
+    def bitmap_bit(self):
+        return self.index & 63
+
+
+def decode_header(word):
+    return Header(destination=field_bits(word, 0, 35),
+                  endpoint=field_bits(word, 35, 4),
+                  transfer_id=field_bits(word, 39, 6),
+                  generation=field_bits(word, 45, 1),
+                  index=field_bits(word, 46, 8),
+                  last=bool(field_bits(word, 54, 1)),
+                  beats=field_bits(word, 55, 4) + 1,
+                  cut=bool(field_bits(word, 63, 1)))
+
+
+def status_word(poison):
+    return int(bool(poison))
+
+
+def completion_word(transfer_id, generation, read_error, write_error, chunk_total):
+    return (transfer_id
+            | generation << 6
+            | int(bool(read_error)) << 7
+            | int(bool(write_error)) << 8
+            | (chunk_total - 1) << 9)
+
+
+def in_range(address, limits):
+    return any(low <= address < high for low, high in limits)
+
+
+def expected_poison(chunk, read_error_ranges):
+    return any(in_range(((chunk.source + beat) & ADDRESS_MASK) << 5, read_error_ranges)
+               for beat in range(chunk.beats))
+
+
+def expected_completion(descriptor, read_error_ranges=(), write_error_ranges=()):
+    parts = chunks(descriptor)
+    read_error = any(expected_poison(chunk, read_error_ranges) for chunk in parts)
+    write_error = any(in_range(((chunk.destination + beat) & ADDRESS_MASK) << 5, write_error_ranges)
+                      for chunk in parts for beat in range(chunk.beats))
+    return completion_word(descriptor.transfer_id, descriptor.generation, read_error, write_error, len(parts))
+
+
+# RECEIVE DECISIONS
+
+@dataclass
+class TableRow:
+    state: int = IDLE
+    count: int = 0
+    last_index: int = 0
+    last_known: bool = False
+    read_error: bool = False
+    write_error: bool = False
+
+    def encode(self):
+        return (self.state
+                | self.count << 2
+                | self.last_index << 11
+                | int(self.last_known) << 19
+                | int(self.read_error) << 20
+                | int(self.write_error) << 21)
+
+
+@dataclass
+class Receiver:
+    bitmap: list = field(default_factory=lambda: [0] * 256)
+    table: list = field(default_factory=lambda: [TableRow() for _ in range(128)])
+    completions: list = field(default_factory=list)
+
+    def reset(self):
+        self.bitmap = [0] * 256
+        self.table = [TableRow() for _ in range(128)]
+
+    def bit(self, header):
+        return self.bitmap[header.bitmap_row] >> header.bitmap_bit & 1
+
+    def header(self, word):
+        """Accept or drop a header flit; returns True when the chunk is accepted."""
+        header = decode_header(word)
+        if header.cut:
+            raise ValueError("a cut marker is not a header")
+        row = self.table[header.row]
+        if row.state == DONE:
+            return False
+        if row.state == OPEN and self.bit(header):
+            return False
+        row.state = OPEN
+        self.bitmap[header.bitmap_row] |= 1 << header.bitmap_bit
+        if header.last:
+            row.last_index = header.index
+            row.last_known = True
+        return True
+
+    def abort(self, word):
+        header = decode_header(word)
+        self.bitmap[header.bitmap_row] &= ~(1 << header.bitmap_bit)
+
+    def chunk_written(self, word, poison, write_error):
+        """Count a chunk whose status flit and write responses are in; returns a completion word or None."""
+        header = decode_header(word)
+        row = self.table[header.row]
+        if row.state != OPEN:
+            raise ValueError(f"chunk counted in a row in state {row.state}")
+        row.count += 1
+        row.read_error |= bool(poison)
+        row.write_error |= bool(write_error)
+        if not row.last_known or row.count != row.last_index + 1:
+            return None
+        for quarter in range(4):
+            self.bitmap[header.transfer_id << 2 | quarter] = 0
+        row.state = DONE
+        word = completion_word(header.transfer_id, header.generation, row.read_error, row.write_error, row.count)
+        self.completions.append(word)
+        return word
+
+    def retire(self, transfer_id, generation):
+        self.table[generation << 6 | transfer_id] = TableRow()
+        for quarter in range(4):
+            self.bitmap[transfer_id << 2 | quarter] = 0

@@ -1,0 +1,109 @@
+from pathlib import Path
+
+import pytest
+
+from copy_engine_model import (DONE, IDLE, OPEN, Descriptor, Receiver, TableRow, chunks, completion_word,
+                               decode_header, expected_completion, header_word, read_bursts)
+
+CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+
+def hex_words(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def sample(beats=33, transfer_id=9, generation=1):
+    return Descriptor(source=0x1234567, destination=0x7654321, beats=beats, endpoint=0xA,
+                      transfer_id=transfer_id, generation=generation)
+
+
+def test_descriptor_fields():
+    word = sample().encode()
+    assert word & (1 << 35) - 1 == 0x1234567
+    assert word >> 35 & (1 << 35) - 1 == 0x7654321
+    assert word >> 70 & 0xFFF == 32
+    assert word >> 82 & 0xF == 0xA
+    assert word >> 86 & 0x3F == 9
+    assert word >> 92 == 1
+    assert Descriptor.decode(word) == sample()
+
+
+def test_chunking_short_last_chunk():
+    parts = chunks(sample())
+    assert [part.beats for part in parts] == [16, 16, 1]
+    assert [part.last for part in parts] == [False, False, True]
+    assert parts[2].source == 0x1234567 + 32
+    assert parts[2].destination == 0x7654321 + 32
+    assert parts[2].flits == 6
+    assert len(chunks(sample(beats=4096))) == 256
+
+
+def test_header_word():
+    word = header_word(sample(), chunks(sample())[1])
+    assert word == (0x7654321 + 16) | 0xA << 35 | 9 << 39 | 1 << 45 | 1 << 46 | 0 << 54 | 15 << 55
+    header = decode_header(word)
+    assert header.index == 1 and header.beats == 16 and not header.last and not header.cut
+    assert word >> 59 == 0
+
+
+def test_reads_split_at_page_end():
+    descriptor = Descriptor(source=0xFE0 >> 5, destination=0, beats=5, endpoint=0, transfer_id=0, generation=0)
+    assert read_bursts(chunks(descriptor)[0]) == [(0x7F, 1), (0x80, 1), (0x81, 2), (0x83, 1)]
+
+
+def test_duplicate_abort_and_late_resend():
+    receiver = Receiver()
+    descriptor = sample(beats=32)
+    first, second = [header_word(descriptor, part) for part in chunks(descriptor)]
+    assert receiver.header(first)
+    assert not receiver.header(first)
+    receiver.abort(first)
+    assert receiver.header(first)
+    assert receiver.chunk_written(first, poison=False, write_error=False) is None
+    assert receiver.header(second)
+    word = receiver.chunk_written(second, poison=True, write_error=False)
+    assert word == completion_word(9, 1, True, False, 2)
+    assert receiver.table[descriptor.row].state == DONE
+    assert receiver.bitmap[9 << 2] == 0
+    assert not receiver.header(second)
+
+
+def test_generations_and_retire():
+    receiver = Receiver()
+    old = sample(beats=16, generation=0)
+    new = sample(beats=16, generation=1)
+    old_header = header_word(old, chunks(old)[0])
+    new_header = header_word(new, chunks(new)[0])
+    assert receiver.header(old_header)
+    receiver.chunk_written(old_header, poison=False, write_error=False)
+    assert receiver.header(new_header)
+    receiver.chunk_written(new_header, poison=False, write_error=True)
+    assert not receiver.header(old_header)
+    receiver.retire(9, 0)
+    assert receiver.table[old.row].state == IDLE
+    assert receiver.header(old_header)
+    assert receiver.table[old.row].state == OPEN
+    assert receiver.completions == [completion_word(9, 0, False, False, 1), completion_word(9, 1, False, True, 1)]
+
+
+def test_table_row_encoding():
+    row = TableRow(state=OPEN, count=256, last_index=255, last_known=True, read_error=True, write_error=False)
+    assert row.encode() == 1 | 256 << 2 | 255 << 11 | 1 << 19 | 1 << 20
+
+
+def test_completion_flags_from_error_ranges():
+    descriptor = sample(beats=40)
+    source_byte = descriptor.source << 5
+    word = expected_completion(descriptor, read_error_ranges=[(source_byte + 32 * 39, source_byte + 32 * 40)])
+    assert word == completion_word(9, 1, True, False, 3)
+
+
+@pytest.mark.parametrize("name", ["workload", "retrain", "backtoback", "core_reset", "lnk_reset", "ring_reset",
+                                  "limits", "errors", "ring"])
+def test_case_files_match_model(name):
+    descriptors = [Descriptor.decode(word & (1 << 128) - 1) for word in hex_words(CASES / f"{name}_descriptors.hex")]
+    expected = [header_word(descriptor, part) for descriptor in descriptors for part in chunks(descriptor)]
+    assert hex_words(CASES / f"{name}_headers.hex") == expected
+    destinations = [(d.destination, d.destination + d.beats) for d in descriptors]
+    for (low, high), (other_low, _) in zip(sorted(destinations), sorted(destinations)[1:]):
+        assert high <= other_low

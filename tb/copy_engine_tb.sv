@@ -1,0 +1,1042 @@
+module copy_engine_tb;
+  import copy_engine_tb_pkg::*;
+
+  localparam logic [1:0] PASS = 2'd0;
+  localparam logic [1:0] HOLD = 2'd1;
+  localparam logic [1:0] SINGLE = 2'd2;
+
+  // CLOCKS AND RESETS
+  real  core_period = 0.888;
+  logic core_clk = 0;
+  logic lnk_clk = 0;
+  logic ring_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic lnk_rst_n = 0;
+  logic ring_rst_n = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.888;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  always #0.5 lnk_clk = ~lnk_clk;
+  always #5 ring_clk = ~ring_clk;
+  always #5 scan_clk = ~scan_clk;
+
+  // ENGINE PORTS
+  logic [3:0]   tx_valid;
+  logic [3:0]   tx_head;
+  logic [63:0]  tx_flit [4];
+  logic [3:0]   tx_credit;
+  logic [3:0]   tx_mark;
+  logic [3:0]   tx_retrain;
+  logic [3:0]   rx_valid;
+  logic [3:0]   rx_head;
+  logic [63:0]  rx_flit [4];
+  logic [3:0]   rx_retrain;
+  logic [3:0]   rx_credit;
+
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arid;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awid;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+
+  logic         dsc_valid = 0;
+  logic [2:0]   dsc_queue = '0;
+  logic [127:0] dsc_data = '0;
+  logic [7:0]   dsc_ready;
+  logic         cpl_valid;
+  logic [31:0]  cpl_data;
+  logic         cpl_ready = 1;
+
+  logic         ring_in_valid = 0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  logic [15:0]  scan_out;
+
+  copy_engine dut (
+    .core_clk        (core_clk),
+    .lnk_clk         (lnk_clk),
+    .ring_clk        (ring_clk),
+    .scan_clk        (scan_clk),
+    .core_rst_n      (core_rst_n),
+    .lnk_rst_n       (lnk_rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .lnk0_tx_valid   (tx_valid[0]),
+    .lnk0_tx_head    (tx_head[0]),
+    .lnk0_tx_flit    (tx_flit[0]),
+    .lnk0_tx_credit  (tx_credit[0]),
+    .lnk0_tx_mark    (tx_mark[0]),
+    .lnk0_tx_retrain (tx_retrain[0]),
+    .lnk0_rx_valid   (rx_valid[0]),
+    .lnk0_rx_head    (rx_head[0]),
+    .lnk0_rx_flit    (rx_flit[0]),
+    .lnk0_rx_retrain (rx_retrain[0]),
+    .lnk0_rx_credit  (rx_credit[0]),
+    .lnk1_tx_valid   (tx_valid[1]),
+    .lnk1_tx_head    (tx_head[1]),
+    .lnk1_tx_flit    (tx_flit[1]),
+    .lnk1_tx_credit  (tx_credit[1]),
+    .lnk1_tx_mark    (tx_mark[1]),
+    .lnk1_tx_retrain (tx_retrain[1]),
+    .lnk1_rx_valid   (rx_valid[1]),
+    .lnk1_rx_head    (rx_head[1]),
+    .lnk1_rx_flit    (rx_flit[1]),
+    .lnk1_rx_retrain (rx_retrain[1]),
+    .lnk1_rx_credit  (rx_credit[1]),
+    .lnk2_tx_valid   (tx_valid[2]),
+    .lnk2_tx_head    (tx_head[2]),
+    .lnk2_tx_flit    (tx_flit[2]),
+    .lnk2_tx_credit  (tx_credit[2]),
+    .lnk2_tx_mark    (tx_mark[2]),
+    .lnk2_tx_retrain (tx_retrain[2]),
+    .lnk2_rx_valid   (rx_valid[2]),
+    .lnk2_rx_head    (rx_head[2]),
+    .lnk2_rx_flit    (rx_flit[2]),
+    .lnk2_rx_retrain (rx_retrain[2]),
+    .lnk2_rx_credit  (rx_credit[2]),
+    .lnk3_tx_valid   (tx_valid[3]),
+    .lnk3_tx_head    (tx_head[3]),
+    .lnk3_tx_flit    (tx_flit[3]),
+    .lnk3_tx_credit  (tx_credit[3]),
+    .lnk3_tx_mark    (tx_mark[3]),
+    .lnk3_tx_retrain (tx_retrain[3]),
+    .lnk3_rx_valid   (rx_valid[3]),
+    .lnk3_rx_head    (rx_head[3]),
+    .lnk3_rx_flit    (rx_flit[3]),
+    .lnk3_rx_retrain (rx_retrain[3]),
+    .lnk3_rx_credit  (rx_credit[3]),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_arid        (axi_arid),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rid         (axi_rid),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awlen       (axi_awlen),
+    .axi_awsize      (axi_awsize),
+    .axi_awburst     (axi_awburst),
+    .axi_awid        (axi_awid),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wlast       (axi_wlast),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_bid         (axi_bid),
+    .axi_bresp       (axi_bresp),
+    .dsc_valid       (dsc_valid),
+    .dsc_queue       (dsc_queue),
+    .dsc_data        (dsc_data),
+    .dsc_ready       (dsc_ready),
+    .cpl_valid       (cpl_valid),
+    .cpl_data        (cpl_data),
+    .cpl_ready       (cpl_ready),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (16'd0),
+    .scan_out        (scan_out)
+  );
+
+  // FAULT WINDOWS
+  string       test = test_name();
+  logic [39:0] fault_file [6];
+  logic [39:0] poison_low [2];
+  logic [39:0] poison_high [2];
+
+  initial begin
+    fault_file = '{default: '0};
+    $readmemh($sformatf("tests/cases/%s_faults.hex", test), fault_file);
+  end
+
+  always_comb begin
+    poison_low[0] = fault_file[0];
+    poison_high[0] = fault_file[1];
+    poison_low[1] = fault_file[2];
+    poison_high[1] = fault_file[3];
+  end
+
+  // MEMORY
+  logic         write_seen;
+  logic [39:0]  write_address;
+  logic [255:0] write_data;
+  logic         response_seen;
+  logic [39:0]  response_address;
+  int           response_beats;
+
+  logic read_stall = 0;
+
+  axi_memory memory (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .read_stall        (read_stall),
+    .arvalid           (axi_arvalid),
+    .arready           (axi_arready),
+    .araddr            (axi_araddr),
+    .arlen             (axi_arlen),
+    .arsize            (axi_arsize),
+    .arburst           (axi_arburst),
+    .arid              (axi_arid),
+    .rvalid            (axi_rvalid),
+    .rready            (axi_rready),
+    .rdata             (axi_rdata),
+    .rid               (axi_rid),
+    .rresp             (axi_rresp),
+    .rlast             (axi_rlast),
+    .awvalid           (axi_awvalid),
+    .awready           (axi_awready),
+    .awaddr            (axi_awaddr),
+    .awlen             (axi_awlen),
+    .awsize            (axi_awsize),
+    .awburst           (axi_awburst),
+    .awid              (axi_awid),
+    .wvalid            (axi_wvalid),
+    .wready            (axi_wready),
+    .wdata             (axi_wdata),
+    .wstrb             (axi_wstrb),
+    .wlast             (axi_wlast),
+    .bvalid            (axi_bvalid),
+    .bready            (axi_bready),
+    .bid               (axi_bid),
+    .bresp             (axi_bresp),
+    .slave_error_low   (fault_file[0]),
+    .slave_error_high  (fault_file[1]),
+    .decode_error_low  (fault_file[2]),
+    .decode_error_high (fault_file[3]),
+    .write_error_low   (fault_file[4]),
+    .write_error_high  (fault_file[5]),
+    .write_seen        (write_seen),
+    .write_address     (write_address),
+    .write_data        (write_data),
+    .response_seen     (response_seen),
+    .response_address  (response_address),
+    .response_beats    (response_beats)
+  );
+
+  // LINK PARTNERS
+  logic [3:0]  retrain = '1;
+  logic [1:0]  credit_mode [4] = '{default: PASS};
+  logic [3:0]  marking = '0;
+  int          reserve [4] = '{default: 0};
+  logic        inject_valid [4] = '{default: 0};
+  logic        inject_head [4] = '{default: 0};
+  logic [63:0] inject_flit [4] = '{default: '0};
+  int          injected_chunks [4];
+  int          replays_requested [4] = '{default: 0};
+
+  for (genvar i = 0; i < 4; i++) begin : link
+    link_partner #(.LINK(i)) partner (
+      .clk             (lnk_clk),
+      .rst_n           (lnk_rst_n),
+      .tx_valid        (tx_valid[i]),
+      .tx_head         (tx_head[i]),
+      .tx_flit         (tx_flit[i]),
+      .tx_credit       (tx_credit[i]),
+      .tx_mark         (tx_mark[i]),
+      .tx_retrain      (tx_retrain[i]),
+      .rx_valid        (rx_valid[i]),
+      .rx_head         (rx_head[i]),
+      .rx_flit         (rx_flit[i]),
+      .rx_retrain      (rx_retrain[i]),
+      .rx_credit       (rx_credit[i]),
+      .retrain         (retrain[i]),
+      .forget          (!core_rst_n),
+      .credit_mode     (credit_mode[i]),
+      .marking         (marking[i]),
+      .reserve         (reserve[i]),
+      .inject_valid    (inject_valid[i]),
+      .inject_head     (inject_head[i]),
+      .inject_flit     (inject_flit[i]),
+      .injected_chunks (injected_chunks[i])
+    );
+  end
+
+  // SCOREBOARD
+  logic flush_cut = 0;
+  logic final_check = 0;
+
+  scoreboard sb (
+    .core_clk         (core_clk),
+    .lnk_clk          (lnk_clk),
+    .core_rst_n       (core_rst_n),
+    .lnk_rst_n        (lnk_rst_n),
+    .dsc_valid        (dsc_valid),
+    .dsc_queue        (dsc_queue),
+    .dsc_data         (dsc_data),
+    .dsc_ready        (dsc_ready),
+    .read_valid       (axi_arvalid && axi_arready),
+    .read_address     (axi_araddr),
+    .read_length      (axi_arlen),
+    .tx_valid         (tx_valid),
+    .tx_head          (tx_head),
+    .tx_flit          (tx_flit),
+    .tx_retrain       (tx_retrain),
+    .rx_valid         (rx_valid),
+    .rx_head          (rx_head),
+    .rx_flit          (rx_flit),
+    .rx_retrain       (rx_retrain),
+    .write_seen       (write_seen),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .response_seen    (response_seen),
+    .response_address (response_address),
+    .response_beats   (response_beats),
+    .cpl_valid        (cpl_valid),
+    .cpl_ready        (cpl_ready),
+    .cpl_data         (cpl_data),
+    .poison_low       (poison_low),
+    .poison_high      (poison_high),
+    .flush_cut        (flush_cut),
+    .final_check      (final_check)
+  );
+
+  // PORT RULES IN RESET
+  int core_reset_age = 0;
+
+  always @(posedge core_clk) begin
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    if (core_reset_age > 4 && (dsc_ready != '0 || cpl_valid || axi_arvalid || axi_awvalid || axi_wvalid ||
+                               axi_rready || axi_bready))
+      fail($sformatf("core port active in core reset: dsc_ready %b cpl_valid %b arvalid %b awvalid %b wvalid %b rready %b bready %b",
+                     dsc_ready, cpl_valid, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
+  end
+
+  // DESCRIPTOR DRIVER
+  // Every bench input changes on a falling edge, so none races the rising edge behind the engine's clock muxes.
+  int submit_queue [$];
+  int presented = -1;
+
+  function automatic logic [2:0] queue_of(int index);
+    return sb.descriptor_file[index][130:128];
+  endfunction
+
+  always @(negedge core_clk) begin
+    automatic int choice = -1;
+    for (int n = 0; n < submit_queue.size(); n++)
+      if (choice < 0 && dsc_ready[queue_of(submit_queue[n])])
+        choice = n;
+    if (choice < 0 && submit_queue.size() != 0)
+      choice = 0;
+    if (choice >= 0) begin
+      presented = submit_queue[choice];
+      dsc_valid <= 1;
+      dsc_queue <= queue_of(presented);
+      dsc_data <= sb.descriptor_file[presented][127:0];
+    end else begin
+      presented = -1;
+      dsc_valid <= 0;
+    end
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n && dsc_valid && dsc_ready[dsc_queue] && presented >= 0) begin
+      automatic int position = -1;
+      for (int n = 0; n < submit_queue.size(); n++)
+        if (position < 0 && submit_queue[n] == presented)
+          position = n;
+      if (position >= 0)
+        submit_queue.delete(position);
+      presented = -1;
+    end
+
+  task automatic submit(int first, int last);
+    for (int k = first; k <= last; k++)
+      submit_queue.push_back(k);
+  endtask
+
+  task automatic wait_quiet();
+    while (submit_queue.size() != 0 || sb.open_transfers != 0)
+      @(posedge core_clk);
+    repeat (300) @(posedge lnk_clk);
+  endtask
+
+  // RING MASTER
+  logic [15:0] ring_words [$];
+  logic [47:0] ring_packets [$];
+  int          ring_packet_cycle [$];
+  int          ring_cycle = 0;
+  int          ring_reset_age = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_reset_age = ring_rst_n ? 0 : ring_reset_age + 1;
+    if (!ring_rst_n) begin
+      if (ring_reset_age > 3 && ring_out_valid)
+        fail("ring_out_valid high in ring reset");
+      ring_words.delete();
+    end else if (ring_out_valid) begin
+      ring_words.push_back(ring_out_data);
+      if (ring_words.size() == 3) begin
+        ring_packets.push_back({ring_words[0], ring_words[1], ring_words[2]});
+        ring_packet_cycle.push_back(ring_cycle - 2);
+        ring_words.delete();
+      end
+    end else if (ring_words.size() != 0) begin
+      fail($sformatf("ring packet ended after %0d of 3 words", ring_words.size()));
+      ring_words.delete();
+    end
+  end
+
+  task automatic ring_send(logic [15:0] word0, logic [31:0] data, output int sent_cycle);
+    @(negedge ring_clk);
+    ring_in_valid <= 1;
+    ring_in_data <= word0;
+    sent_cycle = ring_cycle + 1;
+    @(negedge ring_clk);
+    ring_in_data <= data[15:0];
+    @(negedge ring_clk);
+    ring_in_data <= data[31:16];
+    @(negedge ring_clk);
+    ring_in_valid <= 0;
+    ring_in_data <= '0;
+  endtask
+
+  task automatic ring_request(logic [1:0] kind, logic [3:0] hops, logic [7:0] address, logic [31:0] data,
+                              output logic [47:0] packet, output int latency);
+    int sent_cycle;
+    ring_packets.delete();
+    ring_packet_cycle.delete();
+    ring_send({kind, 2'b00, hops, address}, data, sent_cycle);
+    for (int n = 0; n < 500 && ring_packets.size() == 0; n++)
+      @(posedge ring_clk);
+    if (ring_packets.size() == 0) begin
+      fail($sformatf("no ring packet after request %b for register %h", kind, address));
+      packet = '0;
+      latency = -1;
+    end else begin
+      packet = ring_packets.pop_front();
+      latency = ring_packet_cycle.pop_front() - sent_cycle;
+    end
+  endtask
+
+  task automatic ring_access(logic [1:0] kind, logic [7:0] address, logic [31:0] data, logic [1:0] status,
+                             output logic [31:0] value);
+    logic [47:0] packet;
+    int          latency;
+    ring_request(kind, 4'd0, address, data, packet, latency);
+    value = {packet[15:0], packet[31:16]};
+    if (latency >= 0 && packet[47:32] != {RING_RESPONSE, status, 4'd0, address})
+      fail($sformatf("ring response word %h to request %b for register %h, expected status %b", packet[47:32], kind,
+                     address, status));
+    if (latency >= 0 && kind == RING_WRITE && status == RING_OK && value != data)
+      fail($sformatf("ring write response carries %h, expected the written %h", value, data));
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] value);
+    ring_access(RING_READ, address, '0, RING_OK, value);
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s reads %h, expected %h", what, value, expected));
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] value;
+    ring_access(RING_WRITE, address, data, RING_OK, value);
+  endtask
+
+  task automatic retire(int id, int generation);
+    logic [31:0] value = 32'h8000_0000;
+    ring_write(REG_RETIRE, 32'(generation * 64 + id));
+    for (int n = 0; n < 100 && value[31]; n++)
+      ring_read(REG_RETIRE, value);
+    if (value[31])
+      fail($sformatf("retire of id %0d generation %0d still busy", id, generation));
+    if (value[6:0] != 7'(generation * 64 + id))
+      fail($sformatf("RETIRE reads %h after retiring id %0d generation %0d", value, id, generation));
+  endtask
+
+  // COUNTER CHECK
+  task automatic check_counters(bit exact, int completions);
+    int          distinct = 0;
+    logic [31:0] accepted;
+    logic [31:0] dropped;
+    logic [31:0] value;
+
+    for (int k = 0; k < sb.descriptor_count; k++)
+      if (sb.accepted[k] && !sb.abandoned[k])
+        distinct += chunk_total(descriptor_beats(sb.descriptor_file[k][127:0]));
+    for (int i = 0; i < 4; i++) begin
+      ring_expect(REG_TX_CHUNKS + 8'(i), sb.tx_first[i], $sformatf("TX_CHUNKS%0d", i));
+      ring_read(REG_RESENT + 8'(i), value);
+      if (exact ? value != 0 : (value < sb.tx_repeat[i] || value > 4 * sb.epoch[i]))
+        fail($sformatf("RESENT%0d reads %0d with %0d chunks seen twice and %0d retrains", i, value, sb.tx_repeat[i],
+                       sb.epoch[i]));
+    end
+    ring_read(REG_RX_ACCEPTED, accepted);
+    ring_read(REG_RX_DROPPED, dropped);
+    if (exact ? accepted != distinct : (accepted < distinct || accepted > distinct + sb.rx_cut_copies))
+      fail($sformatf("RX_ACCEPTED reads %0d for %0d chunks with %0d cut copies", accepted, distinct,
+                     sb.rx_cut_copies));
+    if (exact ? accepted + dropped != sb.rx_headers : accepted + dropped > sb.rx_headers)
+      fail($sformatf("RX_ACCEPTED %0d and RX_DROPPED %0d for %0d headers delivered", accepted, dropped,
+                     sb.rx_headers));
+    ring_expect(REG_COMPLETIONS, completions, "COMPLETIONS");
+  endtask
+
+  // CHUNK REPLAY
+  task automatic replay(int link, int index, int chunk);
+    logic [127:0] entry = sb.descriptor_file[index][127:0];
+    logic [34:0]  source = descriptor_source(entry) + 35'(16 * chunk);
+
+    replays_requested[link]++;
+    @(negedge lnk_clk);
+    inject_valid[link] <= 1;
+    inject_head[link] <= 1;
+    inject_flit[link] <= sb.header_file[sb.first_header[index] + chunk];
+    for (int b = 0; b < chunk_beats(entry, chunk); b++)
+      for (int j = 0; j < 4; j++) begin
+        logic [255:0] data = beat_pattern(source + 35'(b));
+        @(negedge lnk_clk);
+        inject_head[link] <= 0;
+        inject_flit[link] <= data[64*j +: 64];
+      end
+    @(negedge lnk_clk);
+    inject_flit[link] <= {63'd0, chunk_poison(entry, chunk, poison_low, poison_high)};
+    @(negedge lnk_clk);
+    inject_valid[link] <= 0;
+  endtask
+
+  task automatic wait_replays();
+    for (int i = 0; i < 4; i++)
+      while (injected_chunks[i] < replays_requested[i])
+        @(posedge lnk_clk);
+  endtask
+
+  task automatic wait_sent(int index, int chunk, output int link);
+    while (sb.sent_link[index][chunk] < 0)
+      @(posedge lnk_clk);
+    link = sb.sent_link[index][chunk];
+  endtask
+
+  task automatic wait_position(int i, int position);
+    for (int n = 0; n < 2000 && !(sb.tx_open[i] && sb.tx_position[i] >= position); n++)
+      @(posedge lnk_clk);
+  endtask
+
+  task automatic pulse_retrain(int i, int cycles);
+    @(negedge lnk_clk);
+    retrain[i] <= 1;
+    repeat (cycles) @(negedge lnk_clk);
+    retrain[i] <= 0;
+  endtask
+
+  // TESTS
+  task automatic run_workload();
+    longint tx_start = 0;
+    longint tx_end = 0;
+    longint rx_start = 0;
+    longint rx_end = 0;
+    longint cycle = 0;
+    int     total = 0;
+
+    for (int k = 0; k < sb.descriptor_count; k++)
+      total += chunk_total(descriptor_beats(sb.descriptor_file[k][127:0]));
+    submit(0, sb.descriptor_count - 1);
+    while (rx_end == 0 && sb.open_transfers + submit_queue.size() != 0) begin
+      @(posedge lnk_clk);
+      cycle++;
+      if (tx_start == 0 && sb.tx_chunks_done >= total / 8)
+        tx_start = cycle;
+      if (tx_end == 0 && sb.tx_chunks_done >= total * 7 / 8)
+        tx_end = cycle;
+      if (rx_start == 0 && sb.beats_written >= 16 * (total / 8))
+        rx_start = cycle;
+      if (rx_end == 0 && sb.beats_written >= 16 * (total * 7 / 8))
+        rx_end = cycle;
+    end
+    wait_quiet();
+    if (tx_end == 0 || rx_end == 0)
+      fail("workload ended before its measurement window closed");
+    else begin
+      real tx_rate = real'(tx_end - tx_start) / real'(total * 7 / 8 - total / 8);
+      real rx_rate = real'(rx_end - rx_start) / real'(total * 7 / 8 - total / 8);
+      $display("FIGURE tx_lnk_cycles_per_chunk %0.2f", tx_rate);
+      $display("FIGURE rx_lnk_cycles_per_chunk %0.2f", rx_rate);
+      if (tx_rate > 17.0 || rx_rate > 17.0)
+        fail($sformatf("%0.2f lnk_clk cycles per chunk sent and %0.2f received, at most 17 allowed", tx_rate, rx_rate));
+    end
+    check_counters(1, sb.completed_count);
+  endtask
+
+  task automatic run_retrain();
+    int link;
+
+    reserve = '{default: 16};
+    submit(0, sb.descriptor_count - 1);
+
+    // duplicates on the same and on another link
+    wait_sent(0, 1, link);
+    repeat (300) @(posedge lnk_clk);
+    replay(link, 0, 1);
+    wait_sent(1, 2, link);
+    repeat (300) @(posedge lnk_clk);
+    replay((link + 1) % 4, 1, 2);
+    wait_replays();
+
+    // full resend lists, credits held back until a retrain of every link
+    credit_mode = '{default: HOLD};
+    #500;
+    fork
+      pulse_retrain(0, 60);
+      pulse_retrain(1, 60);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 60);
+    join
+    credit_mode = '{default: PASS};
+    repeat (100) @(posedge lnk_clk);
+
+    // retrain while both directions are in mid-chunk
+    for (int i = 0; i < 4; i++) begin
+      wait_position(i, 20);
+      pulse_retrain(i, 60);
+      repeat (100) @(posedge lnk_clk);
+    end
+
+    // retrain after the transmit side finished a chunk, while its tail is still on the wire
+    for (int i = 3; i >= 0; i--) begin
+      wait_position(i, 64);
+      repeat (2) @(posedge lnk_clk);
+      pulse_retrain(i, 60);
+      repeat (100) @(posedge lnk_clk);
+    end
+
+    // all links at once
+    wait_position(0, 30);
+    fork
+      pulse_retrain(0, 40);
+      pulse_retrain(1, 50);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 70);
+    join
+
+    wait_quiet();
+    reserve = '{default: 0};
+    repeat (200) @(posedge lnk_clk);
+    check_counters(0, sb.completed_count);
+  endtask
+
+  task automatic run_backtoback();
+    int link;
+
+    reserve = '{default: 16};
+
+    // four chunks of one transfer finishing together, with traffic on every link
+    submit(0, 3);
+    submit(10, 13);
+    wait_quiet();
+
+    // a short chunk repeated right behind itself and on two other links
+    submit(4, 4);
+    wait_sent(4, 0, link);
+    fork
+      replay(link, 4, 0);
+      replay((link + 1) % 4, 4, 0);
+      replay((link + 2) % 4, 4, 0);
+    join
+    submit(5, 5);
+    wait_sent(5, 2, link);
+    fork
+      replay(link, 5, 2);
+      replay((link + 3) % 4, 5, 2);
+    join
+    wait_quiet();
+    wait_replays();
+
+    // resends after completion
+    replay(sb.sent_link[0][2], 0, 2);
+    replay((sb.sent_link[1][3] + 2) % 4, 1, 3);
+    wait_replays();
+
+    // one id, both generations, retired after the resend window
+    submit(6, 6);
+    wait_quiet();
+    submit(7, 7);
+    wait_quiet();
+    replay(1, 6, 0);
+    wait_replays();
+    #2000;
+    retire(34, 0);
+    submit(8, 8);
+    wait_quiet();
+    replay(2, 7, 1);
+    wait_replays();
+    #2000;
+    retire(34, 1);
+    submit(9, 9);
+    wait_quiet();
+
+    reserve = '{default: 0};
+    repeat (200) @(posedge lnk_clk);
+    check_counters(1, sb.completed_count);
+  endtask
+
+  task automatic run_core_reset();
+    int          completions_before;
+    logic [47:0] packet;
+    int          latency;
+    logic [31:0] value;
+
+    submit(0, 15);
+    while (!(sb.tx_chunks_done >= 40 && sb.tx_open[0] && sb.tx_position[0] >= 10))
+      @(posedge lnk_clk);
+
+    // reset in mid-chunk while a ring read is in progress, then a ring write that must have no effect
+    fork
+      begin
+        ring_request(RING_READ, 4'd0, REG_ID, '0, packet, latency);
+        if (packet[47:32] != {RING_RESPONSE, RING_CORE_RESET, 4'd0, REG_ID} &&
+            packet != {RING_RESPONSE, RING_OK, 4'd0, REG_ID, 16'h0002, 16'hCE00})
+          fail($sformatf("ring packet %h for a read of ID overtaken by a core reset", packet));
+      end
+      begin
+        repeat (3) @(negedge ring_clk);
+        @(negedge core_clk);
+        core_rst_n <= 0;
+      end
+    join
+    fork
+      begin
+        #40;
+        ring_access(RING_WRITE, REG_MARK_WEIGHT, 32'h33, RING_CORE_RESET, value);
+      end
+      begin
+        #200;
+        submit(16, 16);
+        repeat (10) @(negedge core_clk);
+      end
+    join
+    completions_before = sb.completed_count;
+    core_rst_n <= 1;
+
+    submit(17, 23);
+    wait_quiet();
+    ring_expect(REG_MARK_WEIGHT, 8, "MARK_WEIGHT after a core reset");
+    ring_expect(REG_ID, 32'hCE00_0002, "ID");
+    ring_expect(REG_COMPLETIONS, sb.completed_count - completions_before, "COMPLETIONS after a core reset");
+
+    // abandoned transfers retired after the resend window
+    #2000;
+    for (int k = 0; k < 16; k++)
+      if (sb.abandoned[k] && !sb.completed[k])
+        retire(int'(sb.descriptor_file[k][91:86]), int'(sb.descriptor_file[k][92]));
+  endtask
+
+  task automatic run_lnk_reset();
+    submit(0, 11);
+    while (!(sb.tx_chunks_done >= 24 && sb.tx_open[1] && sb.tx_position[1] >= 10))
+      @(posedge lnk_clk);
+
+    // the reset leads the retrain, so only the reset stops the links at first
+    @(negedge lnk_clk);
+    lnk_rst_n <= 0;
+    flush_cut <= 1;
+    repeat (8) @(negedge lnk_clk);
+    retrain <= '1;
+    repeat (42) @(negedge lnk_clk);
+    marking <= '1;
+    @(negedge lnk_clk);
+    lnk_rst_n <= 1;
+    repeat (8) @(negedge lnk_clk);
+    retrain <= '0;
+    repeat (30) @(negedge lnk_clk);
+    marking <= '0;
+
+    submit(12, 15);
+    wait_quiet();
+    check_counters(0, sb.completed_count);
+  endtask
+
+  task automatic run_ring_reset();
+    int sent_cycle;
+
+    submit(0, 11);
+    ring_write(REG_MARK_WEIGHT, 32'h21);
+    for (int n = 0; n < 3; n++)
+      ring_expect(REG_ID, 32'hCE00_0002, "ID");
+
+    // reset in mid-packet
+    ring_packets.delete();
+    @(negedge ring_clk);
+    ring_in_valid <= 1;
+    ring_in_data <= {RING_READ, 2'b00, 4'd0, REG_ID};
+    @(negedge ring_clk);
+    ring_in_data <= '0;
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    ring_in_valid <= 0;
+    repeat (5) @(negedge ring_clk);
+
+    // a write in the first cycle after the reset is lost whole, a read right behind it is served
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_rst_n <= 1;
+      end
+      ring_send({RING_WRITE, 2'b00, 4'd0, REG_MARK_WEIGHT}, 32'h44, sent_cycle);
+    join
+    ring_expect(REG_MARK_WEIGHT, 32'h21, "MARK_WEIGHT after a ring reset");
+    repeat (40) @(posedge ring_clk);
+    if (ring_packets.size() != 0)
+      fail($sformatf("ring packet %h after the response to the first read behind a ring reset", ring_packets[0]));
+
+    // reset while a read waits for its response
+    ring_send({RING_READ, 2'b00, 4'd0, REG_ID}, '0, sent_cycle);
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n <= 1;
+    repeat (4) @(negedge ring_clk);
+    ring_expect(REG_MARK_WEIGHT, 32'h21, "MARK_WEIGHT after a ring reset during a read");
+
+    wait_quiet();
+    check_counters(1, sb.completed_count);
+  endtask
+
+  task automatic run_limits();
+    read_stall = 1;
+
+    // full queue with no link credit
+    // Besides the 32 queue entries, the engine can hold 16 chosen chunks (six of these descriptors) and two more in
+    // its pipeline, so queue 5 takes at most 40 of the 44 offered.
+    submit(4, 47);
+    submit(0, 0);
+    #2000;
+    if (sb.queue_accepted[5] < 32 || sb.queue_accepted[5] > 40)
+      fail($sformatf("queue 5 took %0d descriptors with the links stopped", sb.queue_accepted[5]));
+    if (dsc_ready[5])
+      fail("dsc_ready[5] high with queue 5 full");
+    if (!sb.accepted[0])
+      fail("queue 0 refused a descriptor while queue 5 was full");
+    credit_mode = '{default: PASS};
+    wait_quiet();
+
+    // one credit at a time from a fresh retrain
+    credit_mode = '{default: SINGLE};
+    fork
+      pulse_retrain(0, 60);
+      pulse_retrain(1, 60);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 60);
+    join
+    submit(48, 53);
+    wait_quiet();
+    credit_mode = '{default: PASS};
+
+    // longest and shortest transfers, page ends and address wrap, completions held back
+    @(negedge core_clk);
+    cpl_ready <= 0;
+    submit(2, 3);
+    submit(54, 62);
+    #2000;
+    if (!cpl_valid)
+      fail("no completion waiting after 2 us of cpl_ready low");
+    submit(1, 1);
+    #1000;
+    @(negedge core_clk);
+    cpl_ready <= 1;
+    wait_quiet();
+    check_counters(0, sb.completed_count);
+  endtask
+
+  task automatic run_errors();
+    read_stall = 1;
+
+    submit(0, sb.descriptor_count - 1);
+    wait_quiet();
+    ring_expect(REG_STATUS, 32'h3, "STATUS after read and write errors");
+    ring_write(REG_STATUS, 32'h1);
+    ring_expect(REG_STATUS, 32'h2, "STATUS after clearing bit 0");
+    ring_write(REG_STATUS, 32'h2);
+    ring_expect(REG_STATUS, 32'h0, "STATUS after clearing bit 1");
+    check_counters(1, sb.completed_count);
+  endtask
+
+  task automatic run_ring();
+    logic [47:0] packet;
+    logic [31:0] value;
+    int          latency;
+    int          fewest;
+
+    // registers
+    ring_expect(REG_ID, 32'hCE00_0002, "ID");
+    ring_expect(REG_STATUS, 0, "STATUS");
+    ring_expect(REG_MARK_WEIGHT, 8, "MARK_WEIGHT");
+    ring_expect(REG_RETIRE, 0, "RETIRE");
+    ring_write(REG_MARK_WEIGHT, 32'h15A);
+    ring_expect(REG_MARK_WEIGHT, 32'h5A, "MARK_WEIGHT");
+    ring_write(REG_ID, 32'h1234_5678);
+    ring_expect(REG_ID, 32'hCE00_0002, "ID after a write");
+    for (int r = REG_TX_CHUNKS; r <= REG_COMPLETIONS; r++)
+      ring_expect(8'(r), 0, $sformatf("counter %h", r));
+
+    // unknown addresses
+    ring_access(RING_READ, 8'h0F, '0, RING_UNKNOWN, value);
+    ring_access(RING_WRITE, 8'h80, 32'h5, RING_UNKNOWN, value);
+    ring_access(RING_READ, 8'hFF, '0, RING_UNKNOWN, value);
+
+    // packets for other nodes, two cycles from the edge that takes a word to the edge that sees it leave
+    ring_request(RING_READ, 4'd2, REG_ID, 32'hABCD_0123, packet, latency);
+    if (packet != {RING_READ, 2'b00, 4'd1, REG_ID, 16'h0123, 16'hABCD} || latency != 2)
+      fail($sformatf("forwarded request %h after %0d cycles", packet, latency));
+    ring_request(RING_RESPONSE, 4'd5, 8'h42, 32'h0F0F_1234, packet, latency);
+    if (packet != {RING_RESPONSE, 2'b00, 4'd5, 8'h42, 16'h1234, 16'h0F0F} || latency != 2)
+      fail($sformatf("forwarded response %h after %0d cycles", packet, latency));
+
+    // a retire written while another is busy
+    ring_write(REG_RETIRE, 32'h05);
+    ring_write(REG_RETIRE, 32'h46);
+    retire(6, 1);
+
+    // congestion marks steer chunks away from link 0
+    ring_write(REG_MARK_WEIGHT, 32'hFF);
+    marking[0] = 1;
+    for (int k = 0; k < 8; k++) begin
+      submit(k, k);
+      wait_quiet();
+    end
+    marking[0] = 0;
+    fewest = sb.tx_first[1];
+    for (int i = 2; i < 4; i++)
+      if (sb.tx_first[i] < fewest)
+        fewest = sb.tx_first[i];
+    if (sb.tx_first[0] >= fewest)
+      fail($sformatf("link 0 took %0d chunks under congestion marks, the others at least %0d", sb.tx_first[0],
+                     fewest));
+
+    ring_write(REG_MARK_WEIGHT, 32'h0);
+    submit(8, 15);
+    wait_quiet();
+    check_counters(1, sb.completed_count);
+  endtask
+
+  // VERDICT
+  task automatic conclude();
+    $display("test %s: %0d descriptors taken, %0d completions, %0d chunks sent, %0d sent again, %0d headers received, %0d copies cut, %0d replays, %0d beats written",
+             test, sb.accepted_count, sb.completed_count, sb.tx_first[0] + sb.tx_first[1] + sb.tx_first[2] + sb.tx_first[3],
+             sb.tx_repeat[0] + sb.tx_repeat[1] + sb.tx_repeat[2] + sb.tx_repeat[3], sb.rx_headers, sb.rx_cut_copies,
+             injected_chunks[0] + injected_chunks[1] + injected_chunks[2] + injected_chunks[3], sb.beats_written);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s (%0d failures)", first_failure, failures);
+    $finish;
+  endtask
+
+  initial begin
+    real limit_ns;
+    limit_ns = test == "limits" ? 60000.0 : 40000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
+    conclude();
+  end
+
+  initial begin
+    while (failures == 0)
+      #200;
+    conclude();
+  end
+
+  // Every deliberate stall of a test is shorter than this, so a longer one is a hang.
+  realtime last_activity = 0;
+
+  always @(posedge lnk_clk)
+    if (tx_valid != '0 || rx_valid != '0 || write_seen || (cpl_valid && cpl_ready) ||
+        (submit_queue.size() == 0 && sb.open_transfers == 0))
+      last_activity = $realtime;
+
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime - last_activity > 8000.0) begin
+        fail($sformatf("no progress for 8 us with %0d transfers open and %0d descriptors not taken", sb.open_transfers,
+                       submit_queue.size()));
+        for (int k = 0; k < sb.descriptor_count; k++)
+          if (sb.accepted[k] && !sb.completed[k] && !sb.abandoned[k])
+            $display("descriptor %0d open", k);
+        conclude();
+      end
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    if (test == "limits")
+      credit_mode = '{default: HOLD};
+    #60;
+    @(negedge ring_clk);
+    ring_rst_n <= 1;
+    @(negedge core_clk);
+    core_rst_n <= 1;
+    @(negedge lnk_clk);
+    lnk_rst_n <= 1;
+    repeat (8) @(negedge lnk_clk);
+    retrain <= '0;
+    repeat (20) @(negedge core_clk);
+
+    case (test)
+      "workload":   run_workload();
+      "retrain":    run_retrain();
+      "backtoback": run_backtoback();
+      "core_reset": run_core_reset();
+      "lnk_reset":  run_lnk_reset();
+      "ring_reset": run_ring_reset();
+      "limits":     run_limits();
+      "errors":     run_errors();
+      "ring":       run_ring();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    @(negedge core_clk);
+    final_check <= 1;
+    repeat (4) @(posedge core_clk);
+    conclude();
+  end
+
+endmodule
