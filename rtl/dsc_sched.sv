@@ -16,6 +16,7 @@ module dsc_sched (
   localparam int QUEUES = 8;
 
   logic       data_due;            // SRAM output valid this cycle
+  logic [2:0] read_queue;
   logic [2:0] last_queue;
   logic [4:0] read_slot [QUEUES];
   logic       start;
@@ -38,10 +39,14 @@ module dsc_sched (
   assign start = pick_found && !read_req && !data_due && (!dsc_valid || dsc_take);
 
   // READ REQUEST
+  // The row is formed after the queue register, since a queue's read slot moves only when
+  // its read is granted.
+  assign read_row = {read_queue, read_slot[read_queue]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_req <= 1'b0;
-      read_row <= '0;
+      read_queue <= '0;
       data_due <= 1'b0;
       last_queue <= 3'(QUEUES - 1);
       for (int q = 0; q < QUEUES; q++) begin
@@ -51,11 +56,11 @@ module dsc_sched (
       data_due <= read_grant;
       if (start) begin
         read_req <= 1'b1;
-        read_row <= {pick_queue, read_slot[pick_queue]};
+        read_queue <= pick_queue;
         last_queue <= pick_queue;
       end else if (read_grant) begin
         read_req <= 1'b0;
-        read_slot[read_row[7:5]] <= read_slot[read_row[7:5]] + 5'd1;
+        read_slot[read_queue] <= read_slot[read_queue] + 5'd1;
       end
     end
   end
