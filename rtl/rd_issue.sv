@@ -105,7 +105,9 @@ module rd_issue (
     logic [27:0] page_value;
     logic [6:0]  offset_value;
     logic [7:0]  offset_sum;
+    logic [34:0] load_source;
 
+    assign load_source = record_source[i][cursor[i][1:0]];
     assign offset_sum = {1'b0, offset_value} + (candidate_single[i] ? 8'd1 : 8'd2);
 
     assign load[i] = !loaded[i] && (cursor[i] != list_tail[i]) && !link_stop[i];
@@ -119,8 +121,8 @@ module rd_issue (
 
     always_ff @(posedge address_clk) begin
       if (load[i]) begin
-        page_value <= record_source[i][cursor[i][1:0]][34:7];
-        offset_value <= record_source[i][cursor[i][1:0]][6:0];
+        page_value <= load_source[34:7];
+        offset_value <= load_source[6:0];
       end else begin
         offset_value <= offset_sum[6:0];
         if (offset_sum[7]) begin

@@ -45,6 +45,8 @@ module ring_node (
   logic [15:0]    in_data;
   logic [1:0]     in_index;                    // word of the packet now in the input stage
   logic [1:0]     next_index;
+  logic           in_discard;                  // word of a packet dropped whole
+  logic           line_framed;                 // packet boundaries known again
   logic [1:0]     head_type;
   logic [3:0]     head_hop;
   logic [7:0]     head_addr;
@@ -86,17 +88,30 @@ module ring_node (
     .q(ack_sync)
   );
 
+  // PACKET FRAMING
+  // The node flops leave reset in the third cycle after the pin is released, when a packet may already
+  // be arriving. Its start cannot be found, so every word up to the first idle cycle is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_framed <= 1'b0;
+    end else if (!ring_in_valid) begin
+      line_framed <= 1'b1;
+    end
+  end
+
   // INPUT STAGE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_data <= '0;
       in_index <= '0;
+      in_discard <= 1'b0;
       next_index <= '0;
     end else begin
       in_valid <= ring_in_valid;
       in_data <= ring_in_data;
       in_index <= next_index;
+      in_discard <= !line_framed;
       if (!ring_in_valid || (next_index == 2'd2)) begin
         next_index <= '0;
       end else begin
@@ -125,7 +140,9 @@ module ring_node (
   end
 
   always_comb begin
-    if (in_index == 2'd0) begin
+    if (in_discard) begin
+      word_action = PACKET_DROP;
+    end else if (in_index == 2'd0) begin
       word_action = head_action;
     end else begin
       word_action = packet_action;
@@ -136,7 +153,7 @@ module ring_node (
     if (!rst_n) begin
       packet_action <= PACKET_PASS;
     end else if (in_valid && (in_index == 2'd0)) begin
-      packet_action <= head_action;
+      packet_action <= word_action;
     end
   end
 
@@ -191,11 +208,11 @@ module ring_node (
     end else begin
       case (node_state)
         NODE_IDLE: begin
-          if (in_valid && (in_index == 2'd0) && (head_action != PACKET_PASS)) begin
+          if (in_valid && (in_index == 2'd0) && ((word_action == PACKET_TAKE) || (word_action == PACKET_ANSWER))) begin
             packet_addr <= head_addr;
             packet_write <= (head_type == TYPE_WRITE);
           end
-          if (in_valid && (in_index == 2'd0) && (head_action == PACKET_TAKE)) begin
+          if (in_valid && (in_index == 2'd0) && (word_action == PACKET_TAKE)) begin
             node_state <= NODE_COLLECT;
           end
         end
