@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it.
 Findings R1 to R19 come from that review, and S1 to S5 from a second review of the plan.
+CE-1 to CE-5 are counterexamples found by the Murphi models ``chunk_protocol`` and ``rx_pipeline``.
 Each fix is part of the specification, and the last column names the testbench run, model or check that covers it.
 
 .. list-table::
@@ -139,3 +140,31 @@ Each fix is part of the specification, and the last column names the testbench r
      - serious
      - The bands are blockages inside the block only, and the LEF opens them and obstructs the other two thirds of M7 except the supply pins.
      - M7 reservation check on the routed block and on the hand-off LEF
+   * - CE-1
+     - A credit that reaches a sender while its ``tx_retrain`` is high is dropped with the pool.
+       If the far end releases ``rx_retrain`` and advertises its credits before that, they are lost for good and the link runs short of credit.
+     - serious
+     - The link layer takes a retrain down at both ends before it trains again and releases ``rx_retrain`` only after ``tx_retrain`` at the sending end, as an integration requirement.
+     - ``chunk_protocol`` credit invariant, the testbench run listed in *Copy engine specification*, section Verification
+   * - CE-2
+     - Flits were numbered from 1 only after a retrain.
+       A core reset at the sender flushes the TX FIFOs without a retrain, so the acked count went on from before the reset and new records left the resend list before their flits were credited.
+     - serious
+     - The acked count restarts at every TX FIFO flush, after ``lnk_tx`` has taken the credits still due to fill its pool.
+     - ``chunk_protocol``, the testbench run listed in *Copy engine specification*, section Verification
+   * - CE-3
+     - A chunk left open in a gather when its transfer is retired is aborted later and clears a bitmap bit that the next use of the id has set.
+     - serious
+     - A retire closes the open chunks of its transfer in every gather without clearing a bit.
+     - ``chunk_protocol``, the testbench run listed in *Copy engine specification*, section Verification
+   * - CE-4
+     - After a core reset at the sender, chunks already on the links can still complete a transfer.
+       Software that had counted the transfer as abandoned, retired it and sent it again then received a completion for a transfer that was no longer running.
+     - serious
+     - A completion that arrives after the sender's core reset is final, and software neither retires that transfer as abandoned nor sends it again.
+     - ``chunk_protocol``, the testbench run listed in *Copy engine specification*, section Verification
+   * - CE-5
+     - With the bitmap rows of a whole transfer cleared before its row reads done, a late resend decided in between finds its bit clear in an open row and is accepted.
+     - serious
+     - The final count writes done, the four bitmap rows are cleared after it, and the completion is queued after the clears.
+     - ``rx_pipeline``, the testbench run listed in *Copy engine specification*, section Verification

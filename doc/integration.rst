@@ -32,6 +32,7 @@ Clocks
      - west edge
 
 No clock is divided inside the block, and each interface is timed against the clock it arrives with.
+Neither ``core_clk`` nor ``lnk_clk`` may run more than about 2.5 times slower than the other, because the flush handshake of the link FIFOs relies on it (*Copy engine specification*, section Credits and retrain).
 The chip must deliver the AXI4, descriptor and completion ports on ``core_clk``, the link channels on ``lnk_clk`` and the ring on ``ring_clk``.
 Port budgets and the driver and load assumptions are listed under Timing targets in *Copy engine specification*.
 
@@ -42,6 +43,7 @@ The three resets are active low, asserted asynchronously and released synchronou
 Each may be asserted alone, and the chip must meet these conditions:
 
 - Each reset is held low for at least 40 ns with all clocks running, so each domain that samples it sees it.
+  For ``core_rst_n`` this covers the 3 ``ring_clk`` cycles (30 ns) that the ring node needs to see a core reset.
 - ``lnk_rst_n`` always comes with a retrain of all four links at both ends.
   ``tx_retrain`` and ``rx_retrain`` of all links must stay high until at least 4 ``lnk_clk`` cycles after ``lnk_rst_n`` is released.
   Without the retrain the far sender keeps credits that the reset has taken away, and transmission stops.
@@ -57,7 +59,9 @@ Link layer
 The block assumes the following of the link layer on each of the four links:
 
 - A retrain drops the flits and credits that were in flight when it began.
-- The receiving end releases ``rx_retrain`` no earlier than the sending end releases ``tx_retrain``, so the credits that the receiver advertises after a retrain reach a sender that counts them.
+- A retrain takes the link down at both ends before it trains again.
+- The receiving end of a direction releases ``rx_retrain`` only after the sending end has released ``tx_retrain``, so no credit reaches a sender while its ``tx_retrain`` is high.
+  The sender drops such a credit, and it is lost for good.
 - ``rx_valid`` stays low while ``rx_retrain`` is high.
 - A flit and its returned credit travel through the link layer within the budget derived under Throughput and buffers in *Copy engine specification*.
   A slower link layer lowers throughput but not correctness.

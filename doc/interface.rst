@@ -83,7 +83,7 @@ Valid and ready pairs follow the usual rule: a transfer happens in a cycle where
      - out
      - 4
      - core
-     - [1:0] link, [3:2] engine tag
+     - [1:0] link, [3:2] zero
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1, 1
@@ -108,7 +108,7 @@ Valid and ready pairs follow the usual rule: a transfer happens in a cycle where
      - in
      - 1
      - core
-     - last beat of the burst
+     - not used, because the engine knows the burst length
    * - ``axi_awvalid``, ``axi_awready``
      - out, in
      - 1, 1
@@ -317,9 +317,8 @@ AXI4 read port
 
 - Each chunk is read in 64-byte bursts (``arlen`` 1) at even beat offsets of the chunk.
   A final odd beat is read alone (``arlen`` 0).
-  A pair starting at byte offset 0xFE0 of a 4 KB page is read as two single beats, so no burst crosses 4 KB.
-- ``arid[1:0]`` is the link that will carry the data.
-  ``arid[3:2]`` is an internal tag of the engine, and the memory must return ``rid`` equal to ``arid``.
+  A pair starting at byte offset 0xFE0 of a 4 KB page is read as two single beats, so no burst crosses 4 KB, and pairing restarts from the next even beat.
+- ``arid[1:0]`` is the link that will carry the data, and the memory must return ``rid`` equal to ``arid``.
 - The memory must keep AXI4 order within an ID.
   Beats of different IDs may return in any order and interleaved.
 - At most nine bursts per link are outstanding, 36 in all.
@@ -413,7 +412,8 @@ Completion port
 
 One completion is sent for each transfer, after all its data has been written and acknowledged.
 Completions leave in the order that transfers become whole.
-While ``cpl_ready`` is low they wait in order, and once the completion queue is full the receive path stops taking flits, so the links are throttled by credits and nothing is lost.
+While ``cpl_ready`` is low they wait in order.
+Once the completion queue and the queues behind it are full, ``axi_bready`` falls and the receive path stops taking flits, so the links are throttled by credits and nothing is lost.
 
 .. list-table::
    :header-rows: 1
@@ -456,13 +456,14 @@ Word 0 is laid out as follows.
 
 - A request with hop count 0 is for this node.
   The node takes it and, once the register access is done, sends a response packet in its place with the same address, the read data or the written data, and the status.
-  The data of a response with a status other than OK has no meaning.
+  The data of a response with status 01 has no meaning.
 - A request with a hop count above 0 leaves with the hop count less one.
   Responses leave unchanged.
   Forwarded words leave two ``ring_clk`` cycles after they arrive.
 - The ring master keeps one request outstanding at a time, so packets never meet in the node.
+  A request for this node that arrives while another is in progress is dropped without a response.
 - While ``core_rst_n`` is low, a request for this node is answered at once with status 01 and has no register effect.
-  This also holds for a request that was in progress when the core reset began.
+  A request that was in progress when the core reset began is also answered with status 01, and the reset clears any effect it had.
 
 .. list-table:: Register map (32-bit registers, word addresses)
    :header-rows: 1
@@ -496,12 +497,12 @@ Word 0 is laid out as follows.
      - TX_CHUNKS0 to TX_CHUNKS3
      - RO
      - 0
-     - chunks first sent on link 0 to 3
+     - chunks first written to link 0 to 3
    * - 0x08 to 0x0B
      - RESENT0 to RESENT3
      - RO
      - 0
-     - chunks resent on link 0 to 3
+     - chunks resent on link 0 to 3, including a record written before a retrain and sent again
    * - 0x0C
      - RX_ACCEPTED
      - RO
@@ -518,8 +519,9 @@ Word 0 is laid out as follows.
      - 0
      - completions sent
 
-- Any other address is answered with status 10 and has no effect.
+- Any other address is answered with status 10 and has no effect, and a read of it returns 0.
 - A write to a read-only register is answered with status OK and has no effect.
+- A write response returns the written data.
 - Bits that a register does not define read as 0 and ignore writes.
 - Counters are 32 bits wide, wrap, and clear only on a core reset.
 - A retire sets the row {generation, id} to idle with all fields zero, forgets which chunks of the id were accepted (the two generations share this record) and closes any chunk of that transfer still open on a link.
@@ -542,10 +544,12 @@ Each reset is held low as *Copy engine integration notes*, section Resets, requi
    * - ``core_rst_n``
      - ``dsc_ready``, ``cpl_valid``, the ``axi_*valid`` outputs, ``axi_rready`` and ``axi_bready`` are low.
        Ring requests get status 01.
-       Flits still arrive and are credited back.
+       Flits still arrive and are discarded, and no credit is returned.
      - Queues, resend lists, open transfers in both directions, registers and counters are cleared.
        A chunk in the TX FIFO is cut short.
      - ``dsc_ready`` rises a few cycles after the release, and a descriptor offered from the first cycle is taken once it does.
+       Each link runs its retrain sequence once before it carries a chunk.
+       The credits of the discarded flits are returned once the RX FIFO flush ends.
        Headers wait 256 core cycles while the receive tables are cleared.
    * - ``lnk_rst_n``
      - All ``tx_valid`` and ``rx_credit`` outputs are low.
@@ -554,11 +558,13 @@ Each reset is held low as *Copy engine integration notes*, section Resets, requi
      - Sending starts once credits arrive.
        Credits are returned once ``rx_retrain`` is low.
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is low and no word is taken.
-     - Packets on the node are lost.
-       Registers keep their values, and the reset has no register effect.
-     - A packet starting 4 or more ``ring_clk`` cycles after the release is served.
-       An earlier packet is discarded whole, with no effect and no response.
+     - Counting the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` low as cycle 1, no word is taken from cycle 3 on and ``ring_out_valid`` is low from cycle 4 on.
+     - Packets on the node are lost, and a packet that is leaving the node when the reset begins can be cut short.
+       Registers keep their values.
+       A write already passed to the register bank still takes effect, without a response.
+     - Counting the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` high as cycle 1, a packet starting in cycle 4 or later is served.
+       An earlier packet is discarded whole, with no effect and no response, and so is a packet that follows it with no idle cycle between them.
+       The release is asynchronous, so cycle 1 can come one cycle later than the pin suggests.
 
 Where requests meet
 -------------------
@@ -595,7 +601,10 @@ Where requests meet
      - both take effect
    * - Table row
      - a retire and a header of the same row
-     - order is free, and the header sees either the old state or idle
+     - the header is decided against the old state or the idle row, or dropped if it issues while the retire is running, and a header decided against the idle row counts toward the next use of the row
+   * - Table row
+     - a retire while a counted chunk of the row still waits for write responses (against the software rules)
+     - the chunk is counted into the idle row
    * - AXI address
      - writes of one link to the same address, including a resend after an abort
      - land in issue order (same ID)
@@ -623,6 +632,9 @@ Where requests meet
    * - RETIRE
      - written while ``busy`` is high
      - the response waits until the pending retire has taken effect, and then the new retire starts
+   * - RETIRE
+     - a ring reset while a write waits for ``busy``
+     - the write is dropped, with no effect and no response
    * - Ring
      - a request for this node while the core is in reset
      - answered with status 01, no effect
@@ -635,9 +647,12 @@ Software rules
 - Only one generation of an id may be open at a time.
   The other generation of an id may be used as soon as the completion of the first has been seen.
 - Before an {id, generation} is used again, software retires it through ``RETIRE`` after its resend window has ended and while the other generation of the id is not open, and then reads ``RETIRE`` until ``busy`` is 0.
-- The resend window of a transfer ends when 2 µs have passed since its completion with no link in retrain at either end.
+  A retire at any other time is not allowed.
+- The resend window of a transfer is the time in which a copy of one of its chunks can still be on a resend list, on a link or in an RX FIFO.
+  It ends when 2 µs have passed since its completion with no link in retrain at either end.
   A retrain at either end in that time restarts the 2 µs from the end of the retrain.
 - After a core reset at either end, software waits for the resend window (counted from the end of the reset) and then retires each {id, generation} of that pair of engines that was open, that is, sent and not completed.
+  A completion that arrives after a core reset at the sender is final, and that transfer is neither retired as abandoned nor sent again.
 - A resend that arrives after its row was retired is accepted as a new chunk, so retiring early can write stale data.
 
 The 2 µs follow from the resend list.

@@ -93,7 +93,7 @@ The top contains four subsystems and four ``link_port`` instances (``g_link[0].u
    * - ``cdc_fifo_64x64`` (×2 per link)
      - ``link_port``
      - core and lnk
-     - two-clock 64x64 FIFO macro with a head-flag column, Gray pointers and a flush handshake
+     - two-clock 64x64 FIFO macro with a head-flag column, Gray pointers, a flush handshake and a 3-entry show-ahead queue on the read side
    * - ``lnk_tx``
      - ``link_port``
      - lnk
@@ -109,7 +109,7 @@ The top contains four subsystems and four ``link_port`` instances (``g_link[0].u
    * - ``rx_gather`` (×4)
      - ``rx_path``
      - core
-     - packs 64-bit flits into 256-bit beats in a ring of ``GATHER_DEPTH`` beats
+     - packs 64-bit flits into 256-bit beats in a ring of ``GATHER_DEPTH`` beats, behind a one-flit input register so that the FIFO pop is a flop
    * - ``wr_issue``
      - ``rx_path``
      - core
@@ -117,7 +117,7 @@ The top contains four subsystems and four ``link_port`` instances (``g_link[0].u
    * - ``xfer_track``
      - ``rx_path``
      - core
-     - counts finished chunks, closes whole transfers and carries out retire commands
+     - counts finished chunks through an 8-entry event queue, closes whole transfers through a 2-entry finish queue and carries out retire commands
    * - ``cpl_out``
      - ``rx_path``
      - core
@@ -134,10 +134,52 @@ The top contains four subsystems and four ``link_port`` instances (``g_link[0].u
 Macros, clock gates, clock muxes and synchronizers are instantiated only inside their wrappers (``sram_256x64``, ``sram_128x64``, ``cdc_fifo_64x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync``).
 
 The transmit pipeline takes two cycles for the descriptor read, one for the chunk cut and address, two for the link choice and debit, and one for the AR issue.
-On receive, a header at the core side of its FIFO reads the bitmap and the transfer table in parallel and has its decision within 5 core cycles when no other link presents a header in that window.
-A second header of the same transfer right behind it keeps this bound through a bypass from the pending bitmap write.
-With four headers at once the round-robin arbiter adds at most 3 issue slots.
-Both latency bounds are checked by assertions in the RTL.
+``link_select`` takes at most one chunk every 4 core cycles, while four links at full rate need about one every 19.
+
+On receive, ``rx_check`` and ``xfer_track`` share one operation pipeline, which owns both single-port macros.
+The operations are header, abort, count, clear and retire step, and they issue only on alternate cycles (issue slots).
+
+- In the cycle before a slot, ``rx_check`` picks one of the four links' requests in round robin.
+- At a slot a link operation goes first, then a retire step, then an operation of ``xfer_track`` (a row clear before a count).
+  Count and clear operations therefore never delay a header.
+
+An operation issued in cycle E passes these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - E
+     - read of bitmap row {id, index[7:6]} and table row {generation, id} in parallel
+   * - E+1
+     - capture, and compare of both rows with the operation one slot earlier, whose write happens in this cycle
+   * - E+2
+     - decision and update as given under `Receive rules`_
+   * - E+3
+     - write of both rows, and the decision is visible to ``rx_gather``
+
+The forwarding in E+1 serves back-to-back headers of one transfer and back-to-back counts of one row (the merge bypass), so no update is lost.
+Back-to-back updates of one row are the normal case, because the chunks of a transfer are striped over four links and finish together.
+
+We count the cycle in which a header appears at the FIFO output of an idle link as C0.
+The header is popped in C0 and its request stands from C1.
+A lone header is decided in C4 or C5, depending on the slot phase.
+The RTL assertions check these bounds:
+
+- The decision comes by C5 when no other link has a request in C1 or C2 (uncontended).
+- With four headers at once they take slots 2 cycles apart, and the last is decided by C11.
+- A header that aborts an open chunk first issues the abort, which adds one slot (2 cycles) to its decision.
+  ``rx_gather`` pops no further head flit until that abort has issued.
+
+Chunk events come from ``wr_issue`` when the B response of the burst that carries the status flit returns, with the write error gathered since the first burst of the chunk.
+The bursts of an aborted chunk produce no event.
+``xfer_track`` holds up to 8 events and lowers ``bready`` while it holds more than 3.
+A count that finishes a transfer goes to the 2-entry finish queue, which issues the four bitmap row clears, and the completion is pushed once all four clears are written and ``cpl_out`` has room.
+
+While ``cpl_ready`` is low the completion queue (2 entries and the output register) fills first, then the finish queue.
+Counting then stops, the event queue fills and ``bready`` falls, after which W and AW, the gather rings and the RX FIFOs back up in turn.
+Header and abort operations keep issuing meanwhile.
 
 Formats
 -------
@@ -187,15 +229,19 @@ Transmit rules
   Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
 - The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
   A choice debits the chunk's flits (4 × beats + 2).
-- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark, falls by 1 every 16 core cycles down to 0 and saturates at 255.
+- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark and saturates at 255.
+  It falls by 1 every 16 core cycles down to 0.
+  At most one mark is counted per cycle, and a decay step that falls on a mark is skipped.
 - Reads are 64-byte bursts at even beat offsets of the chunk.
   A final odd beat, and a pair of beats starting at byte offset 0xFE0 of a 4 KB page, are read as single beats.
 - A read is issued only into TX space (staging and FIFO) already reserved for its link, in round robin over the links.
 - A record (source beat address, header, flit end count) stays on the resend list until the link's acked count reaches its flit end count.
-  Flits are numbered from 1 after each retrain.
+  Flits are numbered from 1 after each flush of the link's TX FIFO, which comes with every retrain and every core reset.
 - Only ``lnk_tx`` spends flit credits.
   It keeps a pool of 0 to 64 credits and sends a flit when the FIFO holds one, the pool is not empty and the link is not retraining.
-  The acked count is the number of credits received since the retrain ended, less 64, and not below zero.
+- The acked count restarts at every TX FIFO flush.
+  ``lnk_tx`` first takes the credits still due to fill its pool (64 less the pool) and then counts each further credit.
+  Restarting only at a retrain lets records leave the resend list early after a core reset at the sender (*Design review*, CE-2).
 
 Receive rules
 -------------
@@ -229,13 +275,27 @@ A header of row {generation, id} is decided as follows.
 - A data flit when no chunk is open is discarded.
 - A chunk is counted once its status flit has arrived and all its write responses have returned, whatever their status.
   Counting adds the status flit's poison to the read error and any B response other than OKAY to the write error.
+- A chunk is counted exactly once and is never written after its count.
+  An aborted chunk may be rewritten by its resend.
 - When the last index is known and the count reaches last index + 1, the transfer is whole.
-  ``xfer_track`` sets the row to done, clears the four bitmap rows {id, 0..3} and queues the completion.
-  A header of the row that is decided after the last chunk was counted must be dropped, so the row must read done before any of its bitmap rows is cleared.
+  The count writes done into the row, the four bitmap rows {id, 0..3} are cleared after it, and the completion is queued after the clears.
+  A header of the row that is decided after the last chunk was counted must be dropped, and with the clears first a late resend would find its bit clear in an open row (*Design review*, CE-5).
 - A done row stays done until software retires it.
-  A retire sets the row to idle with all fields zero, clears the bitmap rows {id, 0..3} and closes any chunk of that transfer still open on a link, so that its later abort clears no bit.
-- Updates of one table row from ``rx_check`` and ``xfer_track`` in consecutive cycles are merged through a bypass, so no update is lost.
-  Back-to-back updates of one row are the normal case, because the chunks of a transfer are striped over four links and finish together.
+
+A retire of {generation, id} runs in this order:
+
+1. Bitmap rows {id, 0} to {id, 2} are cleared.
+2. Bitmap row {id, 3} is cleared together with the table row, which goes idle with all fields zero.
+3. Chunks of {generation, id} still open in any ``rx_gather`` are closed without clearing a bit, and a pending abort operation for the row is cancelled.
+4. ``retire_ready`` rises one cycle later, and with it ``busy`` in RETIRE falls.
+
+A header of the row issued between the first and the last retire operation is dropped.
+A chunk whose decision is still in flight is decided against the idle row and counts toward the next use of the row.
+Without step 3 a later abort of such a chunk would clear a bit of the next use (*Design review*, CE-3).
+
+One case is left to software.
+A chunk whose status flit arrived before the retire, but whose write responses return after it, is still counted into the idle row.
+Software avoids it by the resend window rule of *Copy engine interface*, section Software rules, because then no copy of the transfer is left anywhere when it retires.
 
 The retire command was added after the second design review (*Design review*, S2 and S4).
 Without it a late resend could reopen a row that the other generation had returned to idle, and a transfer abandoned by a core reset would keep its row open for ever.
@@ -249,15 +309,27 @@ A retrain of the transmit direction of link i runs as follows:
 
 1. ``tx_retrain`` rises, or ``lnk_rst_n`` is released (``lnk_tx`` leaves reset in this state).
    ``lnk_tx`` stops sending, empties the pool, clears acked and raises its retrain request.
-2. The core side sees the request, stops writing FIFO i and issuing reads for link i, waits for its outstanding reads of link i and discards their beats, clears the staging buffer and asks for a flush.
+2. The core side sees ``retrain`` high, stops writing FIFO i and issuing reads for link i, waits for its outstanding reads of link i and discards their beats, clears the staging buffer and asks for a flush.
 3. The FIFO wrapper flushes both sides.
-4. Once the flush is over and ``tx_retrain`` is low, ``lnk_tx`` drops its request and may send.
-5. The core side sees the request low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
+4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and the TX FIFO has been flushed with nothing written since, and then it may send.
+   A flush that came before the retrain also counts, because two retrains close together can reach the core side as one, which then flushes once.
+5. The core side sees ``retrain`` low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
+
+The core-side ``retrain`` is the synchronized retrain request ORed with the flush busy of the TX FIFO, and it is held for 6 core cycles after both have fallen.
+The acked and mark counts from the lnk side (``acked_gray``, ``mark_gray``) are not valid while it is high, and they are not used.
 
 Credits that arrive while ``tx_retrain`` is low are counted from the first cycle, even while steps 2 and 3 are still running, so the far side's advertisement is not lost.
+The link layer must deliver no credit while ``tx_retrain`` is high (*Copy engine integration notes*, section Link layer), because such a credit is dropped (*Design review*, CE-1).
+
+Each side of a FIFO owns one four-phase flush request, raised by its own reset and, on the core side of a TX FIFO, by step 2.
+The other side echoes and acknowledges it, and a request that arrives while a flush is running merges into it.
+After an echo falls, the FIFO stays busy for 15 more cycles, which sets the clock ratio limit in *Copy engine integration notes*, section Clocks.
 
 On the receive side, ``lnk_rx`` returns a credit in any cycle where the FIFO's free entries exceed the credits already given and not used, unless the link is retraining or a cut marker is waiting.
+The free count covers only the 64 entries of the macro, not the show-ahead queue.
 When ``rx_retrain`` rises it forgets the credits given, and if a chunk is open (it tracks the chunk length from the header) it writes a cut marker into the FIFO before any credit is returned.
+Flits that arrive while ``rx_retrain`` is high or a cut marker is waiting are dropped, since the link layer never sends them then.
+While the RX FIFO is flushed it reports no free entry, so credits are held back and the far sender stalls until the flush ends.
 
 Reset of one domain
 -------------------
@@ -267,15 +339,17 @@ A reset of either side of a FIFO flushes it on both sides through the wrapper's 
 
 - ``core_rst_n`` alone clears the queues, resend lists, gather buffers and registers, and abandons all open transfers in both directions.
   The lnk side keeps running.
-  It discards arriving flits and returns their credits, so the far sender's accounting stays correct.
+  It discards arriving flits during the RX FIFO flush and returns their credits when the flush ends, so the far sender's accounting stays correct.
   A TX FIFO flushed in mid-chunk ends that chunk early, and the far side aborts it when the next head flit arrives.
+  Each link then runs steps 2 to 5 of the retrain sequence under `Credits and retrain`_ once, with an empty resend list, and becomes eligible only after them.
   After the release ``rx_check`` clears the whole bitmap and table (256 cycles) before it takes the first header, and headers wait in the FIFOs meanwhile.
   The AXI4 port is reset together with ``core_rst_n``.
 - ``lnk_rst_n`` always comes with a retrain of all four links at both ends.
   The core side keeps its resend lists and resends after the retrain.
   An open receive chunk is aborted by the first head flit after the flush.
-- ``ring_rst_n`` alone stops the ring node.
-  The registers keep their values, and a ring reset has no register effect.
+- ``ring_rst_n`` alone stops the ring node, and the registers keep their values.
+  A RETIRE write that is waiting for ``busy`` is withdrawn and dropped.
+  A write that ``csr_bank`` has already taken still takes effect, without a response.
 - While ``core_rst_n`` is low, seen through a synchronizer in ``ring_clk``, the ring node answers a request for itself at once with status "core in reset".
 
 Throughput and buffers
@@ -308,7 +382,8 @@ The gather ring of ``GATHER_DEPTH`` beats per link is filled in groups of max(1,
 
 - At a depth of two, single-beat groups alternate.
   A beat fills in 4.5 core cycles at link rate, and four links need 0.86 AW, W and B transfers per core cycle in total, so W keeps up.
-  The ring holds 8 flits, which also covers the worst header decision of 5 + 3 cycles without a stall.
+  The ring holds 8 flits, which also covers an uncontended header decision without a stall.
+  A later decision, up to C11 with four headers at once, stalls the pop for a few cycles, and the pop rate recovers them within the chunk (a full chunk arrives over about 74 core cycles and is popped in 66).
 - At a depth of one, the link's only beat must be written before the next flit is popped, which takes about 8 core cycles per beat, or 0.56 flits per ``lnk_clk`` cycle.
   The block still works, but the RX FIFO backs up and the far sender is throttled by credits.
   The throughput target is therefore held only at a depth of two or more.
@@ -516,7 +591,7 @@ All timing is at SS with 5% OCV unless noted.
      - 2 core cycles
      - RTL assertion
    * - Header decision
-     - 5 core cycles without contention
+     - C5 uncontended, C11 with four headers at once
      - RTL assertion
    * - Placed cells
      - about 50,000 planned, 100,000 ceiling
@@ -539,15 +614,15 @@ Each run checks the written data, each header field against its descriptor, and 
    * - ``test=workload``
      - sustained traffic in both directions at once on four links, printing ``FIGURE tx_lnk_cycles_per_chunk`` and ``FIGURE rx_lnk_cycles_per_chunk`` (17 or less), and the activity for power
    * - ``test=retrain``
-     - retrains in mid-chunk on each side, resends and duplicates, a resend after completion, an id reused with both generations and retired after the resend window
+     - retrains in mid-chunk on each side, resends and duplicates, a resend after completion and one that arrives as its transfer completes (CE-5), an id reused with both generations and retired after the resend window
    * - ``test=backtoback``
      - back-to-back headers of one transfer on several links, four chunks of one transfer finishing together
    * - ``test=core_reset``
-     - core reset alone at the sender and at the receiver in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it, retire of the abandoned transfers
+     - core reset alone at the sender and at the receiver in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it, records on the resend lists at the sender reset (CE-2), retire of the abandoned transfers with a chunk of one still open (CE-3), a transfer that completes after the sender reset and is not sent again (CE-4)
    * - ``test=lnk_reset``
      - lnk reset alone with a retrain of all four links at both ends, in mid-traffic
    * - ``test=ring_reset``
-     - ring reset alone in mid-traffic and in mid-packet, an access in the first cycle after it, no register effect
+     - ring reset alone in mid-traffic and in mid-packet, an access in the first cycle after it, registers unchanged except by a write already passed to the register bank
    * - ``test=limits``
      - lengths of 1 and 4096 beats, full queues, minimal link credit, addresses at 0xFE0 of a page, address wrap
    * - ``test=errors``
@@ -555,16 +630,41 @@ Each run checks the written data, each header field against its descriptor, and 
    * - ``test=ring``
      - all registers, unknown addresses, hop counts, retire while busy
 
-Two Murphi models run under ``make model`` and are written before the RTL they cover.
-Both check that each chunk is written once, that each transfer has one completion, sent only after all its data, and that nothing deadlocks.
+The link model of the testbench keeps the retrain order that the link layer must keep (CE-1).
 
-- ``chunk_protocol`` models the messages: two links, two transfers of two chunks, one retrain, credits and the resend list.
+Two Murphi models run under ``make model`` and were written before the RTL they cover.
+Both check the counting rule for chunks under `Receive rules`_, that each transfer has one completion, sent only after all its data, and that nothing deadlocks.
+
+- ``chunk_protocol`` models the messages: two links, generations 0 and 1 of one id sharing their bitmap rows, two chunks each, a retrain, a core reset at the sender, RETIRE, credits and the resend list.
   A message that a state does not expect is an error.
-  It leaves out data values, addresses, AXI4 timing and the congestion weight.
-- ``rx_pipeline`` models ``rx_check`` and ``xfer_track`` cycle by cycle with the bitmap and the table, and only the stalls and bypasses stated here.
-  It leaves out the gather buffers and the AXI4 write channel beyond the order of B responses.
+- ``rx_pipeline`` models ``rx_check`` and ``xfer_track`` cycle by cycle with the bitmap and the table, four links bringing the four chunks of one transfer, and only the stalls and bypasses stated here.
+  It checks the decision bounds given under `Units and pipeline`_.
 
-Each counterexample the models find becomes a testbench case.
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Left out or cut down
+     - States
+     - Time (2 threads)
+   * - ``chunk_protocol``
+     - Chunks of three flits against an RX FIFO of two, a TX FIFO of one flit and a resend list of two records.
+       A flit or credit crosses the link in the step that sends it.
+       Only chunk 0 of transfer 0 can be poisoned, and any eligible link may be chosen.
+       The receiver's core reset, data values, addresses, AXI4 timing and the congestion weight are left out.
+     - 3,881,868
+     - 49 s
+   * - ``rx_pipeline``
+     - Retire, the reset clear, error flags and completion back-pressure are left out, as are the gather buffers and the AXI4 write channel beyond the order of B responses.
+     - 1,397,542
+     - 22 s
+
+Neither model has a liveness property.
+In ``chunk_protocol`` the stuck-state detection stands in for it, since the state graph has no cycle other than the final state.
+In ``rx_pipeline`` a bound of 32 cycles to drain every operation, together with an invariant, replaces it.
+Two paths are never exercised by the models: a head flag in mid-chunk that clears a bit (only the cut marker path clears one), and a data or status flit with no chunk open.
+
+Each counterexample of the models is listed in *Design review* and is a case of the testbench run named beside it in the table above.
 
 Scripts of the project cover the rest:
 
