@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/copy_engine/base/1_synth.v"
+synth = "build/flow/results/asap7/copy_engine/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/copy_engine/base/6_final.odb"
 gds = "build/flow/results/asap7/copy_engine/base/6_final.gds"
 
@@ -30,6 +30,17 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "scan_in"]
+modes = ["func"]
+reason = "scan enable and scan data hold still while the functional clocks run"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

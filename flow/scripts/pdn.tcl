@@ -1,0 +1,57 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# The M7 straps are the block's supply pins
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps sit midway between the reserved bands, which the floorplan left as M7 obstructions
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bands [list]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set bands [lsort -integer -index 0 $bands]
+if {[llength $bands] < 2} {
+  utl::error FLW 921 "power grid: the M7 reservation is missing"
+}
+set band_pitch [expr {([lindex $bands end 0] - [lindex $bands 0 0]) / double([llength $bands] - 1) / $dbu}]
+set free_middle [expr {([lindex $bands 0 1] + [lindex $bands 1 0]) / 2.0 / $dbu}]
+set strap_width 0.544
+set strap_spacing 0.4
+set pair_start [expr {$free_middle - $strap_width - $strap_spacing / 2}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+add_pdn_stripe -grid core_grid -layer M7 -width $strap_width -spacing $strap_spacing \
+  -pitch $band_pitch -offset [expr {$pair_start - $core_left}]
+
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+# Vias at the default cut pitch break the V6 spacing rule
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
+
+# MACRO GRIDS
+# M5 straps over each macro reach its M4 supply rails and meet the M6 straps above
+set macro_masters [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
