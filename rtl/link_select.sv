@@ -77,14 +77,17 @@ module link_select (
 
         mark_count[i] <= ce_pkg::gray_to_binary8(mark_gray[i]);
         // One mark is taken per cycle, and a decay step that meets a mark is skipped
-        mark_new = (mark_seen[i] != mark_count[i]);
+        mark_new = (mark_seen[i] != mark_count[i]) && (init_count == 3'(INIT_CYCLES)) && link_run[i];
         weight_sum = {1'b0, weight[i]} + {1'b0, cfg_mark_weight};
         if (mark_new) begin
           weight[i] <= weight_sum[8] ? 8'hFF : weight_sum[7:0];
         end else if ((decay_count == 4'hF) && (weight[i] != 8'd0)) begin
           weight[i] <= weight[i] - 8'd1;
         end
-        if (init_count != 3'(INIT_CYCLES)) begin
+
+        // The link side restarts its mark count at a link reset, so the baseline is taken
+        // again while the link is stopped rather than counting the jump as marks.
+        if ((init_count != 3'(INIT_CYCLES)) || !link_run[i]) begin
           mark_seen[i] <= mark_count[i];
         end else if (mark_new) begin
           mark_seen[i] <= mark_seen[i] + 8'd1;

@@ -139,7 +139,7 @@ module tx_path (
     .sel_ready(sel_ready),
     .grant(grant),
     .grant_end(grant_end),
-    .link_run(~link_stop),
+    .link_run(~link_stop & ~lnk_retrain),
     .list_full(list_full),
     .tx_room(tx_room),
     .acked(acked),

@@ -274,12 +274,25 @@ module wr_issue (
   logic w_clock;
   logic [1:0] w_link;
   logic [2:0] jobs_addressed;   // jobs whose AW is on the port or accepted
+  logic w_pop;
+  logic w_to_port;
+  logic w_from_skid;
+  logic w_port_load;
+  logic w_skid_valid;
+  logic w_skid_last;
+  logic w_skid_clock;
+  logic [255:0] w_skid_data;
 
   // A burst's data starts no earlier than its address reaches the port, because a write
-  // slave may refuse data ahead of the address. Bursts and jobs are queued in step, so with
-  // no job addressed the AW loaded now belongs to the head job.
+  // slave may refuse data ahead of the address. A beat leaves its gather ring on registered
+  // state alone, and a skid entry behind the port register takes it when the port is held,
+  // so axi_wready and axi_awready stop at the output stage instead of reaching the gathers.
   assign w_link = job_link[job_head];
-  assign w_load = (job_count != 3'd0) & ((jobs_addressed != 3'd0) | aw_load) & (!axi_wvalid | axi_wready);
+  assign w_load = (job_count != 3'd0) & (jobs_addressed != 3'd0) & !w_skid_valid;
+  assign w_pop = axi_wvalid & axi_wready;
+  assign w_to_port = w_load & (!axi_wvalid | w_pop);
+  assign w_from_skid = w_skid_valid & w_pop;
+  assign w_port_load = w_to_port | w_from_skid;
   assign w_burst_end = (w_beat == job_pair[job_head]);
 
   always_comb begin
@@ -303,6 +316,8 @@ module wr_issue (
       w_beat <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
+      w_skid_valid <= 1'b0;
+      w_skid_last <= 1'b0;
     end else begin
       if (push) begin
         job_tail <= (job_tail == 3'(JOBS - 1)) ? 3'd0 : job_tail + 3'd1;
@@ -317,26 +332,44 @@ module wr_issue (
 
       if (w_load) begin
         w_beat <= !w_burst_end;
-        axi_wlast <= w_burst_end;
       end
 
-      if (w_load) begin
+      if (w_port_load) begin
         axi_wvalid <= 1'b1;
-      end else if (axi_wready) begin
+        axi_wlast <= w_from_skid ? w_skid_last : w_burst_end;
+      end else if (w_pop) begin
         axi_wvalid <= 1'b0;
+      end
+
+      if (w_load & !w_to_port) begin
+        w_skid_valid <= 1'b1;
+        w_skid_last <= w_burst_end;
+      end else if (w_from_skid) begin
+        w_skid_valid <= 1'b0;
       end
     end
   end
 
   clock_gate u_w_gate (
     .clk(clk),
-    .enable(w_load),
+    .enable(w_port_load),
     .test_en(scan_en),
     .gclk(w_clock)
   );
 
+  clock_gate u_w_skid_gate (
+    .clk(clk),
+    .enable(w_load & !w_to_port),
+    .test_en(scan_en),
+    .gclk(w_skid_clock)
+  );
+
+  always_ff @(posedge w_skid_clock) begin
+    w_skid_data <= beat_data[w_link];
+  end
+
   always_ff @(posedge w_clock) begin
-    axi_wdata <= beat_data[w_link];
+    axi_wdata <= w_from_skid ? w_skid_data : beat_data[w_link];
   end
 
   assign axi_wstrb = '1;
