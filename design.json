@@ -94,7 +94,10 @@
       "+test=ring_reset",
       "+test=limits",
       "+test=errors",
-      "+test=ring"
+      "+test=ring",
+      "+test=select",
+      "+test=reset_cases",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -206,10 +206,12 @@ class Receiver:
     bitmap: list = field(default_factory=lambda: [0] * 256)
     table: list = field(default_factory=lambda: [TableRow() for _ in range(128)])
     completions: list = field(default_factory=list)
+    open_chunks: dict = field(default_factory=dict)    # link: header of the accepted chunk still arriving
 
     def reset(self):
         self.bitmap = [0] * 256
         self.table = [TableRow() for _ in range(128)]
+        self.open_chunks = {}
 
     def bit(self, header):
         return self.bitmap[header.bitmap_row] >> header.bitmap_bit & 1
@@ -235,6 +237,21 @@ class Receiver:
         header = decode_header(word)
         self.bitmap[header.bitmap_row] &= ~(1 << header.bitmap_bit)
 
+    def head_flit(self, link, word):
+        """A head flit on a link ends the chunk open there; returns the decision, or None for a cut marker."""
+        if link in self.open_chunks:
+            self.abort(self.open_chunks.pop(link))
+        if decode_header(word).cut:
+            return None
+        accepted = self.header(word)
+        if accepted:
+            self.open_chunks[link] = word
+        return accepted
+
+    def status_flit(self, link, poison, write_error=False):
+        """The last flit of the open chunk on a link, with its write responses in."""
+        return self.chunk_written(self.open_chunks.pop(link), poison, write_error)
+
     def chunk_written(self, word, poison, write_error):
         """Count a chunk whose status flit and write responses are in; returns a completion word or None."""
         header = decode_header(word)
@@ -257,3 +274,6 @@ class Receiver:
         self.table[generation << 6 | transfer_id] = TableRow()
         for quarter in range(4):
             self.bitmap[transfer_id << 2 | quarter] = 0
+        for link, word in list(self.open_chunks.items()):
+            if decode_header(word).row == generation << 6 | transfer_id:
+                del self.open_chunks[link]

@@ -86,6 +86,32 @@ def test_generations_and_retire():
     assert receiver.completions == [completion_word(9, 0, False, False, 1), completion_word(9, 1, False, True, 1)]
 
 
+def test_retire_closes_a_chunk_left_open():
+    receiver = Receiver()
+    descriptor = sample(beats=32)
+    first, second = [header_word(descriptor, part) for part in chunks(descriptor)]
+    assert receiver.head_flit(0, first)
+    receiver.retire(9, 1)
+    assert receiver.head_flit(1, first)
+    assert receiver.status_flit(1, poison=False) is None
+    assert receiver.head_flit(0, first) is False
+    assert receiver.table[descriptor.row].count == 1
+    assert receiver.head_flit(0, second)
+    assert receiver.status_flit(0, poison=False) == completion_word(9, 1, False, False, 2)
+    assert len(receiver.completions) == 1
+
+
+def test_copy_after_the_last_count_is_dropped():
+    receiver = Receiver()
+    descriptor = sample(beats=16)
+    word = header_word(descriptor, chunks(descriptor)[0])
+    assert receiver.head_flit(0, word)
+    assert receiver.status_flit(0, poison=False) is not None
+    assert receiver.head_flit(1, word) is False
+    assert receiver.head_flit(1, word | 1 << 63) is None
+    assert receiver.table[descriptor.row].state == DONE
+
+
 def test_table_row_encoding():
     row = TableRow(state=OPEN, count=256, last_index=255, last_known=True, read_error=True, write_error=False)
     assert row.encode() == 1 | 256 << 2 | 255 << 11 | 1 << 19 | 1 << 20
@@ -99,7 +125,7 @@ def test_completion_flags_from_error_ranges():
 
 
 @pytest.mark.parametrize("name", ["workload", "retrain", "backtoback", "core_reset", "lnk_reset", "ring_reset",
-                                  "limits", "errors", "ring"])
+                                  "limits", "errors", "ring", "select", "reset_cases", "scan_clock"])
 def test_case_files_match_model(name):
     descriptors = [Descriptor.decode(word & (1 << 128) - 1) for word in hex_words(CASES / f"{name}_descriptors.hex")]
     expected = [header_word(descriptor, part) for descriptor in descriptors for part in chunks(descriptor)]

@@ -6,24 +6,35 @@ module copy_engine_tb;
   localparam logic [1:0] SINGLE = 2'd2;
 
   // CLOCKS AND RESETS
-  real  core_period = 0.888;
-  logic core_clk = 0;
-  logic lnk_clk = 0;
-  logic ring_clk = 0;
-  logic scan_clk = 0;
-  logic core_rst_n = 0;
-  logic lnk_rst_n = 0;
-  logic ring_rst_n = 0;
+  // The scan clock run holds every functional clock pin low, so the engine and the bench run on scan_clk alone.
+  string test = test_name();
+  logic  scan_clocked = 0;
+  real   core_period = 0.888;
+  logic  core_tick = 0;
+  logic  lnk_tick = 0;
+  logic  ring_tick = 0;
+  logic  scan_clk = 0;
+  logic  core_clk;
+  logic  lnk_clk;
+  logic  ring_clk;
+  logic  core_rst_n = 0;
+  logic  lnk_rst_n = 0;
+  logic  ring_rst_n = 0;
 
   initial begin
+    scan_clocked = test == "scan_clock";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.888;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_tick = ~core_tick;
   end
 
-  always #0.5 lnk_clk = ~lnk_clk;
-  always #5 ring_clk = ~ring_clk;
+  always #0.5 lnk_tick = ~lnk_tick;
+  always #5 ring_tick = ~ring_tick;
   always #5 scan_clk = ~scan_clk;
+
+  assign core_clk = scan_clocked ? scan_clk : core_tick;
+  assign lnk_clk = scan_clocked ? scan_clk : lnk_tick;
+  assign ring_clk = scan_clocked ? scan_clk : ring_tick;
 
   // ENGINE PORTS
   logic [3:0]   tx_valid;
@@ -84,9 +95,9 @@ module copy_engine_tb;
   logic [15:0]  scan_out;
 
   copy_engine dut (
-    .core_clk        (core_clk),
-    .lnk_clk         (lnk_clk),
-    .ring_clk        (ring_clk),
+    .core_clk        (scan_clocked ? 1'b0 : core_tick),
+    .lnk_clk         (scan_clocked ? 1'b0 : lnk_tick),
+    .ring_clk        (scan_clocked ? 1'b0 : ring_tick),
     .scan_clk        (scan_clk),
     .core_rst_n      (core_rst_n),
     .lnk_rst_n       (lnk_rst_n),
@@ -176,13 +187,12 @@ module copy_engine_tb;
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (scan_clocked),
     .scan_in         (16'd0),
     .scan_out        (scan_out)
   );
 
   // FAULT WINDOWS
-  string       test = test_name();
   logic [39:0] fault_file [6];
   logic [39:0] poison_low [2];
   logic [39:0] poison_high [2];
@@ -263,9 +273,11 @@ module copy_engine_tb;
   int          reserve [4] = '{default: 0};
   logic        inject_valid [4] = '{default: 0};
   logic        inject_head [4] = '{default: 0};
+  logic        inject_last [4] = '{default: 0};
   logic [63:0] inject_flit [4] = '{default: '0};
   int          injected_chunks [4];
   int          replays_requested [4] = '{default: 0};
+  logic        credit_audit = 0;
 
   for (genvar i = 0; i < 4; i++) begin : link
     link_partner #(.LINK(i)) partner (
@@ -289,7 +301,9 @@ module copy_engine_tb;
       .reserve         (reserve[i]),
       .inject_valid    (inject_valid[i]),
       .inject_head     (inject_head[i]),
+      .inject_last     (inject_last[i]),
       .inject_flit     (inject_flit[i]),
+      .audit           (credit_audit),
       .injected_chunks (injected_chunks[i])
     );
   end
@@ -493,12 +507,20 @@ module copy_engine_tb;
   endtask
 
   // COUNTER CHECK
+  task automatic audit_credits();
+    @(negedge lnk_clk);
+    credit_audit <= 1;
+    repeat (2) @(negedge lnk_clk);
+    credit_audit <= 0;
+  endtask
+
   task automatic check_counters(bit exact, int completions);
     int          distinct = 0;
     logic [31:0] accepted;
     logic [31:0] dropped;
     logic [31:0] value;
 
+    audit_credits();
     for (int k = 0; k < sb.descriptor_count; k++)
       if (sb.accepted[k] && !sb.abandoned[k])
         distinct += chunk_total(descriptor_beats(sb.descriptor_file[k][127:0]));
@@ -521,26 +543,33 @@ module copy_engine_tb;
   endtask
 
   // CHUNK REPLAY
-  task automatic replay(int link, int index, int chunk);
+  // A copy cut short stops after its first data flits, with no status flit.
+  task automatic replay(int link, int index, int chunk, int data_flits = -1);
     logic [127:0] entry = sb.descriptor_file[index][127:0];
     logic [34:0]  source = descriptor_source(entry) + 35'(16 * chunk);
+    int           total = data_flits < 0 ? 4 * chunk_beats(entry, chunk) : data_flits;
 
     replays_requested[link]++;
     @(negedge lnk_clk);
     inject_valid[link] <= 1;
     inject_head[link] <= 1;
+    inject_last[link] <= total == 0;
     inject_flit[link] <= sb.header_file[sb.first_header[index] + chunk];
-    for (int b = 0; b < chunk_beats(entry, chunk); b++)
-      for (int j = 0; j < 4; j++) begin
-        logic [255:0] data = beat_pattern(source + 35'(b));
-        @(negedge lnk_clk);
-        inject_head[link] <= 0;
-        inject_flit[link] <= data[64*j +: 64];
-      end
-    @(negedge lnk_clk);
-    inject_flit[link] <= {63'd0, chunk_poison(entry, chunk, poison_low, poison_high)};
+    for (int f = 0; f < total; f++) begin
+      logic [255:0] data = beat_pattern(source + 35'(f / 4));
+      @(negedge lnk_clk);
+      inject_head[link] <= 0;
+      inject_last[link] <= data_flits >= 0 && f == total - 1;
+      inject_flit[link] <= data[64*(f%4) +: 64];
+    end
+    if (data_flits < 0) begin
+      @(negedge lnk_clk);
+      inject_last[link] <= 1;
+      inject_flit[link] <= {63'd0, chunk_poison(entry, chunk, poison_low, poison_high)};
+    end
     @(negedge lnk_clk);
     inject_valid[link] <= 0;
+    inject_last[link] <= 0;
   endtask
 
   task automatic wait_replays();
@@ -888,9 +917,16 @@ module copy_engine_tb;
   task automatic run_errors();
     read_stall = 1;
 
+    // The clearing write is the last ring access before the ring reset, so a repeat of it would show.
+    ring_write(REG_STATUS, 32'h3);
     submit(0, sb.descriptor_count - 1);
     wait_quiet();
-    ring_expect(REG_STATUS, 32'h3, "STATUS after read and write errors");
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (5) @(negedge ring_clk);
+    ring_rst_n <= 1;
+    repeat (4) @(negedge ring_clk);
+    ring_expect(REG_STATUS, 32'h3, "STATUS after read and write errors and a ring reset");
     ring_write(REG_STATUS, 32'h1);
     ring_expect(REG_STATUS, 32'h2, "STATUS after clearing bit 0");
     ring_write(REG_STATUS, 32'h2);
@@ -956,6 +992,305 @@ module copy_engine_tb;
     check_counters(1, sb.completed_count);
   endtask
 
+  // Spaced single chunks see equal credit views, so each goes to the first link after the last winner that
+  // carries no congestion weight. On an idle engine the pipeline to the first read has a fixed length, give or
+  // take the two-cycle slot of the descriptor read.
+  int first_latency = -1;
+
+  task automatic send_alone(int index, output int link);
+    submit(index, index);
+    wait_sent(index, 0, link);
+    while (sb.open_transfers != 0)
+      @(posedge core_clk);
+    repeat (150) @(posedge lnk_clk);
+  endtask
+
+  task automatic expect_rotation(int first, int last, int weighted, inout int previous);
+    for (int k = first; k <= last; k++) begin
+      int link;
+      int latency;
+      int expected = (previous + 1) % 4;
+      if (expected == weighted)
+        expected = (expected + 1) % 4;
+      send_alone(k, link);
+      if (previous < 0)
+        expected = link;
+      latency = int'((sb.first_read_time[k] - sb.taken_time[k]) / core_period);
+      if (first_latency < 0)
+        first_latency = latency;
+      else if (latency < first_latency - 1 || latency > first_latency + 1)
+        fail($sformatf("first read of descriptor %0d came %0d core cycles after it was taken, %0d for the first alone",
+                       k, latency, first_latency));
+      if (link != expected)
+        fail($sformatf("descriptor %0d went to link %0d after a choice of link %0d, link %0d expected", k, link,
+                       previous, expected));
+      previous = link;
+    end
+  endtask
+
+  task automatic lnk_reset_idle();
+    @(negedge lnk_clk);
+    lnk_rst_n <= 0;
+    repeat (8) @(negedge lnk_clk);
+    retrain <= '1;
+    repeat (42) @(negedge lnk_clk);
+    lnk_rst_n <= 1;
+    repeat (8) @(negedge lnk_clk);
+    retrain <= '0;
+  endtask
+
+  task automatic run_select();
+    int      observed [$];
+    int      expected [$];
+    int      queue_of_slot [30];
+    int      previous = 0;
+    int      first_sends [4];
+    longint  start;
+    longint  base;
+    bit      matched = 0;
+
+    // queue service order
+    // Links 1 to 3 get no credit and fill their resend lists, so once link 0 runs, every later chunk takes link 0
+    // in the order of the scheduler.
+    submit(0, 19);
+    #1000;
+    submit(20, 29);
+    #300;
+    credit_mode[0] = PASS;
+    for (int k = 20; k < 30; k++)
+      while (sb.sent_link[k][0] < 0)
+        @(posedge lnk_clk);
+    #500;
+    credit_mode = '{default: PASS};
+    wait_quiet();
+    foreach (sb.first_descriptor[n])
+      if (sb.first_link[n] == 0 && sb.first_descriptor[n] < 30)
+        observed.push_back(sb.first_descriptor[n]);
+    while (observed.size() != 0 && observed[0] < 20)
+      void'(observed.pop_front());
+    for (int k = 0; k < 30; k++)
+      queue_of_slot[k] = int'(queue_of(k));
+    for (int held = 0; held <= 20 && !matched; held++) begin
+      int last = 7;
+      bit served [30] = '{default: 0};
+      for (int k = 0; k < held; k++)
+        served[k] = 1;
+      expected.delete();
+      for (int n = 0; n < 30 - held; n++) begin
+        int pick = -1;
+        for (int step = 1; step <= 8 && pick < 0; step++)
+          for (int k = 0; k < 30 && pick < 0; k++)
+            if (!served[k] && queue_of_slot[k] == (last + step) % 8)
+              pick = k;
+        served[pick] = 1;
+        last = queue_of_slot[pick];
+        expected.push_back(pick);
+      end
+      matched = observed == expected;
+    end
+    if (!matched) begin
+      fail("descriptors of queues 0 to 7 left in an order that no round robin gives");
+      foreach (observed[n])
+        $display("link 0 chunk %0d: descriptor %0d of queue %0d", n, observed[n], queue_of_slot[observed[n]]);
+    end
+
+    // equal credit
+    expect_rotation(30, 37, -1, previous);
+
+    // marks counted before an lnk reset add no weight after it
+    marking[3] = 1;
+    repeat (40) @(posedge lnk_clk);
+    marking[3] = 0;
+    repeat (1000) @(posedge core_clk);
+    lnk_reset_idle();
+    repeat (200) @(posedge lnk_clk);
+    expect_rotation(38, 45, -1, previous);
+
+    // every slot of every resend list, resent after a retrain
+    credit_mode = '{default: HOLD};
+    first_sends = sb.tx_first;
+    submit(46, 61);
+    for (int k = 46; k <= 61; k++)
+      while (sb.sent_link[k][0] < 0)
+        @(posedge lnk_clk);
+    #300;
+    for (int i = 0; i < 4; i++)
+      if (sb.tx_first[i] - first_sends[i] != 4)
+        fail($sformatf("link %0d took %0d of 16 short chunks with its credits held, 4 expected", i,
+                       sb.tx_first[i] - first_sends[i]));
+    fork
+      pulse_retrain(0, 60);
+      pulse_retrain(1, 60);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 60);
+    join
+    credit_mode = '{default: PASS};
+    wait_quiet();
+
+    // equal resends leave equal credit, then marks on link 2
+    previous = -1;
+    expect_rotation(62, 69, -1, previous);
+    ring_write(REG_MARK_WEIGHT, 32'hFF);
+    marking[2] = 1;
+    repeat (100) @(posedge lnk_clk);
+    expect_rotation(70, 73, 2, previous);
+    marking[2] = 0;
+    ring_write(REG_MARK_WEIGHT, 32'h8);
+
+    // long traffic, then a retrain of idle links resends nothing
+    submit(74, 77);
+    wait_quiet();
+    fork
+      pulse_retrain(0, 60);
+      pulse_retrain(1, 60);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 60);
+    join
+    repeat (300) @(posedge lnk_clk);
+
+    // full rate after a retrain in mid-traffic
+    base = sb.tx_chunks_done;
+    submit(78, 81);
+    while (sb.tx_chunks_done < base + 60)
+      @(posedge lnk_clk);
+    fork
+      pulse_retrain(0, 60);
+      pulse_retrain(1, 60);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 60);
+    join
+    repeat (150) @(posedge lnk_clk);
+    base = sb.tx_chunks_done;
+    start = 0;
+    while (sb.tx_chunks_done < base + 80) begin
+      @(posedge lnk_clk);
+      start++;
+    end
+    $display("%0.2f lnk_clk cycles per chunk after a retrain", real'(start) / 80.0);
+    if (start > 17 * 80)
+      fail($sformatf("%0.2f lnk_clk cycles per chunk after a retrain, at most 17 allowed", real'(start) / 80.0));
+    wait_quiet();
+    check_counters(0, sb.completed_count);
+  endtask
+
+  task automatic core_reset_pulse();
+    @(negedge core_clk);
+    core_rst_n <= 0;
+    #50;
+    @(negedge core_clk);
+    core_rst_n <= 1;
+    repeat (300) @(posedge core_clk);
+  endtask
+
+  task automatic retire_abandoned(int first, int last);
+    #2000;
+    for (int k = first; k <= last; k++)
+      if (sb.abandoned[k] && !sb.completed[k]) begin
+        retire(int'(sb.descriptor_file[k][91:86]), int'(sb.descriptor_file[k][92]));
+        sb.forget_transfer(k);
+        submit(k, k);
+      end
+  endtask
+
+  task automatic run_reset_cases();
+    int          link = -1;
+    int          written;
+    int          sent;
+    int          completions_before;
+    logic [31:0] accepted_before;
+    logic [31:0] dropped_before;
+
+    reserve = '{default: 16};
+
+    // chunk left open by the sender's reset, its id retired and used again, then a head flit on the first link
+    sb.expect_received(5);
+    replay(0, 5, 0, 3);
+    wait_replays();
+    #2000;
+    retire(5, 0);
+    replay(1, 5, 0);
+    wait_replays();
+    repeat (200) @(posedge core_clk);
+    ring_read(REG_RX_DROPPED, dropped_before);
+    written = sb.beats_written;
+    replay(0, 5, 0);
+    wait_replays();
+    repeat (200) @(posedge core_clk);
+    ring_expect(REG_RX_DROPPED, dropped_before + 1, "RX_DROPPED after a copy of a chunk of the new use");
+    if (sb.beats_written != written)
+      fail($sformatf("%0d beats written for a copy that the new use had already taken", sb.beats_written - written));
+    if (sb.completed[5])
+      fail("completion of descriptor 5 before its last chunk arrived");
+    replay(2, 5, 1);
+    wait_replays();
+    wait_quiet();
+
+    // copies of a finished chunk, arriving around its last write response
+    ring_read(REG_RX_ACCEPTED, accepted_before);
+    ring_read(REG_RX_DROPPED, dropped_before);
+    for (int t = 0; t < 24; t++) begin
+      sb.expect_received(6 + t);
+      fork
+        replay(t % 4, 6 + t, 0);
+        begin
+          repeat (82 + t) @(negedge lnk_clk);
+          replay((t + 1) % 4, 6 + t, 0);
+        end
+      join
+      wait_replays();
+      while (sb.open_transfers != 0)
+        @(posedge core_clk);
+      $display("late copy of descriptor %0d: header at the pins %0.0f core cycles after the last write response",
+               6 + t, (sb.rx_header_time[(t + 1) % 4] - sb.last_response[6 + t]) / core_period);
+    end
+    repeat (200) @(posedge core_clk);
+    ring_expect(REG_RX_ACCEPTED, accepted_before + 24, "RX_ACCEPTED after 24 late copies");
+    ring_expect(REG_RX_DROPPED, dropped_before + 24, "RX_DROPPED after 24 late copies");
+    reserve = '{default: 0};
+
+    // sender reset in mid-chunk with credits out, then a retrain of that link before the new credits return
+    submit(0, 3);
+    while (link < 0) begin
+      @(posedge lnk_clk);
+      for (int i = 0; i < 4; i++)
+        if (link < 0 && sb.tx_chunks_done >= 4 && sb.tx_open[i] && sb.tx_position[i] >= 10)
+          link = i;
+    end
+    core_reset_pulse();
+    credit_mode[link] = HOLD;
+    sent = sb.tx_first[link];
+    retire_abandoned(0, 3);
+    for (int n = 0; n < 3000 && sb.tx_first[link] == sent; n++)
+      @(posedge lnk_clk);
+    repeat (20) @(posedge lnk_clk);
+    pulse_retrain(link, 60);
+    credit_mode[link] = PASS;
+    wait_quiet();
+
+    // sender reset just after the last flit of a transfer left
+    submit(4, 4);
+    wait_sent(4, 0, link);
+    while (sb.tx_open[link])
+      @(posedge lnk_clk);
+    core_reset_pulse();
+    completions_before = sb.completed_count;
+    retire_abandoned(4, 4);
+    wait_quiet();
+    if (!sb.completed[4])
+      fail("descriptor 4 never completed after the sender's reset");
+    ring_expect(REG_COMPLETIONS, sb.completed_count - completions_before, "COMPLETIONS after the last reset");
+    audit_credits();
+  endtask
+
+  task automatic run_scan_clock();
+    submit(0, 1);
+    wait_quiet();
+    ring_expect(REG_ID, 32'hCE00_0002, "ID on scan_clk");
+    ring_write(REG_MARK_WEIGHT, 32'h21);
+    ring_expect(REG_MARK_WEIGHT, 32'h21, "MARK_WEIGHT on scan_clk");
+    check_counters(1, sb.completed_count);
+  endtask
+
   // VERDICT
   task automatic conclude();
     $display("test %s: %0d descriptors taken, %0d completions, %0d chunks sent, %0d sent again, %0d headers received, %0d copies cut, %0d replays, %0d beats written",
@@ -1007,7 +1342,7 @@ module copy_engine_tb;
 
   // SEQUENCE
   initial begin
-    if (test == "limits")
+    if (test == "limits" || test == "select")
       credit_mode = '{default: HOLD};
     #60;
     @(negedge ring_clk);
@@ -1030,6 +1365,9 @@ module copy_engine_tb;
       "limits":     run_limits();
       "errors":     run_errors();
       "ring":       run_ring();
+      "select":     run_select();
+      "reset_cases": run_reset_cases();
+      "scan_clock": run_scan_clock();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

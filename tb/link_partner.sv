@@ -25,7 +25,9 @@ module link_partner #(
   input  int          reserve,           // credits kept back for replays
   input  logic        inject_valid,
   input  logic        inject_head,
+  input  logic        inject_last,       // last flit of an injected chunk, which may be cut short
   input  logic [63:0] inject_flit,
+  input  logic        audit,             // rising edge: the link is idle and must hold 64 credits each way
   output int          injected_chunks
 );
   import copy_engine_tb_pkg::*;
@@ -52,6 +54,8 @@ module link_partner #(
   flit_t  wire_flits [$];
   longint wire_credits [$];
   flit_t  replay [$];
+  int     replay_lengths [$];
+  int     replay_queued = 0;
   longint cycle = 0;
   int     bank = 0;               // credits off the wire, not yet passed on
   int     borrowed = 0;           // credits taken for replays
@@ -66,10 +70,12 @@ module link_partner #(
   int     mark_phase = 0;
   int     injected_count = 0;
   record_t records [$];           // chunks on the wire not known to be credited, in order sent
+  bit     credited_headers [logic [63:0]];   // chunks credited long ago, never to be resent
   int     resends_due = 0;        // records at the head still to be resent
   int     sending = -1;           // record of the chunk being sent
   int     sending_left = 0;
   bit     was_quiet = 1;
+  bit     audit_seen = 0;
 
   logic        next_valid = 0;
   logic        next_head = 0;
@@ -104,13 +110,14 @@ module link_partner #(
     next_credit = 0;
     if (forget) begin
       records.delete();
+      credited_headers.delete();
       resends_due = 0;
       sending = -1;
     end
 
     if (quiet && !was_quiet) begin
       while (records.size() != 0 && records[0].credited != 0 && cycle - records[0].credited > CREDIT_MARGIN)
-        void'(records.pop_front());
+        credited_headers[records.pop_front().header] = 1;
       foreach (records[n]) begin
         records[n].optional = records[n].credited != 0;
         records[n].end_flit = 0;
@@ -125,6 +132,8 @@ module link_partner #(
       wire_flits.delete();
       wire_credits.delete();
       replay.delete();
+      replay_lengths.delete();
+      replay_queued = 0;
       bank = 0;
       borrowed = 0;
       stream_left = 0;
@@ -151,12 +160,16 @@ module link_partner #(
         automatic int position = -1;
         while (resends_due != 0 && records[records.size() - resends_due].optional &&
                records[records.size() - resends_due].header != tx_flit) begin
+          credited_headers[records[records.size() - resends_due].header] = 1;
           records.delete(records.size() - resends_due);
           resends_due--;
         end
         foreach (records[n])
           if (records[n].header == tx_flit)
             position = n;
+        if (position < 0 && credited_headers.exists(tx_flit))
+          fail($sformatf("link %0d: header %h resent although its chunk was credited long before the retrain", LINK,
+                         tx_flit));
         if (resends_due != 0 && position != records.size() - resends_due)
           fail($sformatf("link %0d: header %h sent while %h was due for resending", LINK, tx_flit,
                          records[records.size() - resends_due].header));
@@ -182,7 +195,7 @@ module link_partner #(
           records[n].credited = cycle;
       while (resends_due == 0 && records.size() != 0 && records[0].credited != 0 && sending != 0 &&
              cycle - records[0].credited > CREDIT_MARGIN) begin
-        void'(records.pop_front());
+        credited_headers[records.pop_front().header] = 1;
         if (sending > 0)
           sending--;
       end
@@ -207,6 +220,11 @@ module link_partner #(
         flit.flit = inject_flit;
         flit.due = 0;
         replay.push_back(flit);
+        replay_queued++;
+        if (inject_last) begin
+          replay_lengths.push_back(replay_queued);
+          replay_queued = 0;
+        end
       end
       if (replay_left > 0 || borrowed < reserve || (replay.size() != 0 && borrowed == 0)) begin
         borrowed += bank;
@@ -217,9 +235,8 @@ module link_partner #(
       end
 
       // wire output, replays only between chunks
-      if (replay_left == 0 && stream_left == 0 && borrowed > 0 && replay.size() != 0 &&
-          replay.size() >= chunk_flits(replay[0].flit))
-        replay_left = chunk_flits(replay[0].flit);
+      if (replay_left == 0 && stream_left == 0 && borrowed > 0 && replay_lengths.size() != 0)
+        replay_left = replay_lengths.pop_front();
       if (replay_left > 0) begin
         if (borrowed > 0) begin
           flit = replay.pop_front();
@@ -254,10 +271,18 @@ module link_partner #(
       end
     end
 
+    // idle link, every receive credit given out
+    if (audit && !audit_seen && !quiet && wire_flits.size() == 0 && credits_given - flits_delivered != 64)
+      fail($sformatf("link %0d: engine gives %0d receive credits on an idle link, 64 expected", LINK,
+                     credits_given - flits_delivered));
+    audit_seen = audit;
+
     next_retrain = retrain;
   end
 
   // OUTPUTS AT THE FALLING EDGE
+  // Both directions leave retrain on the same edge, so the receiver never advertises credits before the sender
+  // counts them.
   always @(negedge clk) begin
     rx_valid <= next_valid;
     rx_head <= next_head;

@@ -52,11 +52,15 @@ module scoreboard (
   bit           accepted [MAX_DESCRIPTORS] = '{default: 0};
   bit           completed [MAX_DESCRIPTORS] = '{default: 0};
   bit           abandoned [MAX_DESCRIPTORS] = '{default: 0};
+  bit           received_only [MAX_DESCRIPTORS] = '{default: 0};   // chunks come from the link partner alone
   int           sent_link [MAX_DESCRIPTORS][256];
   int           sent_epoch [MAX_DESCRIPTORS][256];
   int           cuts [MAX_DESCRIPTORS][256];
   int           writes [logic [34:0]];
   int           pending [logic [34:0]];
+  realtime      last_response [MAX_DESCRIPTORS];
+  realtime      taken_time [MAX_DESCRIPTORS];
+  realtime      first_read_time [MAX_DESCRIPTORS] = '{default: 0};
 
   // COUNTS FOR THE TEST
   int           accepted_count = 0;
@@ -64,6 +68,8 @@ module scoreboard (
   int           open_transfers = 0;
   int           queue_accepted [8] = '{default: 0};
   int           tx_first [4] = '{default: 0};
+  int           first_link [$];          // link and descriptor of every first send, in order
+  int           first_descriptor [$];
   int           tx_repeat [4] = '{default: 0};
   int           epoch [4] = '{default: 0};
   int           tx_chunks_done = 0;
@@ -83,6 +89,7 @@ module scoreboard (
   int           rx_chunk [4] = '{default: 0};
   int           rx_left [4] = '{default: 0};
   int           rx_recent [4][$];
+  realtime      rx_header_time [4];
   logic [3:0]   tx_retrain_seen = '0;
   logic         lnk_rst_seen = 0;
   logic         flush_seen = 0;
@@ -111,6 +118,27 @@ module scoreboard (
         return k;
     end
     return -1;
+  endfunction
+
+  // TRANSFERS THE TEST OPENS
+  function automatic void expect_received(int index);
+    accepted[index] = 1;
+    received_only[index] = 1;
+    accepted_count++;
+    open_transfers++;
+    active[descriptor_row(descriptor(index))] = index;
+  endfunction
+
+  // A transfer abandoned by a core reset is submitted again as new, after its row was retired.
+  function automatic void forget_transfer(int index);
+    for (int b = 0; b < descriptor_beats(descriptor(index)); b++)
+      writes.delete(descriptor_destination(descriptor(index)) + 35'(b));
+    for (int c = 0; c < 256; c++) begin
+      sent_link[index][c] = -1;
+      cuts[index][c] = 0;
+    end
+    accepted[index] = 0;
+    abandoned[index] = 0;
   endfunction
 
   // LOAD
@@ -169,6 +197,8 @@ module scoreboard (
         accepted_count++;
         open_transfers++;
         queue_accepted[dsc_queue]++;
+        taken_time[index] = $realtime;
+        first_read_time[index] = 0;
         active[descriptor_row(dsc_data)] = index;
       end
     end
@@ -184,6 +214,8 @@ module scoreboard (
         automatic int position = offset % 16;
         automatic bit page_end = read_address[11:5] == 7'h7F;
         automatic bit page_start = read_address[11:5] == 7'h00;
+        if (first_read_time[index] == 0)
+          first_read_time[index] = $realtime;
         if (!(position % 2 == 0 && read_length == 8'd1 && position + 1 < beats && !page_end) &&
             !(position % 2 == 0 && read_length == 8'd0 && (position == beats - 1 || page_end)) &&
             !(position % 2 == 1 && read_length == 8'd0 && page_start))
@@ -213,6 +245,8 @@ module scoreboard (
       end
     end
 
+    if (response_seen && core_rst_n && find_by_destination(response_address[39:5]) >= 0)
+      last_response[find_by_destination(response_address[39:5])] = $realtime;
     if (response_seen && core_rst_n)
       for (int b = 0; b < response_beats; b++) begin
         automatic logic [34:0] beat = response_address[39:5] + 35'(b);
@@ -259,7 +293,7 @@ module scoreboard (
       for (int k = 0; k < descriptor_count; k++) begin
         if (accepted[k] && !abandoned[k] && !completed[k])
           fail($sformatf("descriptor %0d never completed", k));
-        if (accepted[k] && !abandoned[k])
+        if (accepted[k] && !abandoned[k] && !received_only[k])
           for (int c = 0; c < chunk_total(descriptor_beats(descriptor(k))); c++)
             if (sent_link[k][c] < 0)
               fail($sformatf("chunk %0d of descriptor %0d never sent", c, k));
@@ -302,6 +336,8 @@ module scoreboard (
             sent_link[index][chunk] = i;
             sent_epoch[index][chunk] = epoch[i];
             tx_first[i]++;
+            first_link.push_back(i);
+            first_descriptor.push_back(index);
           end else begin
             tx_repeat[i]++;
             if (!abandoned[index] && sent_link[index][chunk] != i)
@@ -361,6 +397,7 @@ module scoreboard (
         end
         rx_open[i] = 0;
         rx_headers++;
+        rx_header_time[i] = $realtime;
         if (index < 0)
           fail($sformatf("link %0d: bench delivered header %h of no descriptor", i, rx_flit[i]));
         else begin

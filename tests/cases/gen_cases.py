@@ -161,8 +161,48 @@ def ring():
     return case
 
 
+def select():
+    case = Case("select", 10)
+    for slot in range(20):
+        case.add(1, slot, 7)
+    for slot in range(20, 24):
+        case.add(1, slot, 0)
+    for queue in range(1, 7):
+        case.add(1, 23 + queue, queue)
+    for slot in range(30, 46):
+        case.add(1, slot, slot % 8)
+    # beat address bits 13 and 19 set in every header
+    for slot in range(46, 62):
+        case.add(1, slot - 46, slot % 8, generation=1,
+                 destination=DESTINATION_BASE + 0x1000000 + (2 * slot + 1) * REGION_BYTES)
+    for slot in range(62, 74):
+        case.add(1, slot - 16, slot % 8)
+    for slot in range(74, 82):
+        case.add(800, slot - 58, slot % 8, generation=1)
+    return case
+
+
+def reset_cases():
+    case = Case("reset_cases", 11)
+    for slot in range(4):
+        case.add(64, slot, slot)
+    case.add(16, 4, 4)
+    case.add(32, 5, 5)
+    for slot in range(6, 30):
+        case.add(16, slot, slot % 8)
+    return case
+
+
+def scan_clock():
+    case = Case("scan_clock", 12)
+    case.add(20, 0, 0)
+    case.add(20, 1, 3)
+    return case
+
+
 def main():
-    for build in (workload, retrain, backtoback, core_reset, lnk_reset, ring_reset, limits, errors, ring):
+    for build in (workload, retrain, backtoback, core_reset, lnk_reset, ring_reset, limits, errors, ring, select,
+                  reset_cases, scan_clock):
         build().write()
 
 
