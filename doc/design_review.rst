@@ -145,26 +145,26 @@ Each fix is part of the specification, and the last column names the testbench r
        If the far end releases ``rx_retrain`` and advertises its credits before that, they are lost for good and the link runs short of credit.
      - serious
      - The link layer takes a retrain down at both ends before it trains again and releases ``rx_retrain`` only after ``tx_retrain`` at the sending end, as an integration requirement.
-     - ``chunk_protocol`` credit invariant, the testbench run listed in *Copy engine specification*, section Verification
+     - ``chunk_protocol`` credit invariant, the link model of every testbench run, ``test=select`` (full rate after a retrain)
    * - CE-2
      - Flits were numbered from 1 only after a retrain.
        A core reset at the sender flushes the TX FIFOs without a retrain, so the acked count went on from before the reset and new records left the resend list before their flits were credited.
      - serious
      - The acked count restarts at every TX FIFO flush, after ``lnk_tx`` has taken the credits still due to fill its pool.
-     - ``chunk_protocol``, the testbench run listed in *Copy engine specification*, section Verification
+     - ``chunk_protocol``, ``test=reset_cases``
    * - CE-3
      - A chunk left open in a gather when its transfer is retired is aborted later and clears a bitmap bit that the next use of the id has set.
      - serious
      - A retire closes the open chunks of its transfer in every gather without clearing a bit.
-     - ``chunk_protocol``, the testbench run listed in *Copy engine specification*, section Verification
+     - ``chunk_protocol``, ``test=reset_cases``
    * - CE-4
      - After a core reset at the sender, chunks already on the links can still complete a transfer.
        Software that had counted the transfer as abandoned, retired it and sent it again then received a completion for a transfer that was no longer running.
      - serious
      - A completion that arrives after the sender's core reset is final, and software neither retires that transfer as abandoned nor sends it again.
-     - ``chunk_protocol``, the testbench run listed in *Copy engine specification*, section Verification
+     - ``chunk_protocol``, ``test=reset_cases``
    * - CE-5
      - With the bitmap rows of a whole transfer cleared before its row reads done, a late resend decided in between finds its bit clear in an open row and is accepted.
      - serious
      - The final count writes done, the four bitmap rows are cleared after it, and the completion is queued after the clears.
-     - ``rx_pipeline``, the testbench run listed in *Copy engine specification*, section Verification
+     - ``rx_pipeline``, ``test=reset_cases``

@@ -614,23 +614,33 @@ Each run checks the written data, each header field against its descriptor, and 
    * - ``test=workload``
      - sustained traffic in both directions at once on four links, printing ``FIGURE tx_lnk_cycles_per_chunk`` and ``FIGURE rx_lnk_cycles_per_chunk`` (17 or less), and the activity for power
    * - ``test=retrain``
-     - retrains in mid-chunk on each side, resends and duplicates, a resend after completion and one that arrives as its transfer completes (CE-5), an id reused with both generations and retired after the resend window
+     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another
    * - ``test=backtoback``
-     - back-to-back headers of one transfer on several links, four chunks of one transfer finishing together
+     - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window
    * - ``test=core_reset``
-     - core reset alone at the sender and at the receiver in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it, records on the resend lists at the sender reset (CE-2), retire of the abandoned transfers with a chunk of one still open (CE-3), a transfer that completes after the sender reset and is not sent again (CE-4)
+     - core reset alone in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it, retire of the abandoned transfers
    * - ``test=lnk_reset``
      - lnk reset alone with a retrain of all four links at both ends, in mid-traffic
    * - ``test=ring_reset``
-     - ring reset alone in mid-traffic and in mid-packet, an access in the first cycle after it, registers unchanged except by a write already passed to the register bank
+     - ring reset alone in mid-traffic, in mid-packet and with a request waiting, an access in the first cycle after it, no register effect
    * - ``test=limits``
-     - lengths of 1 and 4096 beats, full queues, minimal link credit, addresses at 0xFE0 of a page, address wrap
+     - lengths of 1 and 4096 beats, full queues, zero and minimal link credit, addresses at 0xFE0 of a page, a short last chunk, address wrap, completions held back
    * - ``test=errors``
-     - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status
+     - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status, and a ring reset after a STATUS write, which leaves STATUS unchanged
    * - ``test=ring``
      - all registers, unknown addresses, hop counts, retire while busy
+   * - ``test=select``
+     - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, full rate after a retrain in mid-traffic
+   * - ``test=reset_cases``
+     - the model counterexamples: a chunk left open by the sender's core reset, its transfer retired and used again on another link and then ended by a head flit (CE-3), copies of a finished chunk arriving from 15 core cycles before to 13 after its last write response (CE-5), a sender core reset in mid-chunk with the transfers resubmitted and the link retrained before their credits return (CE-2), a sender core reset just after the last flit of a transfer (CE-4)
+   * - ``test=scan_clock``
+     - ``test_mode`` at 1 and ``scan_en`` at 0 with the functional clock pins held low, a short transfer and ring accesses on ``scan_clk``
 
-The link model of the testbench keeps the retrain order that the link layer must keep (CE-1).
+The testbench loops each link back to the same engine, so a sender's core reset also resets its receiver.
+CE-3 and CE-5 therefore stand in for the far sender with copies that the link model injects.
+
+The link model of the testbench keeps the retrain order that the link layer must keep (CE-1), and test=select checks that the rate returns to full after a retrain in mid-traffic.
+The link partners also check that no chunk credited long before a retrain is resent, and that each idle link has all 64 receive credits given out.
 
 Two Murphi models run under ``make model`` and were written before the RTL they cover.
 Both check the counting rule for chunks under `Receive rules`_, that each transfer has one completion, sent only after all its data, and that nothing deadlocks.
