@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow on the full design.
+WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
+Hold, overflow and DRC are blank where the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place_adder_map
+     - 17:00 snapshot
+     - synthesis
+     - -337 (csr_bank counters, unplaced)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`place_adder_map`
+   * - place_first
+     - 17:00 snapshot
+     - global placement
+     - -49.4
+     -
+     -
+     -
+     -
+     -
+     - :doc:`place_first`
+   * - place_trial
+     - 17:44 snapshot
+     - detailed placement
+     - -36.9 (+207.6)
+     - -231.6
+     -
+     -
+     -
+     - 11,295
+     - :doc:`place_trial`
