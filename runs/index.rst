@@ -48,3 +48,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      - 11,295
      - :doc:`place_trial`
+   * - place_base
+     - 3b510a8
+     - detailed placement
+     - +61.4 (+204.4)
+     - 0
+     -
+     -
+     -
+     - 15,083 (with macros)
+     - :doc:`place_base`
