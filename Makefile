@@ -29,3 +29,32 @@ ci:
 # FULL SIGN-OFF
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+
+# PROJECT CHECKS ON THE FINAL DATABASE
+OWN_CHECKS = build/own-checks
+HANDOFF_LEF = build/views/copy_engine.lef
+
+.PHONY: own-checks check-clocks check-hold-buffers check-vt check-reservation scan-flush prove-shift-data
+
+own-checks: check-clocks check-hold-buffers check-vt check-reservation scan-flush prove-shift-data
+
+check-clocks:
+	python3 -B scripts/check_clocks.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --work $(OWN_CHECKS)/clocks
+
+check-hold-buffers:
+	python3 -B scripts/check_hold_buffers.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	  --work $(OWN_CHECKS)/hold_buffers
+
+check-vt:
+	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+
+check-reservation:
+	DATABASE=$(RESULTS)/6_final.odb LEF=$(HANDOFF_LEF) $(OPENROAD) scripts/check_reservation.tcl
+
+scan-flush:
+	python3 -B scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.tsv \
+	  --work $(OWN_CHECKS)/scan_flush
+
+prove-shift-data:
+	python3 -B scripts/prove_shift_data.py

@@ -325,14 +325,18 @@ if {[dict get $settings MAX_ROUTING_LAYER] ne "M7" || [dict get $settings MIN_RO
   fail "routing layers: M[dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
 }
 set high_wires 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[regexp {^M([89])$} [[$shape getTechLayer] getName]]} {
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [regexp {^M([89])$} [[$shape getTechLayer] getName]]} {
         incr high_wires
       }
     }

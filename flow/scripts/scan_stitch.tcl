@@ -134,10 +134,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
   }
 
-  # The port was tied low until now
+  # The port was tied low until now. The tie goes with its net, because write_verilog would
+  # give that net the port's name and drive scan_out twice.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous_net
+  if {$tie_net ne "NULL" && ![llength [$tie_net getBTerms]]} {
+    set ties [list]
+    foreach iterm [$tie_net getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      }
+    }
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    if {![llength [$tie_net getITerms]]} {
+      odb::dbNet_destroy $tie_net
+    }
+  }
 
   puts $report [format "%-6d %-7d %-18s %s" $chain [llength $members] [join $domains_seen ,] \
     [expr {[llength $hops] ? [join $hops ,] : "-"}]]
