@@ -53,7 +53,8 @@ set_false_path -hold -from $resets
 
 # FUNCTIONAL DATA PINS
 # With scan_en held at 1 every scan flop loads SI, so a functional D pin captures nothing while
-# the chains shift. The cells check hold on D without a condition, so those checks are cut here.
+# the chains shift. The cells check hold on D without a condition, so those checks are cut here
+# for paths between registers. Paths from ports keep their hold check.
 # scripts/prove_shift_data.py proves from the cells' next_state that D cannot reach the flop.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
