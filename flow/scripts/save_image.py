@@ -37,4 +37,5 @@ for kind, (number, colour, pattern) in kinds.items():
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(image, 1600, 1600)
+pixels = int(globals().get("size", 1600))
+view.save_image(image, pixels, pixels)

@@ -1,0 +1,87 @@
+# Copy engine
+
+The copy engine moves bulk data between accelerators over the scale-up fabric.
+Software submits a 128-bit descriptor, the engine cuts the transfer into 512-byte chunks, reads each chunk over a 256-bit AXI4 port and sends it on one of four 64-bit links.
+On the receiving engine each chunk header is checked against a chunk bitmap, so that chunks resent after a link retrain are dropped, the data is written at its offset over AXI4, and a finished transfer is reported on the completion port.
+Both directions run at once.
+
+The block is one flat level, `copy_engine`, hardened in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) with four clocks (core_clk, lnk_clk, ring_clk, scan_clk), two modes (func, shift) and 12 macros.
+The design is described in doc/ (reStructuredText): *Copy engine specification*, *Copy engine interface*, *Copy engine integration notes* and *Design review*.
+
+![Placement of the copy engine](doc/images/placement.png)
+
+Placement of run place_base: macros in red, scan flops in blue, other cells in grey, and the M7 reservation bands hatched in green.
+The picture is made by `make placement-image` and copied here at 640 pixels.
+
+## Status
+
+Figures below come from commit 3b510a8 (RTL) unless a row says otherwise, in the runs named in the last column.
+The design is **not signed off**: the routed pass is still in progress, and `signoff run` has not yet been run in full on a routed database.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core_clk setup at SS, after placement (ideal clocks) | 888 ps period | +61.4 ps (minimum period 826.6 ps) | runs: place_base |
+| lnk_clk setup at SS, after placement | 1000 ps period | +204.4 ps | runs: place_base |
+| core_clk / lnk_clk setup at SS, after global route | | +0.4 ps / +22.1 ps (minimum periods 887.6 / 977.9 ps) | flow variant base, 5_1_grt |
+| global route overflow | 0 | 0 | flow variant base, 5_1_grt |
+| throughput, transmit | 17 lnk_clk cycles per chunk or less | 16.73 | `make bench`, test=workload |
+| throughput, receive | 17 lnk_clk cycles per chunk or less | 16.73 | `make bench`, test=workload |
+| bench runs | all pass | 12 of 12 | `make bench` |
+| line and branch coverage | 90% | 97.5% and 97.1% | `signoff run --only coverage` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff run --only mutants` |
+| synthesized cells | 100,000 ceiling, 50,000 planned | 66,320 | `signoff run --only size` |
+| utilization at placement | starts at 52% | 54% (core 167.67 um square) | runs: place_base |
+| SLVT share of cells | 35% or less | 20.1% after the clock tree | scripts/check_vt.tcl on 4_cts |
+| hold-buffer area | 8% of cell area or less | 7.31% after the clock tree | scripts/check_hold_buffers.py on 4_cts |
+| core_clk / lnk_clk insertion delay | 350 ps or less | 363.7 / 266.2 ps after the clock tree (estimated parasitics) | scripts/check_clocks.py on 4_cts |
+| core_clk / lnk_clk / ring_clk skew | 80 ps or less | 73.1 / 63.7 / 5.5 ps after the clock tree | scripts/check_clocks.py on 4_cts |
+| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%) | floorplan check on the placed database |
+| Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
+| four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
+
+The gather depth stays at 2: a depth of 1 saves about 2,500 cells but misses the throughput target (runs: place_base).
+With one flat level, sign-off's own timing is the flat timing.
+
+### Open
+
+- The routed database, GDS, hand-off views and the full `signoff run` in both modes at every corner.
+- Mutants: 25 of 30 caught against 26 needed (signoff/pending gives each survivor's reason).
+- core_clk insertion delay was 13.7 ps over its limit after the clock tree, with estimated parasitics.
+- The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
+
+## Tools
+
+The project needs the tools installed on the machine: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with read_slang, Verilator 5, Icarus Verilog, OpenROAD, KLayout and Python 3 with pytest.
+`make model` also needs Debian's `rumur` package.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make model` | the two Murphi models (outside CI) |
+| `make test-model` | the reference model's own tests |
+| `make xprop` | four-state reset check in Icarus |
+| `make synth floorplan place cts route final` | the flow, stage by stage, into build/flow |
+| `make views` | hand-off views into build/views |
+| `make signoff` | the whole flow from a clean checkout, then the full sign-off and the project's own checks |
+
+`build/` holds every built file and is never committed.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| rtl/ | SystemVerilog RTL, one module per file; `copy_engine.sv` is the top |
+| sim/ | behavioural models of the three macros with the pins of their LEFs |
+| tb/ | the self-checking top-level testbench |
+| model/ | Python reference model and its tests |
+| tests/cases/ | data files that the testbench reads, written by `tests/cases/gen_cases.py` |
+| tests/xprop/ | the four-state reset bench |
+| murphi/ | Murphi models of the chunk protocol and the receive pipeline |
+| flow/ | ORFS configuration, constraints by mode and the Tcl hooks of each stage |
+| scripts/ | the project's own checks for targets that sign-off does not measure |
+| signoff/ | sign-off configuration, the locked limits and the list of open items |
+| runs/ | the table of flow runs and a record of each run that decided something |
+| doc/ | specification, interface, integration notes and design review |
