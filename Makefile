@@ -27,8 +27,11 @@ ci:
 	bash .ci/steps
 
 # FULL SIGN-OFF
-signoff: final
+# Every stage runs in order from the sources, so a clean checkout ends at GDS and the views.
+signoff:
+	$(MAKE) synth floorplan place cts route final views NUM_CORES=8
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	$(MAKE) own-checks xprop
 
 # PROJECT CHECKS ON THE FINAL DATABASE
 OWN_CHECKS = build/own-checks

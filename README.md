@@ -11,7 +11,7 @@ The design is described in doc/ (reStructuredText): *Copy engine specification*,
 ![Placement of the copy engine](doc/images/placement.png)
 
 Placement of run place_base: macros in red, scan flops in blue, other cells in grey, and the M7 reservation bands hatched in green.
-The picture is made by `make placement-image` and copied here at 640 pixels.
+The picture is drawn by flow/scripts/save_image.py (as in `make placement-image`) at 640 pixels.
 
 ## Status
 
