@@ -61,8 +61,24 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/constraint_check.tcl
 
 # CLOCK TREE
-# The SDC is sourced again on the built tree, when SDC_FILE is no longer set
+# The SDC is sourced again on the built tree, when SDC_FILE is no longer set. The shift-mode
+# SDC is read in a session of its own after the tree.
 export FUNC_SDC = flow/constraints/func.sdc
+export SHIFT_SDC = flow/constraints/shift.sdc
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+
+# TIMING REPAIR
+# Hold is tightest at FF, where most scan hops (QN straight to SI) sit 0 to 20 ps above zero
+# slack after the tree, so the margin sets the hold-buffer count. 10 ps is left for the change
+# from estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+
+# VIEWS
+# The views and their timing reports cover the typical corner too, for clock slew and hold at TT
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,0 +1,29 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate within one period of the mean clock arrival.
+# Placement buffered it with BUFx2 to BUFx10, which left the SE pins 29 ps short on routed wires,
+# and repair_timing only ground on them. Every buffer of the tree is made a BUFx12f.
+set strong [$db findMaster BUFx12f_ASAP7_75t_L]
+set resized 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set next [list]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[$inst getMaster] ne $strong} {
+        $inst swapMaster $strong
+        incr resized
+      }
+      lappend next [[$inst getFirstOutput] getNet]
+    }
+  }
+  set nets $next
+}
+utl::info FLW 981 "scan enable: $resized buffers made BUFx12f"
+detailed_placement

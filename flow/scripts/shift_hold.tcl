@@ -1,0 +1,58 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+
+# SHIFT MODE
+# The flow reads func.sdc only, and an SDC cannot be unloaded from a session once its port
+# budgets hang on register pins. Shift-mode hold is therefore repaired in a session of its own,
+# between the tree and global routing.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 5 -format end
+
+# HOLD REPAIR AT THE ENDPOINTS
+# repair_timing puts a hold buffer as far up a path as it can, often on an input port whose
+# functional path this session cannot see. Delay cells go right in front of each failing
+# endpoint instead, where they delay only the paths into that pin. An HB4xp67 gives about
+# 45 ps at FF, and a round adds one for each 40 ps of shortfall, or a smaller cell for less.
+set margin $::env(HOLD_SLACK_MARGIN)
+set inserted 0
+for {set round 1} {$round <= 8} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+  if {![llength $ends]} {
+    break
+  }
+  foreach end $ends {
+    set shortfall [expr {$margin - [get_property $end slack]}]
+    if {$shortfall > 30} {
+      set cells [lrepeat [expr {max(1, int($shortfall / 40))}] HB4xp67_ASAP7_75t_R]
+    } elseif {$shortfall > 15} {
+      set cells HB2xp67_ASAP7_75t_R
+    } else {
+      set cells HB1xp67_ASAP7_75t_R
+    }
+    foreach cell $cells {
+      insert_buffer -buffer_cell $cell -load_pins [list [get_property $end endpoint]] \
+        -buffer_name shift_hold_$inserted -net_name shift_hold_net_$inserted
+      incr inserted
+    }
+  }
+  utl::info FLW 971 "shift hold: round $round, [llength $ends] endpoints under $margin ps"
+  estimate_parasitics -placement
+}
+utl::info FLW 972 "shift hold: $inserted delay cells"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_worst_slack -min
+report_worst_slack -max
+report_checks -path_delay min -group_path_count 5 -format end
+
+log_cmd write_db $::env(RESULTS_DIR)/4_cts.odb
