@@ -58,3 +58,43 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      - 15,083 (with macros)
      - :doc:`place_base`
+   * - cts_tree
+     - 17:44 snapshot
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`cts_tree`
+   * - hold_margin
+     - 17:44 snapshot
+     - clock tree, repair stopped (RSZ-0060)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`hold_margin`
+   * - base, tree
+     - 3b510a8
+     - clock tree and shift hold
+     - +3.85
+     -
+     - +10.0 (shift)
+     -
+     -
+     -
+     - :doc:`shift_hold`
+   * - base, global route
+     - 3b510a8
+     - global route
+     - +0.38 (+22.1)
+     - 0
+     - +8.14
+     - 0
+     -
+     - 16,745 (with macros)
+     - :doc:`grt_base`
