@@ -29,7 +29,7 @@ ci:
 # FULL SIGN-OFF
 # Every stage runs in order from the sources, so a clean checkout ends at GDS and the views.
 signoff:
-	$(MAKE) synth floorplan place cts route final views NUM_CORES=8
+	$(MAKE) synth floorplan place cts global-route route final views NUM_CORES=8
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
 	$(MAKE) own-checks xprop
 

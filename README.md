@@ -22,8 +22,9 @@ The design is **not signed off**: the routed pass is still in progress, and `sig
 |---|---|---|---|
 | core_clk setup at SS, after placement (ideal clocks) | 888 ps period | +61.4 ps (minimum period 826.6 ps) | runs: place_base |
 | lnk_clk setup at SS, after placement | 1000 ps period | +204.4 ps | runs: place_base |
-| core_clk / lnk_clk setup at SS, after global route | | +0.4 ps / +22.1 ps (minimum periods 887.6 / 977.9 ps) | flow variant base, 5_1_grt |
-| global route overflow | 0 | 0 | flow variant base, 5_1_grt |
+| core_clk / lnk_clk setup at SS, after global route | | +0.4 ps / +22.1 ps in the flow (minimum periods 887.6 / 977.9 ps); -4.8 ps for core_clk in a fresh session | runs: grt_base |
+| hold, func and shift, after global route | 0 | +8.1 ps | runs: grt_base |
+| global route overflow | 0 | 0 | runs: grt_base |
 | throughput, transmit | 17 lnk_clk cycles per chunk or less | 16.73 | `make bench`, test=workload |
 | throughput, receive | 17 lnk_clk cycles per chunk or less | 16.73 | `make bench`, test=workload |
 | bench runs | all pass | 12 of 12 | `make bench` |
@@ -31,10 +32,10 @@ The design is **not signed off**: the routed pass is still in progress, and `sig
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff run --only mutants` |
 | synthesized cells | 100,000 ceiling, 50,000 planned | 66,320 | `signoff run --only size` |
 | utilization at placement | starts at 52% | 54% (core 167.67 um square) | runs: place_base |
-| SLVT share of cells | 35% or less | 20.1% after the clock tree | scripts/check_vt.tcl on 4_cts |
-| hold-buffer area | 8% of cell area or less | 7.31% after the clock tree | scripts/check_hold_buffers.py on 4_cts |
-| core_clk / lnk_clk insertion delay | 350 ps or less | 363.7 / 266.2 ps after the clock tree (estimated parasitics) | scripts/check_clocks.py on 4_cts |
-| core_clk / lnk_clk / ring_clk skew | 80 ps or less | 73.1 / 63.7 / 5.5 ps after the clock tree | scripts/check_clocks.py on 4_cts |
+| SLVT share of cells | 35% or less | 19.7% after global route | runs: grt_base |
+| hold-buffer area | 8% of cell area or less | 7.27% after global route | runs: grt_base |
+| core_clk / lnk_clk insertion delay | 350 ps or less | 331 / 310 ps at most after global route (estimated parasitics) | runs: grt_base |
+| core_clk / lnk_clk / ring_clk skew | 80 ps or less | 72.6 / 30.5 / 21.6 ps after global route | runs: grt_base |
 | M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%) | floorplan check on the placed database |
 | Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
@@ -46,7 +47,6 @@ With one flat level, sign-off's own timing is the flat timing.
 
 - The routed database, GDS, hand-off views and the full `signoff run` in both modes at every corner.
 - Mutants: 25 of 30 caught against 26 needed (signoff/pending gives each survivor's reason).
-- core_clk insertion delay was 13.7 ps over its limit after the clock tree, with estimated parasitics.
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
 
 ## Tools
