@@ -43,6 +43,14 @@ The design is **not signed off**: the routed pass is still in progress, and `sig
 The gather depth stays at 2: a depth of 1 saves about 2,500 cells but misses the throughput target (runs: place_base).
 With one flat level, sign-off's own timing is the flat timing.
 
+### Closed
+
+- Specification, interface, integration notes and the design review table, with the second review's five cases settled.
+- Both Murphi models pass, and each counterexample they found is a bench case (test=reset_cases).
+- Every unit and all 12 macros are in the RTL at full size, and the twelve bench runs pass with both throughput figures under 17.
+- Line and branch coverage, the four-state reset check, and the early sign-off (lock, placement, exceptions, constrained, sdc) on the placed database.
+- The floorplan and scan check on the placed database: outline, utilization, macro places and orientations, keep-outs, pin sides, layers, M7 bands, 16 chains with one lockup latch at each of the two domain hops.
+
 ### Open
 
 - The routed database, GDS, hand-off views and the full `signoff run` in both modes at every corner.
