@@ -98,3 +98,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      - 16,745 (with macros)
      - :doc:`grt_base`
+   * - base, route 1
+     - 3b510a8
+     - detailed route, stopped at 80% of the first pass
+     -
+     -
+     -
+     -
+     - 10,558 (first pass)
+     -
+     - :doc:`route_stopped`
