@@ -29,6 +29,20 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# CONSTANTS AND UNUSED INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
+         "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+         "axi_arid[2]", "axi_arid[3]", "axi_awid[2]", "axi_awid[3]",
+         "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst", "axi_wstrb"]
+reason = "addresses are beat aligned, bursts are INCR of 32-byte beats and at most two beats, IDs use the low two bits for the link, and every write is whole"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[2]", "axi_rid[3]", "axi_bid[2]", "axi_bid[3]", "axi_rlast", "axi_rresp[0]"]
+reason = "the engine issues IDs 0 to 3 only, knows each read burst's length, and treats OKAY and EXOKAY alike"
+
 # SCAN
 [[allow]]
 what = "latch"
@@ -37,9 +51,76 @@ reason = "lockup latches where a scan chain changes clock domain"
 
 [[crossing]]
 scheme = "static"
-from = ["scan_en", "scan_in"]
+from = ["scan_en"]
 modes = ["func"]
-reason = "scan enable and scan data hold still while the functional clocks run"
+reason = "scan enable holds still while the functional clocks run"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_ring_node.u_core_reset_sync.first_stage"]
+reason = "the core reset pin is sampled by a two-flop synchronizer in core_clk and another in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n"]
+to = ["u_lnk_reset_sync.first_stage"]
+reason = "the link reset pin is sampled by a two-flop synchronizer in lnk_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage"]
+reason = "the ring reset pin is sampled by a two-flop synchronizer in ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out shows the last flop of a chain, whatever its domain, and is read only in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_tx_fifo.write_gray", "g_link[*].u_link.u_tx_fifo.read_gray",
+        "g_link[*].u_link.u_rx_fifo.write_gray", "g_link[*].u_link.u_rx_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_tx_fifo.write_request", "g_link[*].u_link.u_tx_fifo.read_request",
+        "g_link[*].u_link.u_tx_fifo.write_ack", "g_link[*].u_link.u_tx_fifo.read_ack",
+        "g_link[*].u_link.u_rx_fifo.write_request", "g_link[*].u_link.u_rx_fifo.read_request",
+        "g_link[*].u_link.u_rx_fifo.write_ack", "g_link[*].u_link.u_rx_fifo.read_ack"]
+reason = "four-phase flush and reset handshake of the FIFO wrappers, each a level held until echoed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_link[*].u_link.u_lnk_tx.acked_gray", "g_link[*].u_link.u_lnk_tx.mark_gray", "g_link[*].u_link.u_lnk_tx.retrain_req"]
+reason = "Gray-coded credit and mark counts and the retrain level of each link into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req", "u_csr_bank.ring_ack"]
+reason = "request and acknowledge toggles between the ring node and the register bank"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_addr", "u_ring_node.ring_write", "u_ring_node.ring_wdata"]
+to = ["u_csr_bank.access_addr", "u_csr_bank.access_write", "u_csr_bank.access_wdata"]
+reason = "held stable from a ring cycle before the request toggle until the acknowledge, and taken after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bank.ring_rdata", "u_csr_bank.ring_error"]
+to = ["u_ring_node.packet_data", "u_ring_node.reply_status"]
+reason = "set a core cycle before the acknowledge toggle and held until the next request, taken after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_link[*].u_link.u_tx_fifo.head_column", "g_link[*].u_link.u_rx_fifo.head_column"]
+to = ["g_link[*].u_link.u_tx_fifo.fetch_head", "g_link[*].u_link.u_rx_fifo.fetch_head"]
+reason = "FIFO head flags, read only after the Gray write pointer has crossed"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
