@@ -61,3 +61,7 @@ scan-flush:
 
 prove-shift-data:
 	python3 -B scripts/prove_shift_data.py
+
+# IR feed points for the sign-off configuration, from the routed database
+ir-sources:
+	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/ir_sources.tcl
