@@ -53,7 +53,8 @@ With one flat level, sign-off's own timing is the flat timing.
 
 ### Open
 
-- The routed database, GDS, hand-off views and the full `signoff run` in both modes at every corner.
+- The routed database, GDS, hand-off views and the full `signoff run` in both modes at every corner. Detailed routing of the base run was stopped from outside once (runs: route_stopped) and was running again at the time of this commit.
+- The base run was stitched before the stitching removed the tie cells that had held scan_out low, so its 16 scan_out nets have two drivers (sign-off's structure check on the global-route netlist) and its scan flush fails. The CI placement, stitched by the current script, has no such net.
 - Mutants: 25 of 30 caught against 26 needed (signoff/pending gives each survivor's reason).
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
 
