@@ -39,6 +39,7 @@ The design is **not signed off**: the routed pass is still in progress, and `sig
 | M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%) | floorplan check on the placed database |
 | Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
+| scan shift flush | every chain | 16 of 16 chains, 16,749 flops, 2 lockup latches, on the placed netlist of the CI placement (current stitching) | scripts/scan_flush.py |
 
 The gather depth stays at 2: a depth of 1 saves about 2,500 cells but misses the throughput target (runs: place_base).
 With one flat level, sign-off's own timing is the flat timing.
