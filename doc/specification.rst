@@ -523,7 +523,11 @@ Clock trees
 - ``core_clk`` enters at the middle of the west edge and ``lnk_clk`` at the north edge between links 1 and 2.
 - Each functional tree starts at its ``clock_mux``.
 - The SRAM and FIFO clock pins (25 fF each, about as much as 55 flop clock pins) are taken off before the tree is built and hung on the register tree afterwards, each through its own leaf buffer, ahead of timing repair.
+- The tree buffers are SLVT ``BUFx12f`` cells, and the clock wires are estimated with the resistance of M5, where the trunks are routed.
+- The clock muxes and clock gates use their SLVT twins, and each mux is placed at its clock pin and fixed there before the tree is built.
+- In ``shift`` one ``scan_clk`` edge reaches all three trees, so the lnk and ring trees are delayed at their roots to the mean latency of the core tree (about 287 ps at SS). Without this the ring tree arrived about 200 ps before the core tree and the chain hops and crossings missed hold in shift.
 - The SDC is read again after the clock tree with ``clock_tree_built`` set, so the port budgets follow the tree.
+- Skew and insertion delay are measured at the register clock pins from the late rising arrivals with the 5% derate, at SS, and the macro clock pins are reported apart.
 
 Timing targets
 --------------
