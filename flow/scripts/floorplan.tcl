@@ -76,9 +76,14 @@ set queue_master [[lindex $queues 0] getMaster]
 set queue_height [expr {[$queue_master getHeight] / double($dbu)}]
 set queue_top [snap [expr {$fifo_bottom - $channel}] 0.048]
 set queue_names [lsort [lmap inst $queues {$inst getName}]]
+
+# Stacked macros are kept apart by a gap inside their row halos. Abutted, the top data pin of the
+# lower macro sat against the obstruction of the upper one and broke M4 spacing after routing.
+set stack_gap 0.96
 foreach name $queue_names {
   set queue_top [expr {$queue_top - $queue_height}]
   place_macro -macro_name $name -location [list [expr {$core_left + $channel}] $queue_top] -orientation MY -exact
+  set queue_top [expr {$queue_top - $stack_gap}]
 }
 
 # BITMAP AND TRANSFER TABLE
@@ -94,7 +99,7 @@ set table_master [$transfer_table getMaster]
 set table_width [expr {[$table_master getWidth] / double($dbu)}]
 set table_height [expr {[$table_master getHeight] / double($dbu)}]
 place_macro -macro_name [$transfer_table getName] \
-  -location [list [expr {$core_right - $table_width}] [expr {$bitmap_bottom - $table_height}]] -orientation R0 -exact
+  -location [list [expr {$core_right - $table_width}] [expr {$bitmap_bottom - $stack_gap - $table_height}]] -orientation R0 -exact
 
 set macros [concat $fifos $queues [list $bitmap $transfer_table]]
 foreach inst $macros {
