@@ -108,3 +108,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 10,558 (first pass)
      -
      - :doc:`route_stopped`
+   * - base, route 2
+     - 3b510a8
+     - final
+     - +1.47 (+30.7)
+     - 0
+     -
+     -
+     - 2
+     -
+     - :doc:`route_base`
