@@ -118,3 +118,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 2
      -
      - :doc:`route_base`
+   * - base, sign-off subset
+     - 3b510a8
+     - sign-off on the routed database
+     - -3.3
+     - -8.3
+     - -1.9 (func FF), -58.4 (shift SS)
+     -
+     -
+     -
+     - :doc:`signoff_base`

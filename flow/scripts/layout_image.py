@@ -14,4 +14,5 @@ for node in view.each_layer():
     if node.source_layer < 20:
         node.visible = False
 view.zoom_fit()
-view.save_image(image, 2000, 2000)
+pixels = int(globals().get("size", 2000))
+view.save_image(image, pixels, pixels)

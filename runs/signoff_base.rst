@@ -1,0 +1,33 @@
+signoff_base: sign-off checks on the routed base run
+====================================================
+
+With the base run routed and filled (:doc:`route_base`), we ran part of ``signoff run`` on its database and GDS: ``--only slack,clocks`` and ``--only placement,macros,grid,routing,antenna,drc,lvs``.
+The other checks (gate-level simulation, equivalence, power, IR and the project checks) did not run on it.
+
+From the slack check (extracted parasitics, every mode and corner)::
+
+    FAIL  slack        31 of 36 items passed, 358 s
+      fail setup/func/SS: -0.003277 ns, axi_wready to u_rx_path/u_wr_issue/axi_wdata[250]$_DFF_P_/D; 6 of 51416 endpoints miss
+      fail hold/func/FF: -0.001933 ns, g_link[1].u_link/u_rx_fifo/write_word[5]$_DFF_P_/QN to g_link[1].u_link/u_rx_fifo/u_regfile/wdata_in[5]; 5 of 34475 endpoints miss
+      fail hold/shift/SS: -0.058386 ns, scan_in[3] to u_tx_path/g_link[1].u_resend_list/g_slot[0].source[12]$_DFF_P_/SI; 5 of 19046 endpoints miss
+      fail hold/shift/TT: -0.04548 ns; 4 of 19046 endpoints miss
+      fail hold/shift/FF: -0.0413 ns; 8 of 19046 endpoints miss
+
+From the layout checks::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       15 of 15 items passed
+    N/A   antenna      the kit has no antenna rules
+
+Diagnosis
+---------
+
+- The setup miss is the 256-bit select of the W skid entry, driven from ``axi_wready`` after its 400 ps budget.
+- The func hold miss is at FIFO macro data pins, which the plan says need about 50 ps of hold.
+- The shift misses are from ``scan_in`` ports straight into the first flop of a chain; the port keeps its hold check in shift, and the flop sits far from the pin.
+
+All three are few endpoints and small enough for an ECO on the routed database: delay cells on the shift and FIFO endpoints, and a sizing step on the skid select.
+That ECO stage is not written yet.
+The clock, routing and DRC checks had not finished when this record was written.

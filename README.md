@@ -16,10 +16,14 @@ The picture is drawn by flow/scripts/save_image.py (as in `make placement-image`
 ## Status
 
 Figures below come from commit 3b510a8 (RTL) unless a row says otherwise, in the runs named in the last column.
-The design is **not signed off**: the routed pass is still in progress, and `signoff run` has not yet been run in full on a routed database.
+The design is **not signed off**: the base run is routed, but `signoff run` has judged only part of it, and the misses below stand in signoff/pending.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| setup at SS, routed, sign-off (func) | 0 | -3.3 ps on 6 of 51,416 endpoints (axi_wready to the W data register) | runs: signoff_base |
+| hold, routed, sign-off | 0 | func FF -1.9 ps (5 endpoints); shift -58.4 / -45.5 / -41.3 ps at SS / TT / FF (4 to 8 endpoints, scan_in ports); all other mode and corner items pass | runs: signoff_base |
+| router markers, routed | 0 | 2 (M4 spacing at two stacked macros) | runs: route_base |
+| placement, grid, macros, LVS (sign-off) | pass | pass | runs: signoff_base |
 | core_clk setup at SS, after placement (ideal clocks) | 888 ps period | +61.4 ps (minimum period 826.6 ps) | runs: place_base |
 | lnk_clk setup at SS, after placement | 1000 ps period | +204.4 ps | runs: place_base |
 | core_clk / lnk_clk setup at SS, after global route | | +0.4 ps / +22.1 ps in the flow (minimum periods 887.6 / 977.9 ps); -4.8 ps for core_clk in a fresh session | runs: grt_base |
@@ -36,7 +40,8 @@ The design is **not signed off**: the routed pass is still in progress, and `sig
 | hold-buffer area | 8% of cell area or less | 7.27% after global route | runs: grt_base |
 | core_clk / lnk_clk insertion delay | 350 ps or less | 331 / 310 ps at most after global route (estimated parasitics) | runs: grt_base |
 | core_clk / lnk_clk / ring_clk skew | 80 ps or less | 72.6 / 30.5 / 21.6 ps after global route | runs: grt_base |
-| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%) | floorplan check on the placed database |
+| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%), no block M7 shape on them after routing; the hand-off LEF leaves them open but misses 208 other tracks | scripts/check_reservation.tcl on the routed base run |
+| SLVT share of cells, routed | 35% or less | 19.7% (15,632 of 79,243) | scripts/check_vt.tcl on the routed base run |
 | Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
 | scan shift flush | every chain | 16 of 16 chains, 16,749 flops, 2 lockup latches, on the placed netlist of the CI placement (current stitching) | scripts/scan_flush.py |
@@ -54,7 +59,10 @@ With one flat level, sign-off's own timing is the flat timing.
 
 ### Open
 
-- The routed database, GDS, hand-off views and the full `signoff run` in both modes at every corner. Detailed routing of the base run was stopped from outside once (runs: route_stopped) and was running again at the time of this commit.
+- The full `signoff run`. The base run is routed and filled, its GDS and hand-off views are built, and sign-off has judged its timing, placement, grid, macros and LVS (runs: signoff_base). Gate-level simulation, equivalence, power, IR, DRC and the rest have not run on it yet.
+- Timing on the routed base run misses by small amounts: setup -3.3 ps (func, SS), hold -1.9 ps (func, FF) and -58.4 ps (shift, scan_in ports). These are for an ECO on the routed database, which is not written yet.
+- Two router markers at stacked macros; the floorplan now keeps stacked macros apart, checked at floorplan only.
+- The hand-off LEF leaves 208 unreserved M7 tracks without an obstruction.
 - The base run was stitched before the stitching removed the tie cells that had held scan_out low, so its 16 scan_out nets have two drivers (sign-off's structure check on the global-route netlist) and its scan flush fails. The CI placement, stitched by the current script, has no such net.
 - Mutants: 25 of 30 caught against 26 needed (signoff/pending gives each survivor's reason).
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
