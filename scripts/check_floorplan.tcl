@@ -193,7 +193,8 @@ foreach inst $macros {
     pass [format "macros: %-14s %-40s %-3s pins %-5s at %.2f %.2f" $rule $name [$inst getOrient] $side $x1 $y1]
   }
 }
-if {$bitmap_box ne "" && $table_box ne "" && ![near [lindex $table_box 3] [lindex $bitmap_box 1] 0.5]} {
+# Stacked macros keep a gap of about 1 um inside their row halos, for the pin spacing at the shared edge
+if {$bitmap_box ne "" && $table_box ne "" && ![near [lindex $table_box 3] [lindex $bitmap_box 1] 1.5]} {
   fail "macros: the transfer table is not directly below the bitmap"
 }
 if {[llength $queue_tops] && [tcl::mathfunc::max {*}$queue_tops] < ($core_bottom + $core_top) / 2} {
