@@ -20,6 +20,9 @@ From the layout checks::
     PASS  lvs          7 of 7 items passed
     PASS  macros       15 of 15 items passed
     N/A   antenna      the kit has no antenna rules
+    FAIL  routing      4 of 5 items passed, 1599 s
+      fail rules/Metal_Spacing/M4: 2 ... u_rx_path/u_xfer_table/u_macro and u_rx_path/bitmap_rdata[0] at 152.042 63.912 um,
+           u_tx_path/u_dsc_intake/u_dq_word1/u_macro and u_tx_path/read_data[0] at 27.788 78.216 um
 
 Diagnosis
 ---------
@@ -30,4 +33,4 @@ Diagnosis
 
 All three are few endpoints and small enough for an ECO on the routed database: delay cells on the shift and FIFO endpoints, and a sizing step on the skid select.
 That ECO stage is not written yet.
-The clock, routing and DRC checks had not finished when this record was written.
+The routing check found the two markers of :doc:`route_base`. The clock and DRC checks had not finished when this record was written.
