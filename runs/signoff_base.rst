@@ -33,4 +33,9 @@ Diagnosis
 
 All three are few endpoints and small enough for an ECO on the routed database: delay cells on the shift and FIFO endpoints, and a sizing step on the skid select.
 That ECO stage is not written yet.
-The routing check found the two markers of :doc:`route_base`. The clock and DRC checks had not finished when this record was written.
+The routing check found the two markers of :doc:`route_base`.
+The DRC check (the flow's KLayout deck on the GDS) and the clock check passed::
+
+    PASS  drc          3 of 3 items passed, 2176 s
+    PASS  clocks       16 of 16 items passed, 2418 s
+    figures: die_area_um2=28842 core_area_um2=28113 cell_area_um2=12293 wire_length_um=4.5149e+05

@@ -23,7 +23,7 @@ The design is **not signed off**: the base run is routed, but `signoff run` has 
 | setup at SS, routed, sign-off (func) | 0 | -3.3 ps on 6 of 51,416 endpoints (axi_wready to the W data register) | runs: signoff_base |
 | hold, routed, sign-off | 0 | func FF -1.9 ps (5 endpoints); shift -58.4 / -45.5 / -41.3 ps at SS / TT / FF (4 to 8 endpoints, scan_in ports); all other mode and corner items pass | runs: signoff_base |
 | router markers, routed | 0 | 2 (M4 spacing at two stacked macros) | runs: route_base |
-| placement, grid, macros, LVS (sign-off) | pass | pass | runs: signoff_base |
+| placement, grid, macros, DRC, LVS, clocks (sign-off) | pass | pass (DRC by the flow's KLayout deck, clock trees, slew and port-register skew) | runs: signoff_base |
 | core_clk setup at SS, after placement (ideal clocks) | 888 ps period | +61.4 ps (minimum period 826.6 ps) | runs: place_base |
 | lnk_clk setup at SS, after placement | 1000 ps period | +204.4 ps | runs: place_base |
 | core_clk / lnk_clk setup at SS, after global route | | +0.4 ps / +22.1 ps in the flow (minimum periods 887.6 / 977.9 ps); -4.8 ps for core_clk in a fresh session | runs: grt_base |
@@ -59,7 +59,7 @@ With one flat level, sign-off's own timing is the flat timing.
 
 ### Open
 
-- The full `signoff run`. The base run is routed and filled, its GDS and hand-off views are built, and sign-off has judged its timing, placement, grid, macros and LVS (runs: signoff_base). Gate-level simulation, equivalence, power, IR, DRC and the rest have not run on it yet.
+- The full `signoff run`. The base run is routed and filled, its GDS and hand-off views are built, and sign-off has judged its slack, clocks, placement, grid, macros, routing, DRC and LVS (runs: signoff_base). Gate-level simulation, equivalence, crossings and structure on the final netlist, power, IR and the rest have not run on it yet.
 - Timing on the routed base run misses by small amounts: setup -3.3 ps (func, SS), hold -1.9 ps (func, FF) and -58.4 ps (shift, scan_in ports). These are for an ECO on the routed database, which is not written yet.
 - Two router markers at stacked macros; the floorplan now keeps stacked macros apart, checked at floorplan only.
 - The hand-off LEF leaves 208 unreserved M7 tracks without an obstruction.
