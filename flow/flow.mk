@@ -64,7 +64,7 @@ views: $(TIMING_VIEWS) $(VIEWS)/copy_engine.lef
 	cp $(RESULTS)/6_final.v $(VIEWS)/copy_engine.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/copy_engine.spef
 
-$(VIEWS)/copy_engine_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/view_timing.tcl
+$(VIEWS)/copy_engine_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/view_timing.tcl flow/scripts/read_libs.tcl
 	mkdir -p $(VIEWS)
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(ORFS) run RUN_SCRIPT=flow/scripts/view_timing.tcl RUN_LOG_NAME_STEM=7_view_$*

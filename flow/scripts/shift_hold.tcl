@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/scripts/read_libs.tcl
+read_corner_libs $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 
 # SHIFT MODE
@@ -21,15 +22,37 @@ report_checks -path_delay min -group_path_count 5 -format end
 # functional path this session cannot see. Delay cells go right in front of each failing
 # endpoint instead, where they delay only the paths into that pin. An HB4xp67 gives about
 # 45 ps at FF, and a round adds one for each 40 ps of shortfall, or a smaller cell for less.
+#
+# A scan_in port's budget counts from the mean clock arrival, which moves as the tree's wires
+# are routed, while the first flop of a chain may sit behind a clock gate, later than the mean.
+# Those paths take a margin of their own, which costs nothing against the 4,000 ps setup
+# budget of shift.
 set margin $::env(HOLD_SLACK_MARGIN)
+set port_margin 40
+set scan_inputs [get_ports scan_in*]
 set inserted 0
 for {set round 1} {$round <= 8} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
-  if {![llength $ends]} {
+  set port_ends [find_timing_paths -from $scan_inputs -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $port_margin]
+  if {![llength $ends] && ![llength $port_ends]} {
     break
   }
-  foreach end $ends {
-    set shortfall [expr {$margin - [get_property $end slack]}]
+  set seen [dict create]
+  foreach end [concat $ends $port_ends] {
+    set pin [get_property $end endpoint]
+    if {[dict exists $seen [get_full_name $pin]]} {
+      continue
+    }
+    dict set seen [get_full_name $pin] 1
+    set end_margin $margin
+    if {[string match scan_in* [get_full_name [get_property $end startpoint]]]} {
+      set end_margin $port_margin
+    }
+    set shortfall [expr {$end_margin - [get_property $end slack]}]
+    if {$shortfall <= 0} {
+      continue
+    }
     if {$shortfall > 30} {
       set cells [lrepeat [expr {max(1, int($shortfall / 40))}] HB4xp67_ASAP7_75t_R]
     } elseif {$shortfall > 15} {
@@ -38,7 +61,7 @@ for {set round 1} {$round <= 8} {incr round} {
       set cells HB1xp67_ASAP7_75t_R
     }
     foreach cell $cells {
-      insert_buffer -buffer_cell $cell -load_pins [list [get_property $end endpoint]] \
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -buffer_name shift_hold_$inserted -net_name shift_hold_net_$inserted
       incr inserted
     }
@@ -54,5 +77,6 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -from $scan_inputs -path_delay min -group_path_count 16 -format end
 
 log_cmd write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -4,10 +4,8 @@ set views $::env(VIEWS_DIR)
 
 # ONE CORNER
 # With several corners loaded, the fast view gets the slow clock-to-output
-define_corners $corner
-foreach file $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty -corner $corner $file
-}
+source flow/scripts/read_libs.tcl
+read_corner_libs $corner
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
