@@ -31,25 +31,34 @@ set margin $::env(HOLD_SLACK_MARGIN)
 set port_margin 40
 set scan_inputs [get_ports scan_in*]
 set inserted 0
+proc hold_ends {args} {
+  set ends [list]
+  foreach end [find_timing_paths -path_delay min -endpoint_path_count 1 {*}$args] {
+    lappend ends [list [get_property $end endpoint] [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]]]
+  }
+  return $ends
+}
+
 for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
-  set port_ends [find_timing_paths -from $scan_inputs -path_delay min -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $port_margin]
+  # Path ends live only until the next search, so each is read into a list at once
+  set ends [hold_ends -group_path_count 100000 -slack_max $margin]
+  set port_ends [hold_ends -from $scan_inputs -group_path_count 1000 -slack_max $port_margin]
   if {![llength $ends] && ![llength $port_ends]} {
     break
   }
   set seen [dict create]
   foreach end [concat $ends $port_ends] {
-    set pin [get_property $end endpoint]
+    lassign $end pin slack start
     if {[dict exists $seen [get_full_name $pin]]} {
       continue
     }
     dict set seen [get_full_name $pin] 1
     set end_margin $margin
-    if {[string match scan_in* [get_full_name [get_property $end startpoint]]]} {
+    if {[string match scan_in* $start]} {
       set end_margin $port_margin
     }
-    set shortfall [expr {$end_margin - [get_property $end slack]}]
+    set shortfall [expr {$end_margin - $slack}]
     if {$shortfall <= 0} {
       continue
     }
