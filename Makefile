@@ -29,11 +29,12 @@ ci:
 # FULL SIGN-OFF
 # Every stage runs in order from the sources, so a clean checkout ends at GDS and the views.
 signoff:
-	$(MAKE) synth floorplan place cts global-route route final views NUM_CORES=8
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	$(MAKE) synth floorplan place cts global-route route final eco views NUM_CORES=8
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -D final=$(ECO_VARIANT) --out build/signoff
 	$(MAKE) own-checks xprop
 
 # PROJECT CHECKS ON THE FINAL DATABASE
+# The final database is the ECO variant's; the scan chains are those the flow run stitched
 OWN_CHECKS = build/own-checks
 HANDOFF_LEF = build/views/copy_engine.lef
 
@@ -42,21 +43,21 @@ HANDOFF_LEF = build/views/copy_engine.lef
 own-checks: check-clocks check-hold-buffers check-vt check-reservation scan-flush prove-shift-data
 
 check-clocks:
-	python3 -B scripts/check_clocks.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	python3 -B scripts/check_clocks.py --database $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
 	  --work $(OWN_CHECKS)/clocks
 
 check-hold-buffers:
-	python3 -B scripts/check_hold_buffers.py --database $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+	python3 -B scripts/check_hold_buffers.py --database $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
 	  --work $(OWN_CHECKS)/hold_buffers
 
 check-vt:
-	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+	DATABASE=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
 
 check-reservation:
-	DATABASE=$(RESULTS)/6_final.odb LEF=$(HANDOFF_LEF) $(OPENROAD) scripts/check_reservation.tcl
+	DATABASE=$(ECO_RESULTS)/6_final.odb LEF=$(HANDOFF_LEF) $(OPENROAD) scripts/check_reservation.tcl
 
 scan-flush:
-	python3 -B scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.tsv \
+	python3 -B scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.tsv \
 	  --work $(OWN_CHECKS)/scan_flush
 
 prove-shift-data:
@@ -64,4 +65,4 @@ prove-shift-data:
 
 # IR feed points for the sign-off configuration, from the routed database
 ir-sources:
-	DATABASE=$(RESULTS)/6_final.odb $(OPENROAD) scripts/ir_sources.tcl
+	DATABASE=$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/ir_sources.tcl

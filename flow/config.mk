@@ -82,3 +82,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 # VIEWS
 # The views and their timing reports cover the typical corner too, for clock slew and hold at TT
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ECO
+# Sign-off and the flow's per-corner sessions agreed to 0.3 ps on the routed base run, so the
+# ECO aims a few ps above zero.
+export ECO_HOLD_MARGIN = 8
+export ECO_SETUP_MARGIN = 5

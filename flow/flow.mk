@@ -53,35 +53,69 @@ route:
 final:
 	$(ORFS) do-final do-gds
 
+# ECO
+# The routed database is timed in each mode and corner alone, and the listed hold misses,
+# setup misses and leftover scan_out tie cells are mended in one session, which routes the
+# changed nets again and writes the ECO variant's 6_1_fill.odb. The stock final stages then
+# report, extract and stream it.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/copy_engine/$(ECO_VARIANT)
+ECO_LOGS = $(WORK_HOME)/logs/asap7/copy_engine/$(ECO_VARIANT)
+ECO_LISTS = $(WORK_HOME)/objects/asap7/copy_engine/$(ECO_VARIANT)/eco
+ECO_SCANS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_LISTS)/$(mode)_$(corner).txt))
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" ECO_SOURCE=$(abspath $(RESULTS))
+
+.PHONY: eco eco-scans
+eco-scans: $(ECO_SCANS)
+
+eco: $(ECO_SCANS) flow/scripts/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ECO_LISTS=$(abspath $(ECO_LISTS)) $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q "^\[INFO FLW-1006\]" $(ECO_LOGS)/6_0_eco.log
+	! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/6_0_eco.log
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(ECO_LISTS)/%.txt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/eco_scan.tcl flow/scripts/read_libs.tcl
+	mkdir -p $(ECO_LISTS) $(ECO_LOGS)
+	ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) ECO_LIST=$(abspath $@) \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco_scan.tcl RUN_LOG_NAME_STEM=6_0_scan_$*
+	grep -q "^\[INFO FLW-1000\]" $(ECO_LOGS)/6_0_scan_$*.log
+	! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/6_0_scan_$*.log
+
 # VIEWS
-# Timing views are written one mode and corner to a session, which also reports its timing
+# The views are written from the ECO variant's final database. Timing views are written one
+# mode and corner to a session, which also reports its timing.
 VIEW_MODES = func shift
 VIEW_CORNERS = slow fast typical
 TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/copy_engine_$(mode)_$(corner).lib))
 
 views: $(TIMING_VIEWS) $(VIEWS)/copy_engine.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/copy_engine.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/copy_engine.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/copy_engine.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/copy_engine.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/copy_engine.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/copy_engine.spef
 
-$(VIEWS)/copy_engine_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/scripts/view_timing.tcl flow/scripts/read_libs.tcl
+$(VIEWS)/copy_engine_%.lib: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef flow/scripts/view_timing.tcl flow/scripts/read_libs.tcl
 	mkdir -p $(VIEWS)
 	VIEWS_DIR=$(abspath $(VIEWS)) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(ORFS) run RUN_SCRIPT=flow/scripts/view_timing.tcl RUN_LOG_NAME_STEM=7_view_$*
-	! grep -H "^\[ERROR\|^Error" $(LOGS)/7_view_$*.log
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/view_timing.tcl RUN_LOG_NAME_STEM=7_view_$*
+	! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/7_view_$*.log
 	test -s $@
 
-$(VIEWS)/copy_engine.lef: $(RESULTS)/6_final.odb flow/scripts/view_lef.tcl
+$(VIEWS)/copy_engine.lef: $(ECO_RESULTS)/6_final.odb flow/scripts/view_lef.tcl
 	mkdir -p $(VIEWS)
-	VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) run RUN_SCRIPT=flow/scripts/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef
-	grep -q "FLW-0966" $(LOGS)/7_view_lef.log
+	VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/view_lef.tcl RUN_LOG_NAME_STEM=7_view_lef
+	grep -q "FLW-0966" $(ECO_LOGS)/7_view_lef.log
 
 # CHECKS
 check-floorplan:
 	DATABASE=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 layout-image:
-	klayout -zz -r flow/scripts/layout_image.py -rd gds=$(RESULTS)/6_final.gds \
+	klayout -zz -r flow/scripts/layout_image.py -rd gds=$(ECO_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/layout.png
 
 placement-image:

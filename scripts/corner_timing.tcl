@@ -138,8 +138,8 @@ figure hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 # HOLD BUFFERS
 # Buffers that repair_timing -hold inserts are named hold<N> at every stage, inside the module of
 # the pin that they serve (u_ring_node/hold12). Against the database before hold repair, these
-# were the only new cells. The shift-mode pass names its delay cells shift_hold_<N>. Fill, decap
-# and tap cells are left out of the standard-cell area.
+# were the only new cells. The shift-mode pass names its delay cells shift_hold_<N>, and the ECO
+# stage eco_hold_<N>. Fill, decap and tap cells are left out of the standard-cell area.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {(^|/)(shift_)?hold_?[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)(shift_|eco_)?hold_?[0-9]+$} [$inst getName]]} {
     if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
       puts "error: [$inst getName] is named as a hold buffer but is a [$master getName]"
       exit 1

@@ -2,10 +2,15 @@ include = "signoff/copy_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow run's variant gives the synthesized netlist, and its ECO variant the final layout
+[vars]
+variant = "base"
+final = "base_eco"
+
 [files]
-synth = "build/flow/results/asap7/copy_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/copy_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/copy_engine/base/6_final.gds"
+synth = "build/flow/results/asap7/copy_engine/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/copy_engine/$final/6_final.odb"
+gds = "build/flow/results/asap7/copy_engine/$final/6_final.gds"
 
 # MODES
 [[mode]]

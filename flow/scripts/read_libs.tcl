@@ -12,7 +12,7 @@ proc ungated_copy {file} {
   file mkdir $dir
   set copy $dir/[file tail $file]
   set in [open $file]
-  set out [open $copy.tmp w]
+  set out [open $copy.[pid].tmp w]
   set previous ""
   set dropped 0
   while {[gets $in line] >= 0} {
@@ -30,7 +30,7 @@ proc ungated_copy {file} {
   if {!$dropped} {
     utl::error FLW 991 "clock gate arcs: no conditional arc found in $file"
   }
-  file rename -force $copy.tmp $copy
+  file rename -force $copy.[pid].tmp $copy
   utl::info FLW 992 "clock gate arcs: $dropped conditions dropped in [file tail $file]"
   return $copy
 }

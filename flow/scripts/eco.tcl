@@ -1,0 +1,213 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# The misses were found one mode and corner to a session. This session repairs setup at SS
+# alone, so that its port budgets count from the same register as sign-off's.
+source flow/scripts/read_libs.tcl
+read_corner_libs slow
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# A bus pin of a macro matches its name as written, a flop or net named after a bus bit only
+# with its brackets escaped
+proc find_exact {command name} {
+  foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+    set found [list]
+    foreach object [$command -quiet $pattern] {
+      if {[get_full_name $object] eq $name} {
+        lappend found $object
+      }
+    }
+    if {[llength $found]} {
+      return $found
+    }
+  }
+  return [list]
+}
+
+# Each instance's master and location before the changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# SCAN OUTPUTS
+# Before stitching, a tie cell held each scan_out port low. The stitching moved the port to the
+# chain's last net, but a tie left on a net of the port's own name is written out as a second
+# driver of the port. Such ties and their nets go.
+set rerouted [dict create]
+set ties 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      utl::error FLW 1008 "eco: [$net getName] drives [$inst getName], not only a tie cell"
+    }
+    odb::dbInst_destroy $inst
+    incr ties
+  }
+  odb::dbNet_destroy $net
+}
+utl::info FLW 1001 "eco: $ties tie cells taken off scan_out nets"
+
+# PORT BUFFERS
+# The flow buffered its ports before stitching joined the scan ports, and buffer_ports leaves
+# out inputs held by case analysis. Every input that still meets logic gets a buffer beside its
+# pin, a clock buffer for scan_clk, which spans the three clock muxes.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set cell BUFx4_ASAP7_75t_R
+  if {[$bterm getName] eq "scan_clk"} {
+    set cell BUFx12f_ASAP7_75t_SL
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $cell -net [find_exact get_nets [$net getName]] \
+    -location $location -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+  utl::info FLW 1009 "eco: [$bterm getName] buffered with $cell"
+  incr port_buffers
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_spef $::env(ECO_SOURCE)/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD
+# The scan sessions timed each mode and corner alone and listed every endpoint under the
+# margin. Delay cells go right in front of each, sized for the largest shortfall at any corner
+# with the delay of a cell at FF, where the cells are fastest: about 15 ps for an HB1xp67,
+# 25 ps for an HB2xp67 and 40 ps for an HB4xp67.
+set margin $::env(ECO_HOLD_MARGIN)
+set shortfalls [dict create]
+set setup_ends 0
+foreach list [lsort [glob $::env(ECO_LISTS)/*.txt]] {
+  set file [open $list]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 3} {
+      utl::error FLW 1002 "eco: unreadable line in $list: $line"
+    }
+    lassign $line check pin slack
+    if {$check eq "setup"} {
+      incr setup_ends
+      continue
+    }
+    if {$check ne "hold"} {
+      utl::error FLW 1002 "eco: unreadable line in $list: $line"
+    }
+    set shortfall [expr {$margin - $slack}]
+    if {![dict exists $shortfalls $pin] || [dict get $shortfalls $pin] < $shortfall} {
+      dict set shortfalls $pin $shortfall
+    }
+  }
+  close $file
+}
+
+set inserted 0
+dict for {name shortfall} $shortfalls {
+  set pins [find_exact get_pins $name]
+  if {[llength $pins] != 1} {
+    utl::error FLW 1003 "eco: hold endpoint $name is not one instance pin"
+  }
+  if {$shortfall > 25} {
+    set cells [lrepeat [expr {int(ceil($shortfall / 40.0))}] HB4xp67_ASAP7_75t_R]
+  } elseif {$shortfall > 15} {
+    set cells HB2xp67_ASAP7_75t_R
+  } else {
+    set cells HB1xp67_ASAP7_75t_R
+  }
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name eco_hold_$inserted \
+      -net_name eco_hold_net_$inserted
+    incr inserted
+  }
+  utl::info FLW 1004 [format "eco: %s short by %.1f ps, %s" $name $shortfall $cells]
+}
+utl::info FLW 1005 "eco: [dict size $shortfalls] hold endpoints, $inserted delay cells, $setup_ends setup endpoints listed"
+
+# SETUP
+# The parasitics of the nets changed above are gone, so their loads count as pin loads only.
+unset_dont_use HB*xp67_ASAP7_75t_R
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+report_worst_slack -max
+report_worst_slack -min
+
+# PLACEMENT
+# Only new and resized cells move; every other cell is locked while they are legalized.
+set locked [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING
+# Every signal net on a new, resized or moved cell loses its wires and is routed again.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $rerouted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1006 "eco: $changed cells new, resized or moved, [dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 1007 "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
