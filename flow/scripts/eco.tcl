@@ -16,7 +16,10 @@ set db [ord::get_db]
 proc find_exact {command name} {
   foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
     set found [list]
-    foreach object [$command -quiet $pattern] {
+    if {[catch {$command -quiet $pattern} objects]} {
+      continue
+    }
+    foreach object $objects {
       if {[get_full_name $object] eq $name} {
         lappend found $object
       }
@@ -63,18 +66,36 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 1001 "eco: $ties tie cells taken off scan_out nets"
 
+# The SPEF is read again after the SDC, as in the timing sessions, since loads set after it are
+# otherwise timed wrongly
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_spef $::env(ECO_SOURCE)/6_final.spef
+
 # PORT BUFFERS
 # The flow buffered its ports before stitching joined the scan ports, and buffer_ports leaves
 # out inputs held by case analysis. Every input that still meets logic gets a buffer beside its
-# pin, a clock buffer for scan_clk, which spans the three clock muxes.
+# pin, a clock buffer for scan_clk, which spans the three clock muxes. The functional clock
+# ports feed their muxes directly, as the trees were built.
+set clock_sources [list]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}
+      || [$bterm getName] in $clock_sources} {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   set cell BUFx4_ASAP7_75t_R
@@ -90,9 +111,6 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-read_spef $::env(ECO_SOURCE)/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
