@@ -128,3 +128,33 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      -
      - :doc:`signoff_base`
+   * - base, equivalence
+     - 3b510a8
+     - logic and power checks on the routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`equiv_base`
+   * - base, shift-mode timing
+     - 3b510a8
+     - timing sessions on the routed database
+     - -3.28
+     -
+     - -58.39 (shift SS)
+     -
+     -
+     -
+     - :doc:`shift_gates`
+   * - r2, global route
+     - 3b510a8
+     - global route
+     - +4.68 (+37.0)
+     - 0
+     - +10.0
+     - 0
+     -
+     - 16,720 (with macros)
+     - :doc:`shift_gates`

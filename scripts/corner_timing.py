@@ -36,6 +36,38 @@ def kit_libraries(work):
     return libraries
 
 
+def ungated_copies(libraries, work):
+    """Sequential libraries rewritten without the clock gates' arc condition
+
+    The kit's gates pass CLK to GCLK only 'when (ENA) + (!ENA * SE)', which OpenSTA drops once
+    scan_en is held at 1, so shift mode would time no register behind a gate.
+    """
+    condition = 'when : "(ENA) + (!ENA * SE)";'
+    copies = {}
+    for corner, files in libraries.items():
+        copies[corner] = []
+        for name in files:
+            if "_SEQ_" not in Path(name).name:
+                copies[corner].append(name)
+                continue
+            lines = Path(name).read_text().splitlines(keepends=True)
+            kept, previous, dropped = [], "", 0
+            for line in lines:
+                if line.strip() == condition and previous.startswith("timing_type : combinational"):
+                    dropped += 1
+                    continue
+                kept.append(line)
+                if line.strip():
+                    previous = line.strip()
+            if not dropped:
+                raise SessionError(f"no conditional clock-gate arc in {name}")
+            copy = Path(work) / "lib" / Path(name).name
+            copy.parent.mkdir(parents=True, exist_ok=True)
+            copy.write_text("".join(kept))
+            copies[corner].append(str(copy))
+    return copies
+
+
 def run_session(database, spef, work, libraries, corner, mode):
     log_path = Path(work) / f"{mode}_{corner}.log"
     environment = dict(os.environ, DATABASE=str(database), SPEF=str(spef or ""), SDC=str(SDC[mode]),
@@ -77,7 +109,7 @@ def run_sessions(database, spef, work, sessions, jobs):
     for path in [database] + ([spef] if spef else []):
         if not Path(path).is_file():
             raise SessionError(f"missing {path}")
-    libraries = kit_libraries(work)
+    libraries = ungated_copies(kit_libraries(work), work)
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = {session: pool.submit(run_session, Path(database).resolve(), Path(spef).resolve() if spef else None,
                                         work, libraries, *session) for session in sessions}
