@@ -158,3 +158,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      - 16,720 (with macros)
      - :doc:`shift_gates`
+   * - base, full sign-off
+     - 3b510a8
+     - sign-off on the routed database, every check
+     - -3.3
+     - -8.3
+     - -1.9 (func FF), -58.4 (shift SS)
+     -
+     - 2
+     - 12,293
+     - :doc:`signoff_base_full`
