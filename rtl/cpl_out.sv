@@ -16,12 +16,14 @@ module cpl_out (
 
   import ce_pkg::*;
 
+  localparam int WORD_BITS = CPL_CHUNKS_LSB + 8;  // completion bits above are zero
+
   // QUEUE
-  logic [1:0][31:0] queue_word;
-  logic             queue_head;
-  logic             queue_tail;
-  logic [1:0]       queue_count;
-  logic             load;
+  logic [1:0][WORD_BITS-1:0] queue_word;
+  logic                      queue_head;
+  logic                      queue_tail;
+  logic [1:0]                queue_count;
+  logic                      load;
 
   assign load = (queue_count != 2'd0) & (!cpl_valid | cpl_ready);
 
@@ -35,10 +37,10 @@ module cpl_out (
       .gclk(entry_clock)
     );
 
-    logic [31:0] entry_word;
+    logic [WORD_BITS-1:0] entry_word;
 
     always_ff @(posedge entry_clock) begin
-      entry_word <= push_word;
+      entry_word <= push_word[WORD_BITS-1:0];
     end
 
     assign queue_word[entry] = entry_word;
@@ -75,7 +77,8 @@ module cpl_out (
     end
   end
 
-  logic data_clock;
+  logic                 data_clock;
+  logic [WORD_BITS-1:0] data_word;
 
   clock_gate u_data_gate (
     .clk(clk),
@@ -85,8 +88,12 @@ module cpl_out (
   );
 
   always_ff @(posedge data_clock) begin
-    cpl_data <= queue_word[queue_head];
+    data_word <= queue_word[queue_head];
   end
+
+  // The zero bits are tied off rather than registered. Flops that only ever load zero start
+  // at random in the netlist but are folded to zero in the RTL, so the two differ at power-up.
+  assign cpl_data = {{(32 - WORD_BITS){1'b0}}, data_word};
 
   // STATISTICS
   always_ff @(posedge clk) begin

@@ -99,6 +99,23 @@ module dsc_intake (
     end
   end
 
+  // Each count is held in a block of its own. The front end reads an unpacked array of
+  // registers as a memory, and synthesis merges its words into wider ones that the
+  // comparison of the netlist with the RTL cannot pair.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_count
+    logic [5:0] count_value;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_value <= '0;
+      end else begin
+        count_value <= count_next[q];
+      end
+    end
+
+    assign count[q] = count_value;
+  end
+
   // dsc_ready is one cycle ahead of the accept it allows, so a queue keeps room for
   // the transfer that the current ready may still bring.
   always_ff @(posedge clk) begin
@@ -107,13 +124,11 @@ module dsc_intake (
       dsc_ready <= '0;
       queue_nonempty <= '0;
       for (int q = 0; q < QUEUES; q++) begin
-        count[q] <= '0;
         write_slot[q] <= '0;
       end
     end else begin
       read_refused <= read_req && accept;
       for (int q = 0; q < QUEUES; q++) begin
-        count[q] <= count_next[q];
         dsc_ready[q] <= !read_refused && (({1'b0, count_next[q]} + {6'd0, dsc_ready[q]}) < 7'(DEPTH));
         queue_nonempty[q] <= (count_next[q] != 6'd0);
         if (accept && (port_queue == 3'(q))) begin

@@ -52,7 +52,6 @@ module link_select (
       decay_count <= '0;
       for (int i = 0; i < LINKS; i++) begin
         outstanding[i] <= '0;
-        cost[i] <= '0;
         weight[i] <= '0;
         mark_count[i] <= '0;
         mark_seen[i] <= '0;
@@ -72,7 +71,6 @@ module link_select (
         end else begin
           outstanding[i] <= difference[9:0];
         end
-        cost[i] <= {1'b0, outstanding[i]} + {3'd0, weight[i]};
         eligible[i] <= link_run[i] && !list_full[i] && tx_room[i];
 
         mark_count[i] <= ce_pkg::gray_to_binary8(mark_gray[i]);
@@ -94,6 +92,21 @@ module link_select (
         end
       end
     end
+  end
+
+  // Costs are held per link, not in an array, which synthesis would merge as memory words.
+  for (genvar i = 0; i < LINKS; i++) begin : g_cost
+    logic [10:0] cost_value;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        cost_value <= '0;
+      end else begin
+        cost_value <= {1'b0, outstanding[i]} + {3'd0, weight[i]};
+      end
+    end
+
+    assign cost[i] = cost_value;
   end
 
   // CHOICE

@@ -66,7 +66,6 @@ module rd_issue (
   logic [7:0]  reserved [LINKS];     // flits reserved by reads
   logic [7:0]  written [LINKS];      // flits written into the FIFO
   logic [7:0]  committed [LINKS];
-  logic [4:0]  beats_issued [LINKS];
   logic [4:0]  beats_returned [LINKS];
   logic [3:0]  room;
   logic [3:0]  ready;
@@ -102,6 +101,7 @@ module rd_issue (
   // CURSORS
   for (genvar i = 0; i < LINKS; i++) begin : g_cursor
     logic        address_clk;
+    logic [4:0]  beats_issued;    // a block register, not an array that synthesis would merge
     logic [27:0] page_value;
     logic [6:0]  offset_value;
     logic [7:0]  offset_sum;
@@ -219,12 +219,12 @@ module rd_issue (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        beats_issued[i] <= '0;
+        beats_issued <= '0;
         beats_returned[i] <= '0;
         tx_room[i] <= 1'b0;
       end else begin
         if (issue[i]) begin
-          beats_issued[i] <= beats_issued[i] + (candidate_single[i] ? 5'd1 : 5'd2);
+          beats_issued <= beats_issued + (candidate_single[i] ? 5'd1 : 5'd2);
         end
         if (beat_pop && (beat_link == 2'(i))) begin
           beats_returned[i] <= beats_returned[i] + 5'd1;
@@ -233,7 +233,7 @@ module rd_issue (
       end
     end
 
-    assign reads_idle[i] = (beats_issued[i] == beats_returned[i]);
+    assign reads_idle[i] = (beats_issued == beats_returned[i]);
   end
 
   // LINK ROUND ROBIN

@@ -176,7 +176,6 @@ module rx_check (
   logic [5:0] pick_id;
   logic [2:0] issue_kind;
   logic [7:0] issue_bitmap_row;
-  logic [5:0] issue_bit;
   logic [6:0] issue_table_row;
   logic       issue_last;
   logic       issue_bitmap_read;
@@ -188,7 +187,6 @@ module rx_check (
   always_comb begin
     issue_kind = OP_CLEAR;
     issue_bitmap_row = track_op_bitmap_row;
-    issue_bit = pick_index[5:0];
     issue_table_row = track_op_row;
     issue_last = link_op_last[link_pick];
     issue_bitmap_read = 1'b0;
@@ -215,7 +213,6 @@ module rx_check (
   logic [2:0]  capture_kind;
   logic [1:0]  capture_link;
   logic [7:0]  capture_bitmap_row;
-  logic [5:0]  capture_bit;
   logic [6:0]  capture_table_row;
   logic [7:0]  capture_index;
   logic        capture_last;
@@ -244,7 +241,6 @@ module rx_check (
     capture_kind <= issue_kind;
     capture_link <= link_pick;
     capture_bitmap_row <= issue_bitmap_row;
-    capture_bit <= issue_bit;
     capture_table_row <= issue_table_row;
     capture_index <= pick_index;
     capture_last <= issue_last;
@@ -266,7 +262,6 @@ module rx_check (
   logic [2:0]  compare_kind;
   logic [1:0]  compare_link;
   logic [7:0]  compare_bitmap_row;
-  logic [5:0]  compare_bit;
   logic [6:0]  compare_table_row;
   logic [7:0]  compare_index;
   logic        compare_last;
@@ -303,7 +298,6 @@ module rx_check (
     compare_kind <= capture_kind;
     compare_link <= capture_link;
     compare_bitmap_row <= capture_bitmap_row;
-    compare_bit <= capture_bit;
     compare_table_row <= capture_table_row;
     compare_index <= capture_index;
     compare_last <= capture_last;
@@ -311,7 +305,7 @@ module rx_check (
     compare_write_error <= capture_write_error;
     compare_bitmap_hit <= write_bitmap_we & (write_bitmap_row == capture_bitmap_row);
     compare_table_hit <= write_table_we & (write_table_row == capture_table_row);
-    compare_forward_bit <= write_bitmap_data[capture_bit];
+    compare_forward_bit <= write_bitmap_data[capture_index[5:0]];
     compare_forward_whole <= write_table_data[ROW_LAST_KNOWN_BIT] & (write_table_data[ROW_COUNT_LSB +: 9] == {1'b0, write_table_data[ROW_LAST_LSB +: 8]});
     compare_bitmap_raw <= bitmap_rdata;
     compare_table_raw <= table_rdata;
@@ -330,8 +324,8 @@ module rx_check (
 
   assign bitmap_now = compare_bitmap_hit ? write_bitmap_data : compare_bitmap_raw;
   assign table_now = compare_table_hit ? write_table_data : compare_table_raw;
-  assign bit_mask = 64'd1 << compare_bit;
-  assign bit_now = compare_bitmap_hit ? compare_forward_bit : compare_bitmap_raw[compare_bit];
+  assign bit_mask = 64'd1 << compare_index[5:0];
+  assign bit_now = compare_bitmap_hit ? compare_forward_bit : compare_bitmap_raw[compare_index[5:0]];
   assign row_state = compare_table_hit ? write_table_data[ROW_STATE_LSB +: 2] : compare_table_raw[ROW_STATE_LSB +: 2];
   assign header_accept = (row_state != ROW_DONE) & ((row_state == ROW_IDLE) | !bit_now) & !compare_retiring;
   assign is_header = compare_valid & (compare_kind == OP_HEADER);

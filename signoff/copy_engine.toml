@@ -40,8 +40,10 @@ what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]",
          "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
          "axi_arid[2]", "axi_arid[3]", "axi_awid[2]", "axi_awid[3]",
-         "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst", "axi_wstrb"]
-reason = "addresses are beat aligned, bursts are INCR of 32-byte beats and at most two beats, IDs use the low two bits for the link, and every write is whole"
+         "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst", "axi_wstrb",
+         "cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]",
+         "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "addresses are beat aligned, bursts are INCR of 32-byte beats and at most two beats, IDs use the low two bits for the link, every write is whole, and a completion word is zero above its chunk count"
 
 [[allow]]
 what = "unread_input"
