@@ -168,3 +168,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 2
      - 12,293
      - :doc:`signoff_base_full`
+   * - rtlfix3, floorplan
+     - 9a3cdea
+     - floorplan, equiv and rtl checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rtl_names`
