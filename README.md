@@ -15,36 +15,38 @@ The picture is drawn by flow/scripts/save_image.py (as in `make placement-image`
 
 ## Status
 
-Figures below come from commit 3b510a8 (RTL) unless a row says otherwise, in the runs named in the last column.
-The design is **not signed off**: the base run is routed, but `signoff run` has judged only part of it, and the misses below stand in signoff/pending.
+The design is **not signed off**.
+RTL is frozen at commit 9a3cdea: its last change made the register names comparable with the RTL for sign-off's ``rtl`` check (runs: rtl_names), and later RTL changes need a reason from a report, a review or a failing test, given in the commit message.
+The routed runs so far are of the RTL before that change (commit 3b510a8): base, on which `signoff run` ran in full (runs: signoff_base_full), and r2, the first run with the ECO stage, which was routing when these figures were written.
+A routed run of the frozen RTL (r3) has not been made yet.
+Figures below name their run; rows without a run come from the sources at commit 9a3cdea.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, routed, sign-off (func) | 0 | -3.3 ps on 6 of 51,416 endpoints (axi_wready to the W data register) | runs: signoff_base |
-| hold, routed, sign-off | 0 | func FF -1.9 ps (5 endpoints); shift -58.4 / -45.5 / -41.3 ps at SS / TT / FF (4 to 8 endpoints, scan_in ports); all other mode and corner items pass | runs: signoff_base |
-| router markers, routed | 0 | 2 (M4 spacing at two stacked macros) | runs: route_base |
-| placement, grid, macros, DRC, LVS, clocks (sign-off) | pass | pass (DRC by the flow's KLayout deck, clock trees, slew and port-register skew) | runs: signoff_base |
-| core_clk setup at SS, after placement (ideal clocks) | 888 ps period | +61.4 ps (minimum period 826.6 ps) | runs: place_base |
-| lnk_clk setup at SS, after placement | 1000 ps period | +204.4 ps | runs: place_base |
-| core_clk / lnk_clk setup at SS, after global route | | +0.4 ps / +22.1 ps in the flow (minimum periods 887.6 / 977.9 ps); -4.8 ps for core_clk in a fresh session | runs: grt_base |
-| hold, func and shift, after global route | 0 | +8.1 ps | runs: grt_base |
-| global route overflow | 0 | 0 | runs: grt_base |
-| throughput, transmit | 17 lnk_clk cycles per chunk or less | 16.73 | `make bench`, test=workload |
-| throughput, receive | 17 lnk_clk cycles per chunk or less | 16.73 | `make bench`, test=workload |
+| setup at SS, routed, sign-off (func) | 0 | -3.3 ps on 6 of 51,416 endpoints (axi_wready to the W data register) | base, runs: signoff_base_full |
+| hold, routed, sign-off | 0 | func FF -1.9 ps (5 endpoints); shift -58.4 / -45.5 / -41.3 ps at SS / TT / FF (scan_in ports into flops behind clock gates, runs: shift_gates) | base, runs: signoff_base_full |
+| equivalence of the final netlist with synthesis | pass | 35 of 16,749 registers differ; placement changed them, cause not found, not repeated in r2 | base, runs: equiv_base |
+| comparison with the RTL | pass | fails on base; passes (7 of 7) on the floorplan database of 9a3cdea | runs: rtl_names |
+| slew and port buffers (electrical) | Liberty and SDC limits | 447 ps at a clock mux input against 320 ps; 14 inputs unbuffered; the ECO stage buffers them | base, runs: signoff_base_full |
+| router markers, routed | 0 | 2 (M4 spacing at two stacked macros; the floorplan keeps 0.96 um between them since) | base, runs: route_base |
+| placement, grid, macros, DRC, LVS, clocks, crossings, constraints (sign-off) | pass | pass | base, runs: signoff_base_full |
+| core_clk / lnk_clk setup at SS, after global route | 888 / 1000 ps period | +4.7 ps / +37.0 ps in the flow | r2 |
+| hold, func, after global route | 0 | +10.0 ps in the flow | r2 |
+| global route overflow | 0 | 0 | r2 |
+| throughput, transmit and receive | 17 lnk_clk cycles per chunk or less | 16.73 each way | `make bench` |
 | bench runs | all pass | 12 of 12 | `make bench` |
-| line and branch coverage | 90% | 97.5% and 97.1% | `signoff run --only coverage` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff run --only mutants` |
-| synthesized cells | 100,000 ceiling, 50,000 planned | 66,320 | `signoff run --only size` |
+| line and branch coverage | 90% | 97.5% and 97.0% | `signoff run --only coverage` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 on 3b510a8 | `signoff run --only mutants` |
+| synthesized cells | 100,000 ceiling, 50,000 planned | 66,065 (66,320 for 3b510a8) | runs: rtl_names |
 | utilization at placement | starts at 52% | 54% (core 167.67 um square) | runs: place_base |
-| SLVT share of cells | 35% or less | 19.7% after global route | runs: grt_base |
-| hold-buffer area | 8% of cell area or less | 7.27% after global route | runs: grt_base |
-| core_clk / lnk_clk insertion delay | 350 ps or less | 331 / 310 ps at most after global route (estimated parasitics) | runs: grt_base |
-| core_clk / lnk_clk / ring_clk skew | 80 ps or less | 72.6 / 30.5 / 21.6 ps after global route | runs: grt_base |
-| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%), no block M7 shape on them after routing; the hand-off LEF leaves them open but misses 208 other tracks | scripts/check_reservation.tcl on the routed base run |
-| SLVT share of cells, routed | 35% or less | 19.7% (15,632 of 79,243) | scripts/check_vt.tcl on the routed base run |
+| SLVT share of cells, routed | 35% or less | 19.7% (15,632 of 79,243) | base, scripts/check_vt.tcl |
+| hold-buffer area | 8% of cell area or less | 8.19% at SS, TT and FF | base, scripts/check_hold_buffers.py |
+| core_clk / lnk_clk insertion delay, routed | 350 ps or less | 321.1 / 309.9 ps at SS | base, scripts/check_clocks.py |
+| core_clk / lnk_clk / ring_clk skew, routed | 80 ps or less | 76.3 / 29.7 / 4.6 ps at most | base, scripts/check_clocks.py |
+| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%), no block M7 shape on them; the hand-off LEF misses 208 other tracks | base, scripts/check_reservation.tcl |
 | Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
-| scan shift flush | every chain | 16 of 16 chains, 16,749 flops, 2 lockup latches, on the placed netlist of the CI placement (current stitching) | scripts/scan_flush.py |
+| scan shift flush | every chain | 16 of 16 chains on the CI placement; every chain fails on base, whose scan_out nets keep the old tie cells | scripts/scan_flush.py |
 
 The gather depth stays at 2: a depth of 1 saves about 2,500 cells but misses the throughput target (runs: place_base).
 With one flat level, sign-off's own timing is the flat timing.
@@ -54,16 +56,18 @@ With one flat level, sign-off's own timing is the flat timing.
 - Specification, interface, integration notes and the design review table, with the second review's five cases settled.
 - Both Murphi models pass, and each counterexample they found is a bench case (test=reset_cases).
 - Every unit and all 12 macros are in the RTL at full size, and the twelve bench runs pass with both throughput figures under 17.
-- Line and branch coverage, the four-state reset check, and the early sign-off (lock, placement, exceptions, constrained, sdc) on the placed database.
-- The floorplan and scan check on the placed database: outline, utilization, macro places and orientations, keep-outs, pin sides, layers, M7 bands, 16 chains with one lockup latch at each of the two domain hops.
+- Line and branch coverage, the four-state reset check, and the early sign-off on the placed database.
+- The floorplan and scan check on the placed database.
+- `signoff run` in full, both modes and every corner, on the routed base run (runs: signoff_base_full).
+- The flow's timing sessions agree with sign-off in both modes (runs: shift_gates), and the ECO stage (`make eco`) mends hold, setup, scan_out ties and unbuffered inputs on the routed database.
+- RTL freeze at 9a3cdea.
 
 ### Open
 
-- The full `signoff run`. The base run is routed and filled, its GDS and hand-off views are built, and sign-off has judged its slack, clocks, placement, grid, macros, routing, DRC and LVS (runs: signoff_base). Gate-level simulation, equivalence, crossings and structure on the final netlist, power, IR and the rest have not run on it yet.
-- Timing on the routed base run misses by small amounts: setup -3.3 ps (func, SS), hold -1.9 ps (func, FF) and -58.4 ps (shift, scan_in ports). These are for an ECO on the routed database, which is not written yet.
-- Two router markers at stacked macros; the floorplan now keeps stacked macros apart, checked at floorplan only.
+- A routed run of the frozen RTL, and sign-off on it. The base run fails equivalence, so its gate-level, power and IR checks are void.
+- Timing misses of the base run (setup -3.3 ps, hold -1.9 ps, shift hold -58.4 ps), slew at the clock muxes and the unbuffered inputs: the ECO stage mends them, and it has not yet been through sign-off.
+- Hold-buffer area is 8.19% on the base run against 8%.
 - The hand-off LEF leaves 208 unreserved M7 tracks without an obstruction.
-- The base run was stitched before the stitching removed the tie cells that had held scan_out low, so its 16 scan_out nets have two drivers (sign-off's structure check on the global-route netlist) and its scan flush fails. The CI placement, stitched by the current script, has no such net.
 - Mutants: 25 of 30 caught against 26 needed (signoff/pending gives each survivor's reason).
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
 
@@ -81,8 +85,8 @@ The project needs the tools installed on the machine: the `signoff` command (the
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's own tests |
 | `make xprop` | four-state reset check in Icarus |
-| `make synth floorplan place cts route final` | the flow, stage by stage, into build/flow |
-| `make views` | hand-off views into build/views |
+| `make synth floorplan place cts global-route route final eco` | the flow, stage by stage, into build/flow; `eco` writes the variant's ECO variant |
+| `make views` | hand-off views of the ECO variant into build/views |
 | `make signoff` | the whole flow from a clean checkout, then the full sign-off and the project's own checks |
 
 `build/` holds every built file and is never committed.
