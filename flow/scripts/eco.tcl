@@ -10,6 +10,7 @@ source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # A bus pin of a macro matches its name as written, a flop or net named after a bus bit only
 # with its brackets escaped
@@ -103,11 +104,38 @@ foreach bterm [$block getBTerms] {
     set cell BUFx12f_ASAP7_75t_SL
   }
   set box [$bterm getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell $cell -net [find_exact get_nets [$net getName]] \
     -location $location -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
   utl::info FLW 1009 "eco: [$bterm getName] buffered with $cell"
+  incr port_buffers
+}
+
+# Stitching moved each scan_out port onto the last flop's output net, which also feeds logic.
+# Such outputs get a buffer of their own beside the pin.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {!$loads} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
+  set port_net [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1009 "eco: [$bterm getName] buffered with [$buffer_master getName]"
   incr port_buffers
 }
 
@@ -166,9 +194,10 @@ dict for {name shortfall} $shortfalls {
 }
 utl::info FLW 1005 "eco: [dict size $shortfalls] hold endpoints, $inserted delay cells, $setup_ends setup endpoints listed"
 
-# SETUP
+# SLEW AND SETUP
 # The parasitics of the nets changed above are gone, so their loads count as pin loads only.
 unset_dont_use HB*xp67_ASAP7_75t_R
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 report_worst_slack -max
 report_worst_slack -min
