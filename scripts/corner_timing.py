@@ -61,7 +61,7 @@ def ungated_copies(libraries, work):
                     previous = line.strip()
             if not dropped:
                 raise SessionError(f"no conditional clock-gate arc in {name}")
-            copy = Path(work) / "lib" / Path(name).name
+            copy = Path(work).resolve() / "lib" / Path(name).name
             copy.parent.mkdir(parents=True, exist_ok=True)
             copy.write_text("".join(kept))
             copies[corner].append(str(copy))
