@@ -2,6 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote on r2; sign-off's record check compares later runs with it.
 WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
 Hold, overflow and DRC are blank where the stage was not reached.
 
@@ -157,7 +158,7 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      -
      - 16,720 (with macros)
-     - :doc:`shift_gates`
+     - :doc:`r2`
    * - base, full sign-off
      - 3b510a8
      - sign-off on the routed database, every check
@@ -177,4 +178,34 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      -
      -
+     - :doc:`rtl_names`
+   * - r2, route
+     - 3b510a8
+     - final
+     - -65.9 (+51.8)
+     - -1,044
+     -
+     -
+     - 0
+     -
+     - :doc:`r2`
+   * - r2, full sign-off
+     - 3b510a8
+     - sign-off on the routed database, every check
+     - -66.4
+     - -1,056
+     - -4.1 (func and shift FF)
+     -
+     - 0
+     - 12,268
+     - :doc:`signoff_r2`
+   * - r3, global route
+     - 9a3cdea
+     - global route; equiv and rtl pass on its database
+     - +4.48 (+46.6)
+     - 0
+     - +10.0
+     - 0
+     -
+     - 16,713 (with macros)
      - :doc:`rtl_names`

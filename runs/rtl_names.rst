@@ -51,4 +51,11 @@ Each step was checked on the floorplan database of a fresh synthesis, with ``--o
 
 With 9a3cdea, ``rtl`` passes 7 of 7 items and ``equiv`` 6 of 6 on that floorplan database, and the bench passes at 16.73 lnk_clk cycles per chunk in both directions.
 Synthesis gives 66,065 cells and 16,704 flops, against 66,332 and 16,749 before.
-The routed run r2 is of the older RTL, so sign-off's ``rtl`` check fails on it; the next routed run, r3, is of 9a3cdea.
+Run r3 (``FLOW_VARIANT=r3``) was built from 9a3cdea through global route (setup +4.48 ps at SS, TNS 0, hold +10.0 ps in the flow, overflow 0, 729 shift-hold delay cells and 297 hold buffers).
+On its global-route database, placed, stitched and with its clock trees, ``--only equiv,rtl,structure`` gave::
+
+    PASS  equiv        6 of 6 items passed   (16,704 of 16,704 registers)
+    PASS  rtl          7 of 7 items passed   (16,638 of 16,693 registers proved, 55 on 64 random runs of 20,000 cycles, 1,451 of 1,451 macro inputs)
+
+Its structure check failed only on the pending row for scan_out drivers, which no longer fails and has been removed.
+The routed run r2 is of the older RTL, so sign-off's ``rtl`` check fails on it (:doc:`signoff_r2`); r3 has not been routed yet.

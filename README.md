@@ -17,36 +17,38 @@ The picture is drawn by flow/scripts/save_image.py (as in `make placement-image`
 
 The design is **not signed off**.
 RTL is frozen at commit 9a3cdea: its last change made the register names comparable with the RTL for sign-off's ``rtl`` check (runs: rtl_names), and later RTL changes need a reason from a report, a review or a failing test, given in the commit message.
-The routed runs so far are of the RTL before that change (commit 3b510a8): base, on which `signoff run` ran in full (runs: signoff_base_full), and r2, the first run with the ECO stage, which was routing when these figures were written.
-A routed run of the frozen RTL (r3) has not been made yet.
+The routed runs so far are of the RTL before that change (commit 3b510a8).
+Run r2 is the current routed pass: `signoff run` ran on it in full, both modes and every corner, and passed 20 checks (runs: signoff_r2).
+Its ECO variant (r2_eco, from `make eco`) was being routed when these figures were written, and sign-off has not judged it.
+Run r3, of the frozen RTL, has reached global route, where equivalence and the comparison with the RTL pass.
 Figures below name their run; rows without a run come from the sources at commit 9a3cdea.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, routed, sign-off (func) | 0 | -3.3 ps on 6 of 51,416 endpoints (axi_wready to the W data register) | base, runs: signoff_base_full |
-| hold, routed, sign-off | 0 | func FF -1.9 ps (5 endpoints); shift -58.4 / -45.5 / -41.3 ps at SS / TT / FF (scan_in ports into flops behind clock gates, runs: shift_gates) | base, runs: signoff_base_full |
-| equivalence of the final netlist with synthesis | pass | 35 of 16,749 registers differ; placement changed them, cause not found, not repeated in r2 | base, runs: equiv_base |
-| comparison with the RTL | pass | fails on base; passes (7 of 7) on the floorplan database of 9a3cdea | runs: rtl_names |
-| slew and port buffers (electrical) | Liberty and SDC limits | 447 ps at a clock mux input against 320 ps; 14 inputs unbuffered; the ECO stage buffers them | base, runs: signoff_base_full |
-| router markers, routed | 0 | 2 (M4 spacing at two stacked macros; the floorplan keeps 0.96 um between them since) | base, runs: route_base |
-| placement, grid, macros, DRC, LVS, clocks, crossings, constraints (sign-off) | pass | pass | base, runs: signoff_base_full |
-| core_clk / lnk_clk setup at SS, after global route | 888 / 1000 ps period | +4.7 ps / +37.0 ps in the flow | r2 |
-| hold, func, after global route | 0 | +10.0 ps in the flow | r2 |
-| global route overflow | 0 | 0 | r2 |
+| setup at SS, routed, sign-off (func) | 0 | -66.4 ps on 26 of 51,416 endpoints (axi_wready through the W data select) | r2, runs: signoff_r2 |
+| hold, routed, sign-off | 0 | -4.1 ps at FF on 3 endpoints (descriptor SRAM data pins), func and shift; shift at SS and TT passes | r2, runs: signoff_r2 |
+| slew, sign-off | 320 ps | 520 ps at a clock mux input, 27 pins over at SS | r2, runs: signoff_r2 |
+| static IR drop, sign-off | 3% (2% goal) | VDD 5.01%, VSS 4.21% (at the FIFO register files on the die's edges) | r2, runs: signoff_r2 |
+| power at the workload, sign-off | | 108.3 mW (estimate: macros by their Liberty only) | r2, runs: signoff_r2 |
+| gate-level simulation, equivalence, DRC, LVS, clocks, crossings, constraints, placement, grid, macros (sign-off) | pass | pass | r2, runs: signoff_r2 |
+| router markers | 0 | 0 | r2, runs: r2 |
+| comparison with the RTL (sign-off) | pass | fails on r2 (older RTL); 7 of 7 on r3's global-route database | runs: rtl_names |
+| core_clk / lnk_clk setup at SS, after global route | 888 / 1000 ps period | +4.5 ps / +46.6 ps in the flow | r3 |
+| global route overflow | 0 | 0 | r3 |
 | throughput, transmit and receive | 17 lnk_clk cycles per chunk or less | 16.73 each way | `make bench` |
 | bench runs | all pass | 12 of 12 | `make bench` |
 | line and branch coverage | 90% | 97.5% and 97.0% | `signoff run --only coverage` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 on 3b510a8 | `signoff run --only mutants` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 16 of 20 | `signoff run --only mutants` |
 | synthesized cells | 100,000 ceiling, 50,000 planned | 66,065 (66,320 for 3b510a8) | runs: rtl_names |
-| utilization at placement | starts at 52% | 54% (core 167.67 um square) | runs: place_base |
-| SLVT share of cells, routed | 35% or less | 19.7% (15,632 of 79,243) | base, scripts/check_vt.tcl |
-| hold-buffer area | 8% of cell area or less | 8.19% at SS, TT and FF | base, scripts/check_hold_buffers.py |
-| core_clk / lnk_clk insertion delay, routed | 350 ps or less | 321.1 / 309.9 ps at SS | base, scripts/check_clocks.py |
-| core_clk / lnk_clk / ring_clk skew, routed | 80 ps or less | 76.3 / 29.7 / 4.6 ps at most | base, scripts/check_clocks.py |
+| utilization | starts at 52% | 54% at placement, 59% after global route (core 167.67 um square) | runs: place_base; r3 |
+| SLVT share of cells, routed | 35% or less | 19.9% (15,685) | r2, scripts/check_vt.tcl |
+| hold-buffer area, routed | 8% of cell area or less | 7.95% at SS, TT and FF | r2, scripts/check_hold_buffers.py |
+| core_clk / lnk_clk insertion delay, routed | 350 ps or less | 318.7 / 308.5 ps at SS | r2, scripts/check_clocks.py |
+| core_clk / lnk_clk / ring_clk skew, routed | 80 ps or less | 61.5 / 24.7 / 3.4 ps at most | r2, scripts/check_clocks.py |
+| scan shift flush, final netlist | every chain | 16 of 16 chains, 16,749 flops, 2 lockup latches | r2, scripts/scan_flush.py |
 | M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%), no block M7 shape on them; the hand-off LEF misses 208 other tracks | base, scripts/check_reservation.tcl |
 | Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
-| scan shift flush | every chain | 16 of 16 chains on the CI placement; every chain fails on base, whose scan_out nets keep the old tie cells | scripts/scan_flush.py |
 
 The gather depth stays at 2: a depth of 1 saves about 2,500 cells but misses the throughput target (runs: place_base).
 With one flat level, sign-off's own timing is the flat timing.
@@ -58,17 +60,19 @@ With one flat level, sign-off's own timing is the flat timing.
 - Every unit and all 12 macros are in the RTL at full size, and the twelve bench runs pass with both throughput figures under 17.
 - Line and branch coverage, the four-state reset check, and the early sign-off on the placed database.
 - The floorplan and scan check on the placed database.
-- `signoff run` in full, both modes and every corner, on the routed base run (runs: signoff_base_full).
-- The flow's timing sessions agree with sign-off in both modes (runs: shift_gates), and the ECO stage (`make eco`) mends hold, setup, scan_out ties and unbuffered inputs on the routed database.
+- A routed, filled GDS of the full design from committed scripts (r2), and `signoff run` in full on it (runs: signoff_r2) and on the base run (runs: signoff_base_full).
+- The flow's timing sessions agree with sign-off in both modes (runs: shift_gates).
 - RTL freeze at 9a3cdea.
 
 ### Open
 
-- A routed run of the frozen RTL, and sign-off on it. The base run fails equivalence, so its gate-level, power and IR checks are void.
-- Timing misses of the base run (setup -3.3 ps, hold -1.9 ps, shift hold -58.4 ps), slew at the clock muxes and the unbuffered inputs: the ECO stage mends them, and it has not yet been through sign-off.
-- Hold-buffer area is 8.19% on the base run against 8%.
+- Routing r3, the run of the frozen RTL, then its ECO and sign-off on it.
+- Setup on the W data select of the write issuer fell by 70 ps in detailed routing (runs: r2). The ECO stage clones and resizes on it; that needs sign-off, and a fix before routing is better.
+- Hold on the descriptor SRAM data pins (-4.1 ps at FF), slew at the clock muxes and seven unbuffered ports: the ECO stage mends them, not yet judged by sign-off.
+- Static IR drop of 5.01% against 3%: the grid needs more feed at the FIFO register files on the die's edges.
 - The hand-off LEF leaves 208 unreserved M7 tracks without an obstruction.
 - Mutants: 25 of 30 caught against 26 needed (signoff/pending gives each survivor's reason).
+- The base run's placement changed the logic of 35 registers, and the cause was not found (runs: equiv_base). Sign-off's equivalence check passes on r2 and on r3 after global route.
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
 
 ## Tools
