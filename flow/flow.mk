@@ -116,7 +116,7 @@ check-floorplan:
 
 layout-image:
 	klayout -zz -r flow/scripts/layout_image.py -rd gds=$(ECO_RESULTS)/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/layout.png
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/layout.png -rd size=1000
 
 placement-image:
 	DATABASE=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/placement.boxes $(OPENROAD) flow/scripts/placement_boxes.tcl

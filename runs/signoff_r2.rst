@@ -89,4 +89,4 @@ The project's own checks on the same database (``make check-clocks check-hold-bu
      - 8
 
 SLVT cells are 19.9% (15,685), against 35%, and the scan flush passes all 16 chains (16,749 flops, 2 lockup latches).
-The M7 reservation check did not run on r2, because its hand-off LEF was not written before the ECO.
+The M7 reservation check on r2's hand-off LEF finds all 14 bands open (896 of 2,654 tracks) and no block M7 shape on them, but 208 other M7 tracks neither obstructed nor covered by a supply pin, as on the base run.

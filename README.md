@@ -8,10 +8,11 @@ Both directions run at once.
 The block is one flat level, `copy_engine`, hardened in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) with four clocks (core_clk, lnk_clk, ring_clk, scan_clk), two modes (func, shift) and 12 macros.
 The design is described in doc/ (reStructuredText): *Copy engine specification*, *Copy engine interface*, *Copy engine integration notes* and *Design review*.
 
-![Placement of the copy engine](doc/images/placement.png)
+![Routed layout of the copy engine](doc/images/layout.png)
 
-Placement of run place_base: macros in red, scan flops in blue, other cells in grey, and the M7 reservation bands hatched in green.
-The picture is drawn by flow/scripts/save_image.py (as in `make placement-image`) at 640 pixels.
+Routed layout of run r2 (6_final.gds), with the macros' outlines and the routing on M2 to M7; device layers and M1 are hidden.
+The picture is drawn by flow/scripts/layout_image.py (`make layout-image`) at 1000 pixels.
+The placement picture of run place_base, with the scan flops and the M7 bands marked, is doc/images/placement.png (`make placement-image`).
 
 ## Status
 
@@ -46,7 +47,7 @@ Figures below name their run; rows without a run come from the sources at commit
 | core_clk / lnk_clk insertion delay, routed | 350 ps or less | 318.7 / 308.5 ps at SS | r2, scripts/check_clocks.py |
 | core_clk / lnk_clk / ring_clk skew, routed | 80 ps or less | 61.5 / 24.7 / 3.4 ps at most | r2, scripts/check_clocks.py |
 | scan shift flush, final netlist | every chain | 16 of 16 chains, 16,749 flops, 2 lockup latches | r2, scripts/scan_flush.py |
-| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%), no block M7 shape on them; the hand-off LEF misses 208 other tracks | base, scripts/check_reservation.tcl |
+| M7 reservation | one third of the tracks | 14 bands, 896 of 2,654 tracks (33.8%), no block M7 shape on them; the hand-off LEF misses 208 other tracks | r2, scripts/check_reservation.tcl |
 | Murphi models | pass | chunk_protocol 3.9 M states, rx_pipeline 1.4 M states, no error | `make model` |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` |
 
