@@ -41,3 +41,11 @@ ECO
 
 The timing sessions of the ECO stage (one mode and corner each) found setup -66.4 ps at SS on 26 endpoints and hold -4.1 ps at FF on the descriptor SRAM's data pins; shift mode at SS and TT was clean, so the shift-hold fix holds.
 The ECO stage (``make eco FLOW_VARIANT=r2``) buffered scan_clk, test_mode, one scan_in and six scan_out ports, put 62 delay cells in front of hold endpoints under 8 ps, repaired slew, and cloned and resized on the W data select (9 cells resized, 2 cloned).
+
+Its detailed route stopped 29 minutes in, at 70% of the first pass::
+
+    [ERROR DRT-1231] Pin u_tx_path/u_rd_issue/g_entry\[1\].data\[218\]$_DFF_P_/SE does not have access point
+
+The flop was not touched by the ECO, but it sits beside a cell that was moved, and its old wires kept the router from reaching the pin.
+The ECO stage now also takes the wires off every signal net of a cell within 2 um of a changed one, and the ECO of r2 was started again with that change; it had not finished when this record was written.
+The first attempt shows that the edits themselves work: 76 cells new, resized or moved and 151 nets to route again.

@@ -220,8 +220,11 @@ foreach inst $locked {
 check_placement
 
 # ROUTING
-# Every signal net on a new, resized or moved cell loses its wires and is routed again.
-set changed 0
+# Every signal net on a new, resized or moved cell loses its wires and is routed again, and so
+# does every signal net on a cell within 2 um of one. On r2 the router stopped with DRT-1231 (a pin
+# without access point) at an untouched flop beside a moved cell, whose old wires blocked the
+# pin's access.
+set changed_boxes [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -230,10 +233,35 @@ foreach inst [$block getInsts] {
       continue
     }
   }
-  incr changed
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+set reach [expr {2 * $dbu}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach changed_box $changed_boxes {
+    lassign $changed_box x0 y0 x1 y1
+    if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
+        && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [dict exists $rerouted [$net getName]])} {
       dict set rerouted [$net getName] 1
     }
   }
@@ -244,7 +272,8 @@ foreach name [dict keys $rerouted] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 1006 "eco: $changed cells new, resized or moved, [dict size $rerouted] nets to route again"
+set changed [llength $changed_boxes]
+utl::info FLW 1006 "eco: $changed cells new, resized or moved, $neighbours cells near them, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
