@@ -17,9 +17,9 @@ The placement picture of run place_base, with the scan flops and the M7 bands ma
 ## Status
 
 The design is **not signed off**.
-RTL is frozen at commit 9a3cdea: its last change made the register names comparable with the RTL for sign-off's ``rtl`` check (runs: rtl_names), and later RTL changes need a reason from a report, a review or a failing test, given in the commit message.
+RTL is frozen at commit 9a3cdea: its last change made the register names comparable with the RTL for sign-off's `rtl` check (runs: rtl_names), and later RTL changes need a reason from a report, a review or a failing test, given in the commit message.
 The routed runs so far are of the RTL before that change (commit 3b510a8).
-Run r2 is the current routed pass: `signoff run` ran on it in full, both modes and every corner, and passed 20 checks (runs: signoff_r2).
+Run r2 is the current routed pass, built by the flow scripts of commit 98b65e0: `signoff run` ran on it in full from that commit's checkout, both modes and every corner, and passed 20 checks (runs: signoff_r2).
 Its ECO variant (r2_eco, from `make eco`) was being routed when these figures were written, and sign-off has not judged it.
 Run r3, of the frozen RTL, has reached global route, where equivalence and the comparison with the RTL pass.
 Figures below name their run; rows without a run come from the sources at commit 9a3cdea.
