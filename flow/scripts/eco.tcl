@@ -261,7 +261,7 @@ foreach inst [$block getInsts] {
   incr neighbours
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [dict exists $rerouted [$net getName]])} {
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set rerouted [$net getName] 1
     }
   }
