@@ -464,7 +464,11 @@ Word 0 is laid out as follows.
   Responses leave unchanged.
   Forwarded words leave two ``ring_clk`` cycles after they arrive.
 - The ring master keeps one request outstanding at a time, so packets never meet in the node.
-  A request for this node that arrives while another is in progress is dropped without a response.
+  A request for this node that arrives while another is in progress is dropped without a response and has no register effect.
+- Each cycle's arriving word has its output slot two cycles later.
+  Once the register access is done, the response's first word takes the slot of the first cycle in which no word arrives, so a response waits while words pass through the node.
+  Its other two words take the slots of the next two cycles, and a packet whose first word arrives in either of those cycles is dropped whole, without a response.
+  With one request outstanding, as the ring master keeps it, this is never seen, but a top with a second ring master must allow for it.
 - While ``core_rst_n`` is low, a request for this node is answered at once with status 01 and has no register effect.
   A request that was in progress when the core reset began is also answered with status 01, and the reset clears any effect it had.
 
@@ -641,6 +645,12 @@ Where requests meet
    * - Ring
      - a request for this node while the core is in reset
      - answered with status 01, no effect
+   * - Ring
+     - a request for this node while another is in progress
+     - dropped, with no effect and no response
+   * - Ring
+     - a packet that arrives while a response is leaving
+     - the response waits for a cycle with no arriving word, and a packet that would meet its later words is dropped whole
 
 Software rules
 --------------

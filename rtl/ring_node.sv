@@ -127,9 +127,13 @@ module ring_node (
   assign head_addr = in_data[7:0];
   assign head_request = (head_type == TYPE_READ) || (head_type == TYPE_WRITE);
 
+  // A packet that arrives while a response is leaving would lose the words that meet it, and its
+  // remainder would be framed as a new packet downstream, so it is dropped whole.
   always_comb begin
     head_action = PACKET_PASS;
-    if (head_request && (head_hop == 4'd0)) begin
+    if (reply_active) begin
+      head_action = PACKET_DROP;
+    end else if (head_request && (head_hop == 4'd0)) begin
       if (node_state != NODE_IDLE) begin
         head_action = PACKET_DROP;
       end else if (!core_ready) begin
@@ -275,8 +279,8 @@ module ring_node (
   end
 
   // RESPONSE WORDS
-  // The ring master keeps one request outstanding, so a response never meets forwarded traffic.
-  // It still starts only when the input stage is empty.
+  // A response starts only in a cycle with the input stage empty, and its three words then leave
+  // back to back.
   assign reply_active = (node_state == NODE_REPLY) && ((reply_index != 2'd0) || !in_valid);
 
   always_comb begin
