@@ -152,8 +152,10 @@ check-floorplan:
 	DATABASE=$(DATABASE) CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 layout-image:
+	mkdir -p $(REPORTS)
+	DATABASE=$(ECO_RESULTS)/6_final.odb BOXES=$(REPORTS)/layout.boxes $(OPENROAD) flow/scripts/floorplan_boxes.tcl
 	klayout -zz -r flow/scripts/layout_image.py -rd gds=$(ECO_RESULTS)/6_final.gds \
-	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(REPORTS)/layout.png -rd size=1000
+	  -rd boxes=$(REPORTS)/layout.boxes -rd image=$(REPORTS)/layout.png -rd size=1000
 
 placement-image:
 	DATABASE=$(RESULTS)/3_place.odb BOXES=$(REPORTS)/placement.boxes $(OPENROAD) flow/scripts/placement_boxes.tcl

@@ -23,8 +23,8 @@ except SessionError as error:
     sys.exit(1)
 
 # TABLE
-# The buffers are the same at every corner, so their share is judged once. Hold at SS and FF is
-# sign-off's, and TT is judged here.
+# The buffers are the same at every corner, so their share is judged once. Hold slack is shown
+# beside it and not judged, because sign-off's slack check times hold at SS, TT and FF.
 print(f"{'figure':<30} {'SS':>8} {'TT':>8} {'FF':>8} {'limit':>7}  result")
 count = {corner: figures[(corner, "func")]["hold_buffers"][0] for corner in CORNERS}
 share = {corner: 100.0 * figures[(corner, "func")]["hold_buffers"][1] / figures[(corner, "func")]["cell_area"][0]
@@ -41,10 +41,8 @@ print(f"{'hold-buffer area (% of cells)':<30} {share['SS']:8.2f} {share['TT']:8.
       f"{SHARE_LIMIT_PERCENT:6.0f}%  {result}")
 for mode in MODES:
     slack = {corner: figures[(corner, mode)]["hold_slack"][0] for corner in CORNERS}
-    result = "pass" if slack["TT"] >= 0.0 else "FAIL"
-    failures += result == "FAIL"
     print(f"{mode + ' hold slack (ps)':<30} {slack['SS']:8.1f} {slack['TT']:8.1f} {slack['FF']:8.1f} "
-          f"{'0 at TT':>7}  {result}")
+          f"{'-':>7}  judged by sign-off")
 
 if failures:
     print(f"HOLD BUFFER CHECK FAILED: {failures} figures beyond their limits")
