@@ -27,6 +27,7 @@ module link_select (
   logic [7:0]  weight [LINKS];
   logic [10:0] cost [LINKS];
   logic [3:0]  eligible;
+  logic [3:0]  rebase_seen;                 // rebased in the cycle before
   logic [7:0]  mark_count [LINKS];
   logic [7:0]  mark_seen [LINKS];
   logic [3:0]  decay_count;
@@ -46,9 +47,12 @@ module link_select (
   // COST VIEW
   // Costs are two register stages behind the debit, so a new request waits until
   // the previous debit has reached them.
+  // A rebased count reaches the cost two cycles later, so the link stays out of the choice until
+  // then. Its first choice after a retrain would otherwise see the flits sent before the retrain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= '0;
+      rebase_seen <= '0;
       decay_count <= '0;
       for (int i = 0; i < LINKS; i++) begin
         outstanding[i] <= '0;
@@ -57,6 +61,7 @@ module link_select (
         mark_seen[i] <= '0;
       end
     end else begin
+      rebase_seen <= rebase_valid;
       decay_count <= decay_count + 4'd1;
       for (int i = 0; i < LINKS; i++) begin
         logic [15:0] difference;
@@ -71,7 +76,7 @@ module link_select (
         end else begin
           outstanding[i] <= difference[9:0];
         end
-        eligible[i] <= link_run[i] && !list_full[i] && tx_room[i];
+        eligible[i] <= link_run[i] && !list_full[i] && tx_room[i] && !rebase_valid[i] && !rebase_seen[i];
 
         mark_count[i] <= ce_pkg::gray_to_binary8(mark_gray[i]);
         // One mark is taken per cycle, and a decay step that meets a mark is skipped
