@@ -434,6 +434,7 @@ module copy_engine_tb;
   int          ring_cycle = 0;
   int          ring_reset_age = 0;
   int          ring_accesses = 0;       // requests for this node that were answered
+  int          ring_out_words = 0;      // every word seen on ring_out, whole packet or not
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -443,6 +444,7 @@ module copy_engine_tb;
         fail("ring_out_valid high in ring reset");
       ring_words.delete();
     end else if (ring_out_valid) begin
+      ring_out_words++;
       ring_words.push_back(ring_out_data);
       if (ring_words.size() == 3) begin
         ring_packets.push_back({ring_words[0], ring_words[1], ring_words[2]});
@@ -1352,6 +1354,15 @@ module copy_engine_tb;
     if (packet != {RING_RESPONSE, 2'b00, 4'd5, 8'h42, 16'h1234, 16'h0F0F} || latency != 2)
       fail($sformatf("forwarded response %h after %0d cycles", packet, latency));
 
+    // a second packet at every offset across an access
+    ring_request(RING_READ, 4'd0, REG_MARK_WEIGHT, '0, packet, latency);
+    if (packet != {RING_RESPONSE, RING_OK, 4'd0, REG_MARK_WEIGHT, 16'h005A, 16'h0000})
+      fail($sformatf("response %h to a read of MARK_WEIGHT", packet));
+    $display("second packet swept over %0d offsets behind a ring access answered after %0d cycles", latency + 2,
+             latency);
+    ring_meet_request(latency, 32'h5A);
+    ring_meet_forward(latency);
+
     // a retire written while another is busy
     ring_write(REG_RETIRE, 32'h05);
     ring_write(REG_RETIRE, 32'h46);
@@ -1430,6 +1441,192 @@ module copy_engine_tb;
     far_send(first_use);
     far_send(second_use);
     wait_quiet();
+  endtask
+
+  // SECOND PACKET ACROSS AN ACCESS
+  // One sender drives both packets, so gap 0 puts the second packet right behind the first with no idle cycle.
+  task automatic ring_send_pair(logic [15:0] first_word0, logic [31:0] first_data, int gap,
+                                logic [15:0] second_word0, logic [31:0] second_data,
+                                output int first_cycle, output int second_cycle);
+    logic [15:0] words [6];
+    words = '{first_word0, first_data[15:0], first_data[31:16], second_word0, second_data[15:0], second_data[31:16]};
+    for (int n = 0; n < 6; n++) begin
+      if (n == 3)
+        repeat (gap) begin
+          @(negedge ring_clk);
+          ring_in_valid <= 0;
+          ring_in_data <= '0;
+        end
+      @(negedge ring_clk);
+      ring_in_valid <= 1;
+      ring_in_data <= words[n];
+      if (n == 0)
+        first_cycle = ring_cycle + 1;
+      if (n == 3)
+        second_cycle = ring_cycle + 1;
+    end
+    @(negedge ring_clk);
+    ring_in_valid <= 0;
+    ring_in_data <= '0;
+  endtask
+
+  function automatic string ring_left(int second_cycle);
+    string text = "";
+    foreach (ring_packets[n])
+      text = {text, $sformatf(" %h at %0d", ring_packets[n], ring_packet_cycle[n] - second_cycle)};
+    return ring_packets.size() == 0 ? " nothing" : text;
+  endfunction
+
+  function automatic void ring_clear(string what);
+    if (ring_packets.size() != 0)
+      fail($sformatf("ring packet %h left %s", ring_packets[0], what));
+    ring_packets.delete();
+    ring_packet_cycle.delete();
+  endfunction
+
+  // Sends an access for this node and a second packet gap cycles behind it, and gathers what leaves until an answer
+  // to the second would have been seen. The access's response is the first packet to leave with its word 0. Its
+  // first word must take the slot of a cycle in which no word arrived. It may leave one cycle later than a lone
+  // access for synchronizer phase, and later still only behind a second packet that arrived in the lone access's
+  // slot.
+  task automatic ring_overlap(logic [15:0] word0, logic [31:0] data, logic [47:0] response, int latency, int gap,
+                              logic [15:0] second_word0, logic [31:0] second_data, output int second_cycle,
+                              output int response_cycle, output int response_index);
+    int first_cycle;
+    int slot;
+    int words_before;
+
+    ring_clear("with no request in flight");
+    words_before = ring_out_words;
+    ring_send_pair(word0, data, gap, second_word0, second_data, first_cycle, second_cycle);
+    while (ring_cycle < second_cycle + latency + 4 || ring_words.size() != 0)
+      @(negedge ring_clk);
+    if (ring_out_words - words_before != 3 * ring_packets.size())
+      fail($sformatf("%0d words left outside whole packets with a second packet %0d cycles behind %h, left:%s",
+                     ring_out_words - words_before - 3 * ring_packets.size(), gap, word0, ring_left(second_cycle)));
+
+    response_cycle = -1;
+    response_index = -1;
+    foreach (ring_packets[n])
+      if (response_index < 0 && ring_packets[n][47:32] == response[47:32]) begin
+        response_index = n;
+        response_cycle = ring_packet_cycle[n];
+      end
+    if (response_index < 0) begin
+      fail($sformatf("no response to %h with a second packet %0d cycles behind it, left:%s", word0, gap,
+                     ring_left(second_cycle)));
+      ring_packets.delete();
+      ring_packet_cycle.delete();
+      return;
+    end
+    ring_accesses++;
+    if (ring_packets[response_index] != response)
+      fail($sformatf("response %h to %h with a second packet %0d cycles behind it, expected %h",
+                     ring_packets[response_index], word0, gap, response));
+    slot = response_cycle - 2;
+    if ((slot >= first_cycle && slot < first_cycle + 3) || (slot >= second_cycle && slot < second_cycle + 3))
+      fail($sformatf("response to %h took the slot of an arriving word, %0d cycles after a second packet %0d %s",
+                     word0, slot - second_cycle, gap, "cycles behind it"));
+    if (response_cycle > first_cycle + latency + 1 &&
+        !(response_cycle == second_cycle + 5 && second_cycle <= first_cycle + latency - 1))
+      fail($sformatf("response to %h waited %0d cycles with a second packet %0d cycles behind it, %0d when alone",
+                     word0, response_cycle - first_cycle, gap, latency));
+  endtask
+
+  // Write requests for this node behind a read of MARK_WEIGHT. Each read also shows whether the write before it
+  // took effect. Either outcome is accepted for a write that arrives while the read's later words are leaving,
+  // because the interface does not say whether the read is still in progress then.
+  task automatic ring_meet_request(int latency, logic [31:0] weight);
+    logic [47:0] read_response;
+    logic [47:0] write_response;
+    logic [31:0] other;
+    int          second_cycle;
+    int          response_cycle;
+    int          response_index;
+    int          offset;
+    bit          dropped_late = 0;
+    bit          served = 0;
+
+    for (int gap = 0; gap <= latency + 1; gap++) begin
+      other = 32'(8'hA0 + gap);
+      read_response = {RING_RESPONSE, RING_OK, 4'd0, REG_MARK_WEIGHT, weight[15:0], weight[31:16]};
+      write_response = {RING_RESPONSE, RING_OK, 4'd0, REG_MARK_WEIGHT, other[15:0], other[31:16]};
+      ring_overlap({RING_READ, 2'b00, 4'd0, REG_MARK_WEIGHT}, '0, read_response, latency, gap,
+                   {RING_WRITE, 2'b00, 4'd0, REG_MARK_WEIGHT}, other, second_cycle, response_cycle, response_index);
+      if (response_index < 0)
+        continue;
+      offset = second_cycle - response_cycle;
+      if (response_index != 0 || ring_packets.size() > 2 ||
+          (ring_packets.size() == 2 && ring_packets[1] != write_response))
+        fail($sformatf("write %0d cycles after the read's response, left:%s", offset,
+                       ring_left(second_cycle)));
+      else if (offset <= 0 && ring_packets.size() != 1)
+        fail($sformatf("write for this node answered, %0d cycles after the read's response", offset));
+      else if (offset >= 3 && ring_packets.size() != 2)
+        fail($sformatf("no response to a write for this node %0d cycles after the read's response", offset));
+      if (ring_packets.size() == 2) begin
+        weight = other;
+        ring_accesses++;
+      end
+      dropped_late |= offset == -1 || offset == 0;
+      served |= offset >= 3;
+      ring_packets.delete();
+      ring_packet_cycle.delete();
+    end
+    ring_clear("after the writes behind a read");
+    if (!dropped_late || !served)
+      fail("sweep of writes behind a read missed the cycles of the response's later words or the cycles after it");
+    ring_expect(REG_MARK_WEIGHT, weight, "MARK_WEIGHT after writes behind a read");
+  endtask
+
+  // Requests for a node down the ring behind a write of MARK_WEIGHT. Each leaves two cycles after it arrives with
+  // its hop count less one, unless its first word arrives in the slot of one of the response's later words, and
+  // then nothing of it leaves.
+  task automatic ring_meet_forward(int latency);
+    logic [47:0] response;
+    logic [47:0] forwarded;
+    logic [31:0] weight;
+    logic [31:0] passing;
+    int          second_cycle;
+    int          response_cycle;
+    int          response_index;
+    int          offset;
+    bit          dropped;
+    bit          forward_first;
+    bit [1:0]    dropped_at = '0;
+    bit          held = 0;
+    bit          after = 0;
+
+    for (int gap = 0; gap <= latency + 1; gap++) begin
+      weight = 32'(8'h60 + gap);
+      passing = {16'hC0DE, 16'(gap)};
+      response = {RING_RESPONSE, RING_OK, 4'd0, REG_MARK_WEIGHT, weight[15:0], weight[31:16]};
+      forwarded = {RING_READ, 2'b00, 4'd2, 8'h3C, passing[15:0], passing[31:16]};
+      ring_overlap({RING_WRITE, 2'b00, 4'd0, REG_MARK_WEIGHT}, weight, response, latency, gap,
+                   {RING_READ, 2'b00, 4'd3, 8'h3C}, passing, second_cycle, response_cycle, response_index);
+      if (response_index < 0)
+        continue;
+      offset = second_cycle - response_cycle;
+      dropped = offset == -1 || offset == 0;
+      forward_first = second_cycle + 2 < response_cycle;
+      if (dropped && ring_packets.size() != 1)
+        fail($sformatf("forwarded request not dropped whole, first word %0d cycles after the response, left:%s",
+                       offset, ring_left(second_cycle)));
+      else if (!dropped && (ring_packets.size() != 2 || ring_packets[forward_first ? 0 : 1] != forwarded ||
+                            ring_packet_cycle[forward_first ? 0 : 1] != second_cycle + 2))
+        fail($sformatf("forwarded request %h, first word %0d cycles after the response, expected at 2, left:%s",
+                       forwarded, offset, ring_left(second_cycle)));
+      if (dropped)
+        dropped_at[offset + 1] = 1;
+      held |= response_cycle == second_cycle + 5;
+      after |= offset > 0;
+      ring_packets.delete();
+      ring_packet_cycle.delete();
+    end
+    ring_clear("after the requests for a node down the ring");
+    if (dropped_at != 2'b11 || !held || !after)
+      fail($sformatf("sweep of forwarded requests behind a write missed a case: dropped at %b, held %b, after %b",
+                     dropped_at, held, after));
   endtask
 
   // Spaced single chunks see equal credit views, so each goes to the first link after the last winner that
