@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it.
 Findings R1 to R19 come from that review, and S1 to S5 from a second review of the plan.
 R20 to R28 come from a review of the first routed run (r2) and its run records, in which nothing was run.
+R29 and R30 come from going over the surviving mutants of the sign-off's draw against the specification and the interface.
 CE-1 to CE-5 are counterexamples found by the Murphi models ``chunk_protocol`` and ``rx_pipeline``.
 Each fix is part of the specification, and the last column names the testbench run, model or check that covers it.
 
@@ -163,6 +164,21 @@ Each fix is part of the specification, and the last column names the testbench r
      - minor
      - The interface rule bounds write responses to 1 µs and stops the window while a completion is held back.
      - ``test=errors`` (late write responses around a retire)
+   * - R29
+     - No testbench run sent a packet while the ring node was busy, so a mutant that starts the response with a word in the input stage survived.
+       Sent at every offset across an access, a packet whose first word arrived in the two cycles after the response started lost the words that met it, and its remainder left as a new packet.
+       The interface did not say what the node does when a response meets forwarded words.
+     - serious
+     - The node drops such a packet whole, and the interface gives the response's output slot and the drop rule.
+       With one request outstanding, as the ring master keeps it, the case is never seen.
+     - ``test=ring`` (second request for this node and a packet for a node further down, at every offset)
+   * - R30
+     - After a retrain of four idle links, a chunk that waited through it went to link 1 where the tie rule gives link 0.
+       The link became eligible two cycles after its debited count was rebased, while its cost still held the flits sent before the retrain.
+     - minor
+     - A rebased link stays out of the choice for the two cycles that the cost pipeline takes.
+       Only the balance between links was affected, never the data.
+     - ``test=select`` (a chunk waiting through a retrain of four idle links, with each link as the last winner)
    * - S1
      - A read error on a later burst of a chunk cannot reach a poison bit in the header, which has already left, so bad data completes as good.
        Holding the header back would stop reads of the next chunk from overlapping.

@@ -464,9 +464,11 @@ Word 0 is laid out as follows.
   Responses leave unchanged.
   Forwarded words leave two ``ring_clk`` cycles after they arrive.
 - The ring master keeps one request outstanding at a time, so packets never meet in the node.
-  A request for this node that arrives while another is in progress is dropped without a response and has no register effect.
+  A request is in progress from its first word until the cycle in which its response's first word leaves.
+  A request for this node whose first word arrives while another is in progress is dropped without a response and has no register effect.
+  One that arrives later is served.
 - Each cycle's arriving word has its output slot two cycles later.
-  Once the register access is done, the response's first word takes the slot of the first cycle in which no word arrives, so a response waits while words pass through the node.
+  Once the register access is done, the response's first word takes the slot of the first cycle in which no word arrives, counting the words of a packet that is dropped, so a response waits while words pass through the node.
   Its other two words take the slots of the next two cycles, and a packet whose first word arrives in either of those cycles is dropped whole, without a response.
   With one request outstanding, as the ring master keeps it, this is never seen, but a top with a second ring master must allow for it.
 - While ``core_rst_n`` is low, a request for this node is answered at once with status 01 and has no register effect.

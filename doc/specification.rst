@@ -654,7 +654,7 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - ``test=errors``
      - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status, a ring reset after a STATUS write, which leaves STATUS unchanged, and late write responses: a transfer abandoned by its far engine with responses 900 ns after their last W beat, retired after a resend window paused by a held-back completion and used again whole, and a row retired against the software rules while a response is 1 µs late with SLVERR, whose next use completes after its last chunk alone with the write error and then drops its first chunk
    * - ``test=ring``
-     - all registers, unknown addresses, hop counts, retire while busy, and a RETIRE write that waits while copies of finished one-beat chunks on all four links hold the retire before it busy, answered only after that retire, with new uses of both rows completing
+     - all registers, unknown addresses, hop counts, retire while busy, a RETIRE write that waits while copies of finished one-beat chunks on all four links hold the retire before it busy, answered only after that retire, with new uses of both rows completing, and a second packet at every ``ring_clk`` offset across an access (a write for this node, dropped with no effect or served, and a request for a node further down, forwarded or dropped whole where it meets the response)
    * - ``test=select``
      - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, full rate after a retrain in mid-traffic
    * - ``test=reset_cases``

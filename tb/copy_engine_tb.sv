@@ -1534,8 +1534,8 @@ module copy_engine_tb;
   endtask
 
   // Write requests for this node behind a read of MARK_WEIGHT. Each read also shows whether the write before it
-  // took effect. Either outcome is accepted for a write that arrives while the read's later words are leaving,
-  // because the interface does not say whether the read is still in progress then.
+  // took effect. The read is in progress until its response's first word leaves, so a write that arrives while
+  // the later words are leaving is served.
   task automatic ring_meet_request(int latency, logic [31:0] weight);
     logic [47:0] read_response;
     logic [47:0] write_response;
@@ -1562,14 +1562,14 @@ module copy_engine_tb;
                        ring_left(second_cycle)));
       else if (offset <= 0 && ring_packets.size() != 1)
         fail($sformatf("write for this node answered, %0d cycles after the read's response", offset));
-      else if (offset >= 3 && ring_packets.size() != 2)
+      else if (offset >= 1 && ring_packets.size() != 2)
         fail($sformatf("no response to a write for this node %0d cycles after the read's response", offset));
       if (ring_packets.size() == 2) begin
         weight = other;
         ring_accesses++;
       end
       dropped_late |= offset == -1 || offset == 0;
-      served |= offset >= 3;
+      served |= offset >= 1;
       ring_packets.delete();
       ring_packet_cycle.delete();
     end
