@@ -30,12 +30,14 @@ ci:
 # Every stage runs in order from the sources, so a clean checkout ends at GDS and the views.
 # Each stage has a fixed thread count, so that a run repeats exactly: detailed routing, most
 # of the run, takes 12 threads and leaves the machine's other cores free.
+# The project's checks run whatever the verdict, and the target then fails with the sign-off.
 signoff:
 	$(MAKE) synth floorplan place cts global-route NUM_CORES=8
 	$(MAKE) route NUM_CORES=12
 	$(MAKE) final eco views NUM_CORES=8
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -D final=$(ECO_VARIANT) --out build/signoff
-	$(MAKE) own-checks xprop
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -D final=$(ECO_VARIANT) --out build/signoff || status=$$?; \
+	$(MAKE) own-checks xprop NUM_CORES=8 && exit $$status
 
 # PROJECT CHECKS ON THE FINAL DATABASE
 # The final database is the ECO variant's; the scan chains are those the flow run stitched
