@@ -656,7 +656,7 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - ``test=ring``
      - all registers, unknown addresses, hop counts, retire while busy, and a RETIRE write that waits while copies of finished one-beat chunks on all four links hold the retire before it busy, answered only after that retire, with new uses of both rows completing
    * - ``test=select``
-     - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, full rate after a retrain in mid-traffic
+     - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, the first link choice after a retrain of idle links whose debited counts differ (16 chunks on one link, 4 on each other), with the last winner on each link and the descriptor offered 8 lnk_clk cycles before, at and 8 cycles after the end of the retrain, full rate after a retrain in mid-traffic
    * - ``test=reset_cases``
      - the model counterexamples: a chunk left open by the sender's core reset, its transfer retired and used again on another link and then ended by a head flit (CE-3), copies of a finished chunk arriving from 15 core cycles before to 13 after its last write response (CE-5), a sender core reset in mid-chunk with the transfers resubmitted and the link retrained before their credits return (CE-2), a sender core reset just after the last flit of a transfer (CE-4)
    * - ``test=scan_clock``

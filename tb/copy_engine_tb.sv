@@ -1479,6 +1479,64 @@ module copy_engine_tb;
     retrain <= '0;
   endtask
 
+  // Links other than the heavy one hold their credits and stop at four records, and the heavy link carries the
+  // rest of the long transfer. Three chunks then place the last winner just before it. The retrain zeroes every
+  // debited count, which makes the one-beat transfer offered during the retrain a tie between all four links.
+  logic [3:0] retrain_answers = '0;     // links expected after a retrain
+
+  task automatic choice_after_retrain(int first, int heavy, int offset);
+    int long_chunks = chunk_total(descriptor_beats(sb.descriptor_file[first][127:0]));
+    int carried [4];
+    int last;
+    int link;
+    int expected;
+
+    // unequal debits
+    carried = sb.tx_first;
+    for (int i = 0; i < 4; i++)
+      credit_mode[i] = i == heavy ? PASS : HOLD;
+    submit(first, first);
+    while (sb.tx_first[heavy] - carried[heavy] < 16)
+      @(posedge lnk_clk);
+    credit_mode = '{default: PASS};
+    wait_quiet();
+    for (int i = 0; i < 4; i++)
+      carried[i] = sb.tx_first[i] - carried[i];
+
+    // last winner
+    last = sb.sent_link[first][long_chunks - 1];
+    submit(first + 1, first + 1);
+    for (int c = 0; c < 3; c++) begin
+      wait_sent(first + 1, c, link);
+      if (link != (last + 1) % 4)
+        fail($sformatf("chunk %0d of descriptor %0d went to link %0d after a choice of link %0d, link %0d expected",
+                       c, first + 1, link, last, (last + 1) % 4));
+      last = link;
+    end
+    wait_quiet();
+
+    // retrain of idle links, descriptor offered during it
+    fork
+      pulse_retrain(0, 60);
+      pulse_retrain(1, 60);
+      pulse_retrain(2, 60);
+      pulse_retrain(3, 60);
+      begin
+        repeat (offset) @(negedge lnk_clk);
+        submit(first + 2, first + 2);
+      end
+    join
+    wait_sent(first + 2, 0, link);
+    expected = (last + 1) % 4;
+    retrain_answers[expected] = 1;
+    $display("descriptor %0d offered %0d lnk_clk cycles into a retrain after %0d %0d %0d %0d chunks on links 0 to 3: link %0d",
+             first + 2, offset, carried[0], carried[1], carried[2], carried[3], link);
+    if (link != expected)
+      fail($sformatf("descriptor %0d went to link %0d after a retrain of idle links and a choice of link %0d, link %0d expected",
+                     first + 2, link, last, expected));
+    wait_quiet();
+  endtask
+
   task automatic run_select();
     int      observed [$];
     int      expected [$];
@@ -1488,6 +1546,7 @@ module copy_engine_tb;
     longint  start;
     longint  base;
     bit      matched = 0;
+    int      offsets [3] = '{52, 60, 68};
 
     // queue service order
     // Links 1 to 3 get no credit and fill their resend lists, so once link 0 runs, every later chunk takes link 0
@@ -1587,6 +1646,12 @@ module copy_engine_tb;
       pulse_retrain(3, 60);
     join
     repeat (300) @(posedge lnk_clk);
+
+    // first choice after a retrain of idle links with unequal debits
+    for (int trial = 0; trial < 12; trial++)
+      choice_after_retrain(82 + 3 * trial, trial % 4, offsets[trial / 4]);
+    if (retrain_answers != '1)
+      fail($sformatf("first choices after a retrain reached links %b only", retrain_answers));
 
     // full rate after a retrain in mid-traffic
     base = sb.tx_chunks_done;
@@ -1745,7 +1810,7 @@ module copy_engine_tb;
 
   initial begin
     real limit_ns;
-    limit_ns = test inside {"limits", "select"} ? 60000.0 : 40000.0;
+    limit_ns = test == "select" ? 100000.0 : test == "limits" ? 60000.0 : 40000.0;
     #(limit_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
     conclude();

@@ -1,6 +1,6 @@
 package copy_engine_tb_pkg;
 
-  localparam int MAX_DESCRIPTORS = 96;
+  localparam int MAX_DESCRIPTORS = 128;
   localparam int MAX_HEADERS = 1024;
 
   int    failures = 0;

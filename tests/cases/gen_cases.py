@@ -201,6 +201,11 @@ def select():
         case.add(1, slot - 16, slot % 8)
     for slot in range(74, 82):
         case.add(800, slot - 58, slot % 8, generation=1)
+    # retrain trials: a long transfer, three chunks that place the last winner, one beat offered during the retrain
+    for trial in range(12):
+        case.add(448, 24 + 3 * trial, trial % 8, generation=1)
+        case.add(48, 25 + 3 * trial, trial % 8, generation=1)
+        case.add(1, 26 + 3 * trial, trial % 8, generation=1)
     return case
 
 
