@@ -32,6 +32,133 @@ proc find_exact {command name} {
   return [list]
 }
 
+# Worst setup slack over the paths that each pin given starts, passes or ends, '' if none is timed
+proc worst_setup {option pins} {
+  set worst ""
+  foreach pin $pins {
+    foreach path [find_timing_paths -path_delay max $option $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# CLOCK SKEW
+# A gated branch of the tree can reach all its registers well before the rest of its clock, as
+# the descriptor port registers did on rel11 (83.0 ps of core_clk skew at SS against 80). The
+# first buffer below such a branch's gate is swapped to its RVT twin, which has the same layout,
+# and the swap stays only if the clock's skew falls, no register arrives later than the clock's
+# latest did, and paths from the branch keep the setup slack of the hold swaps below. The swaps
+# are made here, before the incremental global route opens, because a swap inside it drops the
+# cell's wires.
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_spef $::env(ECO_SOURCE)/6_final.spef
+set skew_target 75.0
+set skew_setup 35.0
+
+# The buffer right below the clock gate that drives a register clock pin through buffers and
+# inverters, or '' where the pin is on no gated branch
+proc gated_branch {pin} {
+  set below ""
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return $below
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set below $cell
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+# Late arrival of the rising edge at each register clock pin of a clock, macros left out
+proc register_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      dict set arrivals $pin [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc arrival_span {clock} {
+  set values [dict values [register_arrivals $clock]]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set skew_swaps 0
+foreach clock {core_clk lnk_clk} {
+  set arrivals [register_arrivals $clock]
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set skew [expr {$latest - $earliest}]
+  utl::info FLW 1012 [format "eco: %s skew %.1f ps at SS" $clock $skew]
+  if {$skew <= $skew_target} {
+    continue
+  }
+
+  # Branches with a register ahead of the window, earliest first
+  set branch_of [dict create]
+  set early [dict create]
+  dict for {pin arrival} $arrivals {
+    set buffer [gated_branch $pin]
+    if {$buffer eq ""} {
+      continue
+    }
+    set name [get_full_name $buffer]
+    dict lappend branch_of $name $pin
+    if {$arrival < $latest - $skew_target} {
+      dict set early $name $buffer
+    }
+  }
+  set candidates [list]
+  dict for {name buffer} $early {
+    set inst [sta::sta_to_db_inst $buffer]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set pins [dict get $branch_of $name]
+    set first [tcl::mathfunc::min {*}[lmap pin $pins {dict get $arrivals $pin}]]
+    lappend candidates [list $first $inst $base $pins]
+  }
+
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate first inst base pins
+    set original [$inst getMaster]
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    lassign [arrival_span $clock] new_earliest new_latest
+    set new_skew [expr {$new_latest - $new_earliest}]
+    set setup [worst_setup -from $pins]
+    if {$new_skew < $skew && $new_latest <= $latest + 0.1 && ($setup eq "" || $setup >= $skew_setup)} {
+      utl::info FLW 1013 [format "eco: %s skew %.1f to %.1f ps, %s made RVT above %d registers, setup from them %s ps" \
+        $clock $skew $new_skew [$inst getName] [llength $pins] $setup]
+      set skew $new_skew
+      incr skew_swaps
+    } else {
+      $inst swapMaster $original
+    }
+    if {$skew <= $skew_target} {
+      break
+    }
+  }
+  if {$skew > $skew_target} {
+    utl::warn FLW 1014 [format "eco: %s skew stays at %.1f ps" $clock $skew]
+  }
+}
+
 # Each instance's master and location before the changes
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -183,19 +310,6 @@ set swap_limit 5.0
 set swap_setup 35.0
 set swap_capture [expr {11.0 + $::env(ECO_SETUP_MARGIN)}]
 set swapped [dict create]
-# Worst setup slack over the paths that each pin given starts, passes or ends, '' if none is timed
-proc worst_setup {option pins} {
-  set worst ""
-  foreach pin $pins {
-    foreach path [find_timing_paths -path_delay max $option $pin -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
 foreach name [dict keys $shortfalls] {
   set shortfall [dict get $shortfalls $name]
   set pins [find_exact get_pins $name]
