@@ -4,9 +4,10 @@ Copy engine integration notes
 The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um square, with four clocks, three functional resets and sixteen scan chains.
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
-The measured figures in these notes are from the release run r6_eco, the ECO variant of run r6 of RTL 3c48fe4 (run record *r6*), unless they name another run.
-We took them from the views that ``make views`` built on r6_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from its whole sign-off.
-The block is not signed off, because one target of its verification (mutants) is still missed, and the README lists what is open.
+The measured figures in these notes are from the release run rel11_eco, the ECO variant of run rel11 of RTL 322be92 (run record *rel11*), unless they name another run.
+We took them from the views that ``make views`` built on rel11_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from its whole sign-off.
+The whole sign-off of rel11_eco gives SIGNOFF PASS, with 26 of 30 mutants caught, and the project's checks pass on the same database.
+The README gives the block's sign-off status and what is still open.
 
 Clocks
 ------
@@ -39,7 +40,8 @@ No clock is divided inside the block, and each interface is timed against the cl
 Neither ``core_clk`` nor ``lnk_clk`` may run more than about 2.5 times slower than the other, because the flush handshake of the link FIFOs relies on it (*Copy engine specification*, section Credits and retrain).
 
 Port budgets count from the mean clock arrival at the block's registers, so a chip register that talks to a port should be clocked that long after the block's clock pin.
-The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on r6_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
+The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel11_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
+The script prints the latest arrival and the skew, and its timing sessions also log the mean, which the table takes from them.
 
 .. list-table::
    :header-rows: 1
@@ -48,40 +50,44 @@ The table gives the arrivals at the register clock pins as scripts/check_clocks.
      - SS
      - TT
      - FF
-   * - ``core_clk`` mean arrival, 13,926 registers
-     - 286.2
-     - 218.8
-     - 183.5
-   * - ``core_clk`` latest arrival (insertion delay)
-     - 308.1
-     - 236.8
-     - 200.5
+   * - ``core_clk`` mean arrival, 13,930 registers
+     - 293.9
+     - 225.2
+     - 189.3
+   * - ``core_clk`` latest arrival (insertion delay), 13,930 registers
+     - 332.2
+     - 254.1
+     - 213.4
    * - ``core_clk`` skew
-     - 62.5
+     - 69.1
+     - 55.3
      - 49.8
-     - 44.3
    * - ``lnk_clk`` mean arrival, 2,638 registers
-     - 294.4
-     - 228.9
-     - 195.4
-   * - ``lnk_clk`` latest arrival (insertion delay)
-     - 314.3
-     - 250.4
-     - 219.0
+     - 306.4
+     - 237.9
+     - 202.5
+   * - ``lnk_clk`` latest arrival (insertion delay), 2,638 registers
+     - 317.1
+     - 248.6
+     - 213.9
    * - ``lnk_clk`` skew
-     - 32.5
-     - 33.5
-     - 35.8
+     - 19.7
+     - 19.1
+     - 19.9
    * - ``ring_clk`` mean arrival, 142 registers
-     - 304.8
-     - 236.2
-     - 201.0
+     - 306.9
+     - 238.0
+     - 202.6
+   * - ``ring_clk`` latest arrival (insertion delay), 142 registers
+     - 308.3
+     - 239.3
+     - 204.1
    * - ``ring_clk`` skew
-     - 5.3
-     - 5.2
-     - 5.5
+     - 3.5
+     - 3.5
+     - 3.7
 
-The Liberty views of r6_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
+The Liberty views of rel11_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -91,21 +97,21 @@ The Liberty views of r6_eco carry the same trees as ``min_clock_tree_path`` and 
      - TT
      - FF
    * - ``core_clk``
-     - 215.9 to 289.0
-     - 165.8 to 222.6
-     - 139.3 to 189.0
+     - 231.7 to 312.1
+     - 175.2 to 239.2
+     - 145.4 to 201.4
    * - ``lnk_clk``
-     - 250.5 to 295.6
-     - 195.0 to 235.6
-     - 166.0 to 206.6
+     - 264.6 to 298.0
+     - 206.3 to 233.9
+     - 175.9 to 201.7
    * - ``ring_clk``
-     - 270.9 to 288.7
-     - 211.2 to 224.8
-     - 180.8 to 192.3
+     - 273.0 to 289.3
+     - 213.0 to 225.1
+     - 182.5 to 192.4
    * - ``scan_clk`` (shift)
-     - 269.8 to 405.4
-     - 211.8 to 333.4
-     - 181.8 to 298.5
+     - 282.0 to 397.9
+     - 218.1 to 322.4
+     - 184.8 to 284.6
 
 In shift ``scan_clk`` reaches all three trees, which is why its spread is wider.
 
@@ -218,7 +224,7 @@ Spans run along the edge from the south-west corner, and the pins sit on the lay
 
 The Liberty views give the port timing that the chip sees at the block's pins.
 Setup and hold are relative to the clock edge at the block's clock pin, so the insertion delay inside shows as a long hold and a short setup.
-The worst figures of each interface in ``func`` in the views of r6_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
+The worst figures of each interface in ``func`` in the views of rel11_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -229,35 +235,35 @@ The worst figures of each interface in ``func`` in the views of r6_eco are these
      - Hold, FF
      - Shortest clock to output, FF
    * - links
-     - 201.7
-     - 431.3
-     - 55.5
-     - 237.3
+     - 149.6
+     - 432.0
+     - 74.7
+     - 242.8
    * - AXI4 read
-     - 55.7
-     - 419.6
-     - 122.4
-     - 220.7
+     - -15.8
+     - 462.8
+     - 143.9
+     - 225.3
    * - AXI4 write
-     - 54.3
-     - 478.1
-     - 126.5
-     - 217.7
+     - 48.8
+     - 462.6
+     - 133.9
+     - 216.5
    * - descriptor
-     - 10.6
-     - 421.9
-     - 112.2
-     - 237.2
+     - 15.0
+     - 438.3
+     - 120.6
+     - 249.7
    * - completion
-     - -47.3
-     - 497.1
-     - 103.9
-     - 264.3
+     - 29.4
+     - 428.3
+     - 101.2
+     - 226.1
    * - register ring
-     - -52.7
-     - 407.6
-     - 129.0
-     - 242.4
+     - -51.9
+     - 408.0
+     - 130.8
+     - 245.4
 
 A negative setup means that the data may reach the pin after the clock edge at the clock pin, because the first register sits behind the block's insertion delay.
 
@@ -326,7 +332,7 @@ Together they hold 896 of the block's 2,654 M7 tracks (33.8%).
 The chip router can therefore use the bands and nothing else on M7 over the block.
 A band takes a 64-bit bus at minimum width and spacing, or 32 wires at double spacing, and the chip reaches its wires from M8 through V7 anywhere along the band.
 A bus that needs more than one band is split over neighbouring bands, which keeps its bits within about 16 um of each other.
-scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on r6_eco it finds no block shape on a reserved track (the block has 1,959 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
+scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel11_eco it finds no block shape on a reserved track (the block has 1,953 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
 
 Power
 -----
@@ -340,9 +346,9 @@ The IR-drop figure assumes a chip M8 grid of 20 um pitch, centred on the block, 
 The top must place its M8 grid at that phase, or take the block's drop again from its own points.
 The static IR-drop limit of 3% per rail is shared between the chip grid and the block grid, because their drops add.
 The block takes 2% (12.6 mV at 0.63 V), measured from those points, so the chip grid must deliver the supply to them within 1%.
-On r6_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share.
+On rel11_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share.
 
-The power at the workload (bench run test=workload, func, SS) is 106.8 mW on r6_eco, 82.5 mW of it in the macros.
+The power at the workload (bench run test=workload, func, SS) is 106.4 mW on rel11_eco, 82.5 mW of it in the macros.
 It is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
 
 Scan
@@ -381,17 +387,23 @@ A chain that changes domain does so once, through a DLLx1 lockup latch clocked b
    * - 0
      - 1,044
      - ``ring_clk`` (141), lockup latch ``scan_lockup_0``, ``core_clk`` (903)
-   * - 1 to 12
+   * - 1, 2, 4 to 6, 8 to 10 and 12
      - 1,044
+     - ``core_clk``
+   * - 3, 7 and 11
+     - 1,045
      - ``core_clk``
    * - 13
      - 1,044
-     - ``core_clk`` (494), lockup latch ``scan_lockup_13``, ``lnk_clk`` (550)
-   * - 14 and 15
+     - ``core_clk`` (495), lockup latch ``scan_lockup_13``, ``lnk_clk`` (549)
+   * - 14
      - 1,044
      - ``lnk_clk``
+   * - 15
+     - 1,045
+     - ``lnk_clk``
 
-The chains of r6 hold 16,704 flops and 2 lockup latches (the chain report of r6's stitching), and the shift flush of r6_eco's final netlist (``make scan-flush``) passes all 16.
+The chains of rel11 hold 16,708 flops and 2 lockup latches (the chain report of rel11's stitching), and the shift flush of rel11_eco's final netlist (``make scan-flush``) passes all 16.
 Only shift is timed, and capture timing is not part of the hand-off.
 
 Hand-off views
@@ -399,7 +411,8 @@ Hand-off views
 
 ``make views`` builds the views into build/views from the final database.
 The LEF and the Liberty views are also committed in views/, where sign-off checks that they equal a fresh build.
-The committed views are those of r6_eco.
+The committed views are those of rel11_eco.
+The LEF is unchanged from release 1.0, and the Liberty views changed with the new database.
 
 .. list-table::
    :header-rows: 1
@@ -431,25 +444,25 @@ The hold buffers are cells of the one layout, so their count and area are the sa
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers on r6_eco
+   * - Hold buffers on rel11_eco
      - SS
      - TT
      - FF
    * - cells
-     - 8,064
-     - 8,064
-     - 8,064
-   * - area (um²), of 12,120 um² of standard cells
-     - 781.4
-     - 781.4
-     - 781.4
+     - 8,381
+     - 8,381
+     - 8,381
+   * - area (um²), of 12,085 um² of standard cells
+     - 818.3
+     - 818.3
+     - 818.3
    * - share of standard-cell area (limit 8%)
-     - 6.45%
-     - 6.45%
-     - 6.45%
+     - 6.77%
+     - 6.77%
+     - 6.77%
    * - worst hold slack, ``func`` / ``shift`` (ps)
-     - 20.7 / 20.7
-     - 9.8 / 9.8
-     - 2.3 / 2.3
+     - 20.2 / 20.2
+     - 10.3 / 10.3
+     - 2.4 / 2.4
 
-By what they serve, the 8,064 cells are 5,167 on scan inputs (515.7 um²), 1,529 on port inputs (143.9 um²), 1,001 on other register inputs (98.3 um²) and 367 on macro inputs (23.5 um²) (``make check-hold-buffers``).
+By what they serve, the 8,381 cells are 5,516 on scan inputs (552.6 um²), 1,459 on port inputs (137.8 um²), 1,060 on other register inputs (103.6 um²) and 346 on macro inputs (24.3 um²) (``make check-hold-buffers``).

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote on r6_eco, the release run; sign-off's record check compares later runs with it.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel11_eco, the release 1.1 run; sign-off's record check compares later runs with it.
 WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
 Hold, overflow and DRC are blank where the stage was not reached.
 
@@ -249,3 +249,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,120
      - :doc:`r6`
+   * - rel11 and rel11_eco, release 1.1
+     - 322be92
+     - GDS, ECO variant with the clock skew swap, hand-off views; every sign-off check on the clean run's database and again on rel11_eco with ``--record``
+     - +33.0 (rel11_eco, sign-off)
+     - 0
+     - +2.4 (func FF, rel11_eco)
+     - 0
+     - 0
+     - 12,085
+     - :doc:`rel11`
