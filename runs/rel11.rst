@@ -146,3 +146,14 @@ Each ran on the release database, from a checkout of 2f4c1cf (``make -k own-chec
 
 The stock final report also wrote a routing congestion picture of the routed block (reports, final_congestion.webp.png); read by eye, the densest region is south of the centre, and no overflow was reported.
 It was not committed, since it is 2.4 MB.
+
+Release bars
+------------
+
+``signoff run signoff/copy_engine.toml -D variant=rel11 -D final=rel11_eco -j 8 --release``, from commit d340f0f, which holds the record above, ended::
+
+    PASS  faults       5 of 5 items passed, 174 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS copy_engine: 31 passed; not applicable: frozen, antenna, levels
+
+All five [[fault]] entries were caught in their copies of the project, and the record check found the run's figures within 2% of runs/signoff.csv.
