@@ -525,6 +525,11 @@ Word 0 is laid out as follows.
      - RO
      - 0
      - completions sent
+   * - 0x0F
+     - LINK_ENABLE
+     - RW
+     - 0xF
+     - [3:0] link 0 to 3 may be chosen for a new chunk (release 1.2)
 
 - Any other address is answered with status 10 and has no effect, and a read of it returns 0.
 - A write to a read-only register is answered with status OK and has no effect.
@@ -534,6 +539,23 @@ Word 0 is laid out as follows.
 - A retire sets the row {generation, id} to idle with all fields zero, forgets which chunks of the id were accepted (the two generations share this record) and closes any chunk of that transfer still open on a link.
   It works in any row state.
   ``busy`` stays high until the retire has taken effect, and a header decided after ``busy`` falls sees the idle row.
+
+Link enable
+-----------
+
+``LINK_ENABLE`` takes a link out of the choice for new chunks while traffic runs, for example a link that retrains again and again.
+It was added in release 1.2.
+
+- A link whose bit is clear is not chosen for a new chunk.
+  Chunks already chosen for it, and their resends after a retrain, still complete on it, and its receive side is unchanged.
+- A write takes effect for the choice 2 core cycles after the register bank takes it, which is before the write response leaves the node.
+  No chunk is therefore chosen for a link after the response of the write that clears its bit.
+- At the link ports, a link sends at most four first headers after that response (its resend list holds four records), and none of a chunk whose descriptor was taken after it.
+- With all four bits clear no chunk is chosen, the request waiting for a link stops the transmit pipeline, and descriptors wait in their queues, which fill and then hold ``dsc_ready`` low.
+  Setting a bit again resumes with the waiting request, and no descriptor or chunk is lost.
+- A core reset sets the register to 0xF.
+  A ring reset leaves it, and a write already passed to the register bank still takes effect.
+- The choice among the enabled links is unchanged, so link choice and its credit debit complete within two core cycles, and a header reaching the core side of its RX FIFO is decided within 5 core cycles.
 
 Reset of one domain
 -------------------
@@ -642,6 +664,12 @@ Where requests meet
    * - RETIRE
      - a ring reset while a write waits for ``busy``
      - the write is dropped, with no effect and no response
+   * - LINK_ENABLE
+     - a write in the cycle of a link choice
+     - a choice made up to 2 core cycles after the register bank takes the write can still go to the disabled link, and none after
+   * - LINK_ENABLE
+     - a link's bit cleared during its retrain
+     - the resends after the retrain go on that link, and it takes no new chunk
    * - Ring
      - a request for this node while the core is in reset
      - answered with status 01, no effect

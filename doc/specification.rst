@@ -237,7 +237,8 @@ A queue that ``dsc_sched`` keeps reading then takes its 32 entries, the descript
 For descriptors of three chunks this is at most 39, either with five descriptors chosen whole and two held (the one in the cut, whose request waits, and the one read ahead) or with four chosen whole and three held (the one whose last chunk waits, the one in the cut and the one read ahead).
 
 - The chunks of a descriptor are issued in chunk order, each to the link that ``link_select`` chooses.
-- A link is eligible when its resend list is not full and its TX space can take the next read.
+- A link is eligible when its ``LINK_ENABLE`` bit is set, its resend list is not full and its TX space can take the next read.
+  The bit joins the other terms in the eligibility register, so a write reaches the choice 2 core cycles after the register bank takes it.
   Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
 - The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
   A choice debits the chunk's flits (4 × beats + 2).
