@@ -547,15 +547,15 @@ Link enable
 It was added in release 1.2.
 
 - A link whose bit is clear is not chosen for a new chunk.
-  Chunks already chosen for it, and their resends after a retrain, still complete on it, and its receive side is unchanged.
-- A write takes effect for the choice 2 core cycles after the register bank takes it, which is before the write response leaves the node.
-  No chunk is therefore chosen for a link after the response of the write that clears its bit.
-- At the link ports, a link sends at most four first headers after that response (its resend list holds four records), and none of a chunk whose descriptor was taken after it.
+  Chunks already chosen for it, and their resends after a retrain, complete on it once it trains again, and while it stays down they and their transfers wait.
+  Its receive side is unchanged.
+- Every choice that can still go to a link whose bit a write clears is made before the write's response leaves the node, so no chunk is chosen for the link after that response.
+- From that response until a later write sets the bit again or a core reset, the link sends the headers of at most four chunks that it has not sent before (its resend list holds four records), and ``TX_CHUNKSi`` grows by at most four.
+  No header is sent on it of a chunk whose descriptor was taken after the response.
+  A resend of a header already sent is not counted.
 - With all four bits clear no chunk is chosen, the request waiting for a link stops the transmit pipeline, and descriptors wait in their queues, which fill and then hold ``dsc_ready`` low.
   Setting a bit again resumes with the waiting request, and no descriptor or chunk is lost.
-- A core reset sets the register to 0xF.
-  A ring reset leaves it, and a write already passed to the register bank still takes effect.
-- The choice among the enabled links is unchanged, so link choice and its credit debit complete within two core cycles, and a header reaching the core side of its RX FIFO is decided within 5 core cycles.
+- The choice among the enabled links is unchanged and the receive path does not read the register, so the latencies under Units and pipeline in *Copy engine specification* still hold.
 
 Reset of one domain
 -------------------
@@ -574,7 +574,7 @@ Each reset is held low as *Copy engine integration notes*, section Resets, requi
      - ``dsc_ready``, ``cpl_valid``, the ``axi_*valid`` outputs, ``axi_rready`` and ``axi_bready`` are low.
        Ring requests get status 01.
        Flits still arrive and are discarded, and no credit is returned.
-     - Queues, resend lists, open transfers in both directions, registers and counters are cleared.
+     - Queues, resend lists and open transfers in both directions are cleared, registers return to their reset values in the register map, and counters are cleared.
        A chunk in the TX FIFO is cut short.
      - ``dsc_ready`` rises a few cycles after the release, and a descriptor offered from the first cycle is taken once it does.
        Each link runs its retrain sequence once before it carries a chunk.
@@ -666,7 +666,10 @@ Where requests meet
      - the write is dropped, with no effect and no response
    * - LINK_ENABLE
      - a write in the cycle of a link choice
-     - a choice made up to 2 core cycles after the register bank takes the write can still go to the disabled link, and none after
+     - the choice can still go to the link whose bit the write clears, and it is one of the chunks that the bound under `Link enable`_ allows
+   * - LINK_ENABLE
+     - a ring reset after the node has passed the write to the register bank
+     - the write takes effect or is lost, without a response, and software reads the register back once the ring is served again
    * - LINK_ENABLE
      - a link's bit cleared during its retrain
      - the resends after the retrain go on that link, and it takes no new chunk
@@ -698,6 +701,10 @@ Software rules
   When only the receiving engine was reset, a sender can still be sending such a transfer, and its later chunks are dropped while the row is done.
   Software then retires the row only once that sender has sent the last chunk of every descriptor it was given (the sum of its TX_CHUNKS0 to TX_CHUNKS3 has reached their chunk total) or its own core was reset, and the resend window has passed since then.
   A completion that arrives after a core reset at the sender is final, and that transfer is neither retired as abandoned nor sent again.
+- A retrain of a link does not restart the resend window of a transfer if the sending engine had that link's ``LINK_ENABLE`` bit clear from before the transfer's descriptor was taken until the transfer completed, counted from the response of the clearing write, since none of its chunks was chosen for that link.
+- ``LINK_ENABLE`` is 0xF after a core reset.
+  Software that keeps a link out of use writes the register again after the reset and offers no descriptor until that write's response has returned.
+- After a ring reset that may have met a write to ``LINK_ENABLE``, software reads the register once the ring is served again, and the bound under `Link enable`_ runs from the response of the read that returns the new value.
 - A resend that arrives after its row was retired is accepted as a new chunk, so retiring early can write stale data.
 
 The 2 µs follow from the resend list.

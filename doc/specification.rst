@@ -238,7 +238,9 @@ For descriptors of three chunks this is at most 39, either with five descriptors
 
 - The chunks of a descriptor are issued in chunk order, each to the link that ``link_select`` chooses.
 - A link is eligible when its ``LINK_ENABLE`` bit is set, its resend list is not full and its TX space can take the next read.
-  The bit joins the other terms in the eligibility register, so a write reaches the choice 2 core cycles after the register bank takes it.
+  The bit joins the other terms in the eligibility register.
+  A write changes ``LINK_ENABLE`` at the end of the cycle in which ``csr_bank`` carries it out, so a choice in that cycle or the next can still go to a link whose bit the write clears, and no later choice can.
+  ``csr_bank`` acknowledges the write in the next cycle, and the response leaves the ring node at least two ``ring_clk`` cycles after that.
   Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
 - The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
   A choice debits the chunk's flits (4 × beats + 2).
@@ -353,7 +355,7 @@ Reset of one domain
 While a domain is in reset none of its ports accepts or offers a transfer.
 A reset of either side of a FIFO flushes it on both sides through the wrapper's handshake.
 
-- ``core_rst_n`` alone clears the queues, resend lists, gather buffers and registers, and abandons all open transfers in both directions.
+- ``core_rst_n`` alone clears the queues, resend lists and gather buffers, returns the registers to their reset values, and abandons all open transfers in both directions.
   The lnk side keeps running.
   It discards arriving flits during the RX FIFO flush and returns their credits when the flush ends, so the far sender's accounting stays correct.
   A TX FIFO flushed in mid-chunk ends that chunk early, and the far side aborts it when the next head flit arrives.
