@@ -80,7 +80,7 @@ index cb47385..3aac4d6 100644
          retire_valid <= 1'b1;
          retire_id <= access_wdata[5:0];
 diff --git a/rtl/link_select.sv b/rtl/link_select.sv
-index 6f56c6c..1cdd407 100644
+index 7528110..94fbc28 100644
 --- a/rtl/link_select.sv
 +++ b/rtl/link_select.sv
 @@ -14,6 +14,7 @@ module link_select (
@@ -91,12 +91,13 @@ index 6f56c6c..1cdd407 100644
    input  logic [3:0]       rebase_valid,
    input  logic [3:0][15:0] rebase_debited
  );
-@@ -71,7 +72,7 @@ module link_select (
+@@ -76,7 +77,8 @@ module link_select (
          end else begin
            outstanding[i] <= difference[9:0];
          end
--        eligible[i] <= link_run[i] && !list_full[i] && tx_room[i];
-+        eligible[i] <= cfg_link_enable[i] && link_run[i] && !list_full[i] && tx_room[i];
+-        eligible[i] <= link_run[i] && !list_full[i] && tx_room[i] && !rebase_valid[i] && !rebase_seen[i];
++        eligible[i] <= cfg_link_enable[i] && link_run[i] && !list_full[i] && tx_room[i] && !rebase_valid[i] &&
++                       !rebase_seen[i];
  
          mark_count[i] <= ce_pkg::gray_to_binary8(mark_gray[i]);
          // One mark is taken per cycle, and a decay step that meets a mark is skipped
