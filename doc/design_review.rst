@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who worked concrete cases through it.
 Findings R1 to R19 come from that review, and S1 to S5 from a second review of the plan.
 R20 to R28 come from a review of the first routed run (r2) and its run records, in which nothing was run.
+E1 to E8 come from a review of the ``LINK_ENABLE`` change of release 1.2, as written into the specification and the interface before its RTL.
 CE-1 to CE-5 are counterexamples found by the Murphi models ``chunk_protocol`` and ``rx_pipeline``.
 Each fix is part of the specification, and the last column names the testbench run, model or check that covers it.
 
@@ -191,6 +192,48 @@ Each fix is part of the specification, and the last column names the testbench r
      - serious
      - The bands are blockages inside the block only, and the LEF opens them and obstructs the other two thirds of M7 except the supply pins.
      - M7 reservation check on the routed block and on the hand-off LEF
+   * - E1
+     - A link that stays down or keeps retraining holds up to four chunks that never complete, and while any link retrains the resend window never ends, so no transfer can be retired and the ids run out.
+       Disabling the link, the stated use, did not help.
+     - serious
+     - Chunks chosen for a disabled link complete once it trains again, and wait while it stays down.
+       A software rule keeps a retrain of a link from restarting the resend window of a transfer that was sent wholly while that link was disabled.
+     - ``test=select`` (a retrain of a disabled link with chunks to resend, which complete on it)
+   * - E2
+     - The cycle in which the register bank "takes" a write was not defined, and the two statements that used it were one cycle apart.
+     - minor
+     - The specification gives the cycle in which ``csr_bank`` carries the write out and the two choices that can still go to the link, and the interface states the bound from the write's response only.
+     - ``test=select`` (a link disabled in mid-traffic)
+   * - E3
+     - The interface gave the header decision as 5 core cycles without its condition (C11 with four headers at once).
+     - minor
+     - The interface refers to the latencies under Units and pipeline, which the change leaves as they are.
+     - ``rx_pipeline``, ``test=backtoback``
+   * - E4
+     - The reset table said that a core reset clears the registers, which would leave every link disabled.
+     - minor
+     - Registers return to their reset values, in both documents.
+     - ``test=select`` (a core reset with bits cleared, which reads 0xF after it)
+   * - E5
+     - After a core reset every link is enabled again before software can write the register, so resubmitted chunks go to a link that software had taken out.
+     - minor
+     - A software rule: write ``LINK_ENABLE`` again after a core reset before offering a descriptor.
+     - ``test=select`` (the same case, with an access in the first cycle after the reset)
+   * - E6
+     - A ring reset in the middle of a write leaves no port-visible outcome, so the bound had no start.
+     - minor
+     - The write takes effect or is lost, software reads the register back, and the bound runs from that read's response.
+     - ``test=select`` (a ring reset in the middle of a write, then a read-back)
+   * - E7
+     - The bound at the link ports had no end and did not define a first header.
+     - minor
+     - The bound runs until a later write sets the bit or a core reset, counts chunks the link has not sent before, and also bounds ``TX_CHUNKSi``.
+     - ``test=select`` (a link disabled in mid-traffic and enabled again)
+   * - E8
+     - No testbench run covered the register.
+     - minor
+     - The cases are folded into ``test=select`` and ``test=ring``, so the testbench keeps 12 runs.
+     - ``test=select``, ``test=ring``
    * - CE-1
      - A credit that reaches a sender while its ``tx_retrain`` is high is dropped with the pool.
        If the far end releases ``rx_retrain`` and advertises its credits before that, they are lost for good and the link runs short of credit.
