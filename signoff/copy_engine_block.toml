@@ -1,5 +1,3 @@
-# Block settings that the release configurations share: modes, macros, allowed structures,
-# crossings, inserted scan and the IR feed points.
 # MODES
 [[mode]]
 name = "func"
