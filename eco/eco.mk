@@ -29,3 +29,12 @@ le-synth-run:
 	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(LE_SYNTH_VARIANT) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(LE_FILES)" synth
 	test -s $(LE_SYNTH_RESULTS)/1_synth.odb
+
+# The sign-off's design file names the patched copy, with the rest as design.json has it
+LE_DESIGN = build/link_enable/design.json
+
+.PHONY: link-enable-design
+link-enable-design: $(LE_DESIGN)
+
+$(LE_DESIGN): $(LE_SOURCES)/.patched eco/design_paths.py
+	python3 eco/design_paths.py design.json $(LE_SOURCES) > $@
