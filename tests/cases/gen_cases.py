@@ -16,8 +16,10 @@ REGION_BYTES = 0x40000     # one region per descriptor, room for 4096 beats and 
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, region_base=0, appended=False):
         self.name = name
+        self.region_base = region_base
+        self.appended = appended       # read after the files of another test, which gives the fault windows
         self.random = random.Random(seed)
         self.entries = []
         self.read_errors = []          # SLVERR
@@ -32,9 +34,9 @@ class Case:
         if destination_offset is None:
             destination_offset = self.random.randrange(0, 4096, 32)
         if source is None:
-            source = SOURCE_BASE + slot * REGION_BYTES + source_offset
+            source = SOURCE_BASE + self.region_base + slot * REGION_BYTES + source_offset
         if destination is None:
-            destination = DESTINATION_BASE + slot * REGION_BYTES + destination_offset
+            destination = DESTINATION_BASE + self.region_base + slot * REGION_BYTES + destination_offset
         descriptor = Descriptor(source=source >> 5,
                                 destination=destination >> 5,
                                 beats=beats,
@@ -58,8 +60,10 @@ class Case:
         for limits in (self.read_errors, self.read_decode_errors, self.write_errors):
             low, high = limits[0] if limits else (0, 0)
             fault_lines += [f"{low:010x}", f"{high:010x}"]
-        for suffix, lines in (("descriptors", descriptor_lines), ("headers", header_lines),
-                              ("completions", completion_lines), ("faults", fault_lines)):
+        files = [("descriptors", descriptor_lines), ("headers", header_lines), ("completions", completion_lines)]
+        if not self.appended:
+            files.append(("faults", fault_lines))
+        for suffix, lines in files:
             (CASES / f"{self.name}_{suffix}.hex").write_text("\n".join(lines) + "\n")
 
 
@@ -204,6 +208,42 @@ def select():
     return case
 
 
+# The bench appends these to the descriptors of test=select. Their regions lie above those of select, and the
+# transfers before the core reset each have their own row, the rows that select leaves unused first.
+def link_enable():
+    case = Case("link_enable", 13, region_base=0x1000_0000, appended=True)
+    rows = [(1, transfer_id) for transfer_id in range(24, 64)] + [(0, transfer_id) for transfer_id in range(58, 64)]
+    rows += [(0, transfer_id) for transfer_id in range(13)]
+    after_reset = [(0, transfer_id) for transfer_id in range(13, 17)]
+
+    def add(beats, queue, row):
+        case.add(beats, row[1], queue, generation=row[0])
+
+    # link 2 taken out in mid-traffic, three links under load, link 2 back
+    for queue in range(4):
+        add(320, queue, rows.pop(0))
+    for queue in range(4, 8):
+        add(480, queue, rows.pop(0))
+    for queue in range(4):
+        add(32, queue, rows.pop(0))
+    # every bit clear, queue 6 fills
+    for _ in range(37):
+        add(1, 6, rows.pop(0))
+    # link 0 alone with its credits held, retrained after its bit is cleared
+    for _ in range(6):
+        add(16, 0, rows.pop(0))
+    # ring reset in the middle of a write
+    for queue in range(2):
+        add(640, queue, rows.pop(0))
+    for queue in range(2, 4):
+        add(64, queue, rows.pop(0))
+    assert not rows
+    # after a core reset with the bits cleared
+    for queue in range(4):
+        add(64, queue, after_reset[queue])
+    return case
+
+
 def reset_cases():
     case = Case("reset_cases", 11)
     for slot in range(4):
@@ -224,7 +264,7 @@ def scan_clock():
 
 def main():
     for build in (workload, retrain, backtoback, core_reset, lnk_reset, ring_reset, limits, errors, ring, select,
-                  reset_cases, scan_clock):
+                  link_enable, reset_cases, scan_clock):
         build().write()
 
 
