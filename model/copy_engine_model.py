@@ -10,6 +10,8 @@ QUEUES = 8
 QUEUE_DEPTH = 32
 LINKS = 4
 RECORDS_PER_LINK = 4
+ALL_LINKS = (1 << LINKS) - 1       # LINK_ENABLE after a core reset
+CREDITS = 64
 
 IDLE = 0
 OPEN = 1
@@ -134,14 +136,94 @@ class DescriptorQueues:
         return None
 
 
+def enabled_links(link_enable):
+    return [link for link in range(LINKS) if link_enable >> link & 1]
+
+
 # A queue gives up the descriptors whose chunks were all chosen and those the pipeline holds. When the waiting
 # request is the last chunk of its descriptor, one descriptor sits in the chunk cut and one is read ahead behind it.
-def stopped_take_limit(chunks_per_descriptor, records=LINKS * RECORDS_PER_LINK):
+# Only the enabled links take chunks, four records each, and with every bit clear no chunk is chosen.
+def stopped_take_limit(chunks_per_descriptor, link_enable=ALL_LINKS):
     """Most descriptors that one queue takes while no link is eligible, all with the same chunk count."""
+    records = len(enabled_links(link_enable)) * RECORDS_PER_LINK
     held = [(records - chunks_per_descriptor + 1) // chunks_per_descriptor + 3]
     if chunks_per_descriptor > 1:
         held.append(records // chunks_per_descriptor + 2)
     return QUEUE_DEPTH + max(held)
+
+
+# LINK CHOICE
+
+@dataclass
+class Record:
+    chunk: Chunk
+    end: int                    # flit end count, numbered from 1 after each flush of the TX FIFO
+    due: bool = True            # header not yet sent since the last flush
+    sent_before: bool = False
+
+
+class LinkSelect:
+    """Choice of a link for each chunk, with the resend lists and the LINK_ENABLE bits."""
+
+    def __init__(self, link_enable=ALL_LINKS, last_winner=LINKS - 1):
+        self.link_enable = link_enable
+        self.last_winner = last_winner
+        self.debited = [0] * LINKS
+        self.acked = [0] * LINKS
+        self.weight = [0] * LINKS
+        self.records = [deque() for _ in range(LINKS)]
+        self.first_sent = [0] * LINKS      # TX_CHUNKS0 to TX_CHUNKS3
+
+    def view(self, link):
+        return CREDITS + self.acked[link] - self.debited[link]
+
+    def eligible(self, link, tx_room=True):
+        return bool(self.link_enable >> link & 1) and len(self.records[link]) < RECORDS_PER_LINK and tx_room
+
+    def choose(self, chunk, tx_room=(True,) * LINKS):
+        """The link chosen for a chunk, or None while no link is eligible and the request waits."""
+        order = [(self.last_winner + step) % LINKS for step in range(1, LINKS + 1)]
+        candidates = [link for link in order if self.eligible(link, tx_room[link])]
+        if not candidates:
+            return None
+        link = max(candidates, key=lambda candidate: self.view(candidate) - self.weight[candidate])
+        self.debited[link] += chunk.flits
+        end = self.records[link][-1].end + chunk.flits if self.records[link] else self.debited[link]
+        self.records[link].append(Record(chunk, end))
+        self.last_winner = link
+        return link
+
+    def write_link_enable(self, value):
+        """Chunks that each link whose bit the write clears may still send for the first time."""
+        cleared = self.link_enable & ~value
+        self.link_enable = value & ALL_LINKS
+        return {link: sum(not record.sent_before for record in self.records[link]) for link in enabled_links(cleared)}
+
+    def send(self, link):
+        """The next header due on a link, in list order; returns the chunk and whether it is sent for the first time."""
+        for record in self.records[link]:
+            if record.due:
+                first = not record.sent_before
+                record.due = False
+                record.sent_before = True
+                self.first_sent[link] += first
+                return record.chunk, first
+        return None, False
+
+    def credit(self, link, flits=1):
+        self.acked[link] += flits
+        while self.records[link] and self.records[link][0].end <= self.acked[link]:
+            self.records[link].popleft()
+
+    def retrain(self, link):
+        """The records stay on the list and are sent again in order, numbered from the flush."""
+        self.debited[link] = 0
+        self.acked[link] = 0
+        end = 0
+        for record in self.records[link]:
+            end += record.chunk.flits
+            record.end = end
+            record.due = True
 
 
 # FLIT ENCODINGS

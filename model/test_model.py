@@ -2,9 +2,9 @@ from pathlib import Path
 
 import pytest
 
-from copy_engine_model import (DONE, IDLE, OPEN, QUEUE_DEPTH, Descriptor, DescriptorQueues, Receiver, TableRow,
-                               chunk_count, chunks, completion_word, decode_header, expected_completion, header_word,
-                               read_bursts, stopped_take_limit)
+from copy_engine_model import (ALL_LINKS, DONE, IDLE, OPEN, QUEUE_DEPTH, RECORDS_PER_LINK, Descriptor,
+                               DescriptorQueues, LinkSelect, Receiver, TableRow, chunk_count, chunks, completion_word,
+                               decode_header, expected_completion, header_word, read_bursts, stopped_take_limit)
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
@@ -74,6 +74,80 @@ def test_take_limit_with_the_links_stopped():
     assert {word >> 128 for word in words} == {5}
     assert {chunk_count(descriptor.beats) for descriptor in full_queue} == {3}
     assert len(full_queue) > stopped_take_limit(3)
+
+
+def test_take_limit_with_fewer_links():
+    assert stopped_take_limit(3, ALL_LINKS) == stopped_take_limit(3) == 39
+    assert stopped_take_limit(3, 0b0111) == 32 + 4 + 2
+    assert stopped_take_limit(1, 0b0010) == 32 + 4 + 3
+    assert stopped_take_limit(1, 0) == 32 + 3
+    assert stopped_take_limit(3, 0) == 32 + 2
+    words = hex_words(CASES / "link_enable_descriptors.hex")
+    queue_six = [Descriptor.decode(word & (1 << 128) - 1) for word in words if word >> 128 == 6]
+    single = [descriptor for descriptor in queue_six if chunk_count(descriptor.beats) == 1]
+    assert len(single) > stopped_take_limit(1, 0)
+
+
+def one_beat_chunks(count):
+    return [chunks(sample(beats=1, transfer_id=n))[0] for n in range(count)]
+
+
+def test_choice_rotates_on_equal_credit_with_every_link_enabled():
+    select = LinkSelect()
+    links = []
+    for chunk in one_beat_chunks(8):
+        links.append(select.choose(chunk))
+        select.send(links[-1])
+        select.credit(links[-1], chunk.flits)
+    assert links == [0, 1, 2, 3, 0, 1, 2, 3]
+
+
+def test_disabled_link_is_not_eligible():
+    select = LinkSelect(link_enable=0b1011)
+    assert not select.eligible(2)
+    assert all(select.eligible(link) for link in (0, 1, 3))
+    links = []
+    for chunk in one_beat_chunks(6):
+        links.append(select.choose(chunk))
+        select.send(links[-1])
+        select.credit(links[-1], chunk.flits)
+    assert links == [0, 1, 3, 0, 1, 3]
+
+
+def test_every_bit_clear_stops_the_choice_until_one_is_set():
+    select = LinkSelect(link_enable=0)
+    waiting = one_beat_chunks(1)[0]
+    assert select.choose(waiting) is None
+    select.write_link_enable(0b0100)
+    assert select.choose(waiting) == 2
+
+
+def test_at_most_four_new_chunks_after_a_disable():
+    select = LinkSelect()
+    parts = one_beat_chunks(12)
+    for chunk in parts[:4]:
+        assert select.choose(chunk, tx_room=(False, True, False, False)) == 1
+    assert select.send(1) == (parts[0], True)
+    assert not select.eligible(1)
+    allowed = select.write_link_enable(0b1101)
+    assert allowed == {1: 3}
+    for chunk in parts[4:]:
+        assert select.choose(chunk) != 1
+    assert len(select.records[1]) == RECORDS_PER_LINK
+
+    # a retrain resends the first and sends the other three, and only those count as new
+    select.retrain(1)
+    sent = [select.send(1) for _ in range(4)]
+    assert sent == [(parts[0], False)] + [(chunk, True) for chunk in parts[1:4]]
+    assert select.send(1) == (None, False)
+    assert select.first_sent[1] == 1 + allowed[1]
+    assert allowed[1] <= RECORDS_PER_LINK
+    for chunk in parts[:4]:
+        select.credit(1, chunk.flits)
+    assert not select.records[1]
+    assert not select.eligible(1)
+    select.write_link_enable(ALL_LINKS)
+    assert select.eligible(1)
 
 
 def test_duplicate_abort_and_late_resend():
@@ -174,7 +248,7 @@ def test_completion_flags_from_error_ranges():
 
 
 @pytest.mark.parametrize("name", ["workload", "retrain", "backtoback", "core_reset", "lnk_reset", "ring_reset",
-                                  "limits", "errors", "ring", "select", "reset_cases", "scan_clock"])
+                                  "limits", "errors", "ring", "select", "link_enable", "reset_cases", "scan_clock"])
 def test_case_files_match_model(name):
     descriptors = [Descriptor.decode(word & (1 << 128) - 1) for word in hex_words(CASES / f"{name}_descriptors.hex")]
     expected = [header_word(descriptor, part) for descriptor in descriptors for part in chunks(descriptor)]
@@ -182,3 +256,14 @@ def test_case_files_match_model(name):
     destinations = [(d.destination, d.destination + d.beats) for d in descriptors]
     for (low, high), (other_low, _) in zip(sorted(destinations), sorted(destinations)[1:]):
         assert high <= other_low
+
+
+def test_link_enable_cases_appended_to_select():
+    words = [word for name in ("select", "link_enable") for word in hex_words(CASES / f"{name}_descriptors.hex")]
+    descriptors = [Descriptor.decode(word & (1 << 128) - 1) for word in words]
+    for key in (lambda d: (d.source, d.source + d.beats), lambda d: (d.destination, d.destination + d.beats)):
+        spans = sorted(key(descriptor) for descriptor in descriptors)
+        for (_, high), (other_low, _) in zip(spans, spans[1:]):
+            assert high <= other_low
+    assert len(descriptors) <= 160
+    assert sum(chunk_count(descriptor.beats) for descriptor in descriptors) <= 2048
