@@ -122,10 +122,10 @@ index 838f495..241b224 100644
      .rebase_debited(rebase_debited)
    );
 diff --git a/tb/copy_engine_tb.sv b/tb/copy_engine_tb.sv
-index d601427..9fe0d2a 100644
+index 8861739..6e57ba5 100644
 --- a/tb/copy_engine_tb.sv
 +++ b/tb/copy_engine_tb.sv
-@@ -1331,6 +1331,7 @@ module copy_engine_tb;
+@@ -1333,6 +1333,7 @@ module copy_engine_tb;
      ring_expect(REG_STATUS, 0, "STATUS");
      ring_expect(REG_MARK_WEIGHT, 8, "MARK_WEIGHT");
      ring_expect(REG_RETIRE, 0, "RETIRE");
@@ -133,7 +133,7 @@ index d601427..9fe0d2a 100644
      ring_write(REG_MARK_WEIGHT, 32'h15A);
      ring_expect(REG_MARK_WEIGHT, 32'h5A, "MARK_WEIGHT");
      ring_write(REG_ID, 32'h1234_5678);
-@@ -1340,7 +1341,7 @@ module copy_engine_tb;
+@@ -1342,7 +1343,7 @@ module copy_engine_tb;
      retire_rows(0, sb.descriptor_count - 1);
  
      // unknown addresses
@@ -142,7 +142,7 @@ index d601427..9fe0d2a 100644
      ring_access(RING_WRITE, 8'h80, 32'h5, RING_UNKNOWN, value);
      ring_access(RING_READ, 8'hFF, '0, RING_UNKNOWN, value);
  
-@@ -1611,6 +1612,7 @@ module copy_engine_tb;
+@@ -1873,6 +1874,7 @@ module copy_engine_tb;
        fail($sformatf("%0.2f lnk_clk cycles per chunk after a retrain, at most 17 allowed", real'(start) / 80.0));
      wait_quiet();
      check_counters(0, sb.completed_count);
@@ -150,7 +150,7 @@ index d601427..9fe0d2a 100644
    endtask
  
    task automatic core_reset_pulse();
-@@ -1730,6 +1732,300 @@ module copy_engine_tb;
+@@ -1992,6 +1994,300 @@ module copy_engine_tb;
      check_counters(1, sb.completed_count);
    endtask
  
@@ -451,26 +451,17 @@ index d601427..9fe0d2a 100644
    // VERDICT
    task automatic conclude();
      $display("test %s: %0d descriptors taken, %0d completions, %0d chunks sent, %0d sent again, %0d headers received, %0d copies cut, %0d replays, %0d beats written",
-@@ -1745,7 +2041,7 @@ module copy_engine_tb;
- 
-   initial begin
-     real limit_ns;
--    limit_ns = test inside {"limits", "select"} ? 60000.0 : 40000.0;
-+    limit_ns = test == "select" ? 100000.0 : test == "limits" ? 60000.0 : 40000.0;
-     #(limit_ns);
-     fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
-     conclude();
 diff --git a/tb/copy_engine_tb_pkg.sv b/tb/copy_engine_tb_pkg.sv
-index f724b7b..62edb4e 100644
+index 3c1d813..bccf0b8 100644
 --- a/tb/copy_engine_tb_pkg.sv
 +++ b/tb/copy_engine_tb_pkg.sv
 @@ -1,7 +1,7 @@
  package copy_engine_tb_pkg;
  
--  localparam int MAX_DESCRIPTORS = 96;
+-  localparam int MAX_DESCRIPTORS = 128;
 -  localparam int MAX_HEADERS = 1024;
-+  localparam int MAX_DESCRIPTORS = 160;
-+  localparam int MAX_HEADERS = 2048;
++  localparam int MAX_DESCRIPTORS = 256;
++  localparam int MAX_HEADERS = 4096;
  
    int    failures = 0;
    string first_failure = "";
