@@ -472,6 +472,7 @@ Word 0 is laid out as follows.
   Its other two words take the slots of the next two cycles, and a packet whose first word arrives in either of those cycles is dropped whole, without a response.
   With one request outstanding, as the ring master keeps it, this is never seen, but a top with a second ring master must allow for it.
 - While ``core_rst_n`` is low, a request for this node is answered at once with status 01 and has no register effect.
+  So is one that arrives while the node still sees the core reset through its synchronizer, after the pin has risen.
   A request that was in progress when the core reset began is also answered with status 01, and the reset clears any effect it had.
 
 .. list-table:: Register map (32-bit registers, word addresses)
@@ -552,10 +553,12 @@ It was added in release 1.2.
   Chunks already chosen for it, and their resends after a retrain, complete on it once it trains again, and while it stays down they and their transfers wait.
   Its receive side is unchanged.
 - Every choice that can still go to a link whose bit a write clears is made before the write's response leaves the node, so no chunk is chosen for the link after that response.
-- From that response until a later write sets the bit again or a core reset, the link sends the headers of at most four chunks that it has not sent before (its resend list holds four records), and ``TX_CHUNKSi`` grows by at most four.
+  The response counts from the ``ring_clk`` edge at which its first word is on ``ring_out``.
+- From that response until a later write sets the bit again or a core reset, the link sends the headers of at most four chunks that it has not sent before (its resend list holds four records), and a later read of ``TX_CHUNKSi`` returns at most four more than the first read after the response.
   No header is sent on it of a chunk whose descriptor was taken after the response.
   A resend of a header already sent is not counted.
 - With all four bits clear no chunk is chosen, the request waiting for a link stops the transmit pipeline, and descriptors wait in their queues, which fill and then hold ``dsc_ready`` low.
+  A queue then takes at most its 32 entries and the descriptors that the pipeline holds (three of one chunk each, two otherwise).
   Setting a bit again resumes with the waiting request, and no descriptor or chunk is lost.
 - The choice among the enabled links is unchanged and the receive path does not read the register, so the latencies under Units and pipeline in *Copy engine specification* still hold.
 
@@ -671,7 +674,7 @@ Where requests meet
      - the choice can still go to the link whose bit the write clears, and it is one of the chunks that the bound under `Link enable`_ allows
    * - LINK_ENABLE
      - a ring reset after the node has passed the write to the register bank
-     - the write takes effect or is lost, without a response, and software reads the register back once the ring is served again
+     - the write takes effect or is lost, without a response, and software reads the register back once the ring is served again; a write that takes effect does so before the first request served after the reset is answered
    * - LINK_ENABLE
      - a link's bit cleared during its retrain
      - the resends after the retrain go on that link, and it takes no new chunk
