@@ -674,7 +674,8 @@ Where requests meet
      - the choice can still go to the link whose bit the write clears, and it is one of the chunks that the bound under `Link enable`_ allows
    * - LINK_ENABLE
      - a ring reset after the node has passed the write to the register bank
-     - the write takes effect or is lost, without a response, and software reads the register back once the ring is served again; a write that takes effect does so before the first request served after the reset is answered
+     - the write takes effect or is lost, without a response, and software reads the register back once the ring is served again.
+       A write that takes effect does so before the first request served after the reset is answered
    * - LINK_ENABLE
      - a link's bit cleared during its retrain
      - the resends after the retrain go on that link, and it takes no new chunk
