@@ -14,3 +14,25 @@ final = "rel11_le"
 synth = "build/flow/results/asap7/copy_engine/$synth/1_2_yosys.v"
 odb = "build/flow/results/asap7/copy_engine/$final/6_final.odb"
 gds = "build/flow/results/asap7/copy_engine/$final/6_final.gds"
+
+# FROZEN START
+# Release 1.1's routed database. Only the cells of the change may be added, and none of the
+# start cells may move, so the ports, pins, outline and placement are held. The names of the
+# cells the ECO adds or removes are listed by the ECO stage.
+[frozen]
+start = "build/flow/results/asap7/copy_engine/$base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# CHANGE SIZE
+# The change is five flops (the four bits of LINK_ENABLE and the sixteenth register select),
+# one more term in each of the four eligibility registers, and the read multiplexer, error
+# flag and write enable of one more register, about 60 gates with their cones. Hold and scan
+# buffers of the new paths may double that. Each new cell brings about three nets, and the
+# router rewires the neighbours it moves.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
