@@ -29,3 +29,81 @@ le-synth-run:
 	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(LE_SYNTH_VARIANT) \
 	  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(LE_FILES)" synth
 	test -s $(LE_SYNTH_RESULTS)/1_synth.odb
+
+# ECO STAGE
+# The registers whose next state differs between the base variant's synthesized netlist and the
+# patched one are found by comparing the two, and their cones are copied into the base
+# variant's routed ECO database. The new variant is routed again where it changed, and the stock
+# final stages report, extract and stream it.
+LE_VARIANT = $(FLOW_VARIANT)_le
+LE_BASE_NETLIST ?= $(RESULTS)/1_2_yosys.v
+LE_RESULTS = $(WORK_HOME)/results/asap7/copy_engine/$(LE_VARIANT)
+LE_LOGS = $(WORK_HOME)/logs/asap7/copy_engine/$(LE_VARIANT)
+LE_REPORTS = $(WORK_HOME)/reports/asap7/copy_engine/$(LE_VARIANT)
+LE_OBJECTS = $(WORK_HOME)/objects/asap7/copy_engine/$(LE_VARIANT)/link_enable
+LE_CONES = $(LE_OBJECTS)/cones.tsv
+LE_TIMING = $(foreach session,func_slow func_fast shift_fast,$(LE_OBJECTS)/timing_$(session).txt)
+ORFS_LE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(LE_VARIANT) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# The new paths are timed on placement parasitics before routing, so their hold margin covers
+# what the routed wires can take away
+LE_HOLD_MARGIN = 10
+
+.PHONY: link-enable-eco le-eco-run link-enable-timing link-enable-flush
+
+link-enable-eco: link-enable-synth
+	$(MAKE) --no-print-directory le-eco-run
+
+le-eco-run: $(LE_RESULTS)/6_final.odb link-enable-timing link-enable-flush
+	@grep -h "FLW-1202\|FLW-1206\|FLW-1215\|FLW-1216\|FLW-1218" $(LE_LOGS)/6_0_link_enable.log
+	@for session in func_slow func_fast shift_fast; do \
+	  printf "%-11s " $$session; grep -h "^worst slack" $(LE_LOGS)/7_le_timing_$$session.log | tr '\n' ' '; echo; \
+	done
+
+$(LE_OBJECTS)/base_netlist.tsv: $(LE_BASE_NETLIST) eco/dump_netlist.tcl
+	mkdir -p $(LE_OBJECTS)
+	LE_NETLIST=$(abspath $<) LE_DUMP=$(abspath $@) $(ORFS_LE) run RUN_SCRIPT=eco/dump_netlist.tcl RUN_LOG_NAME_STEM=6_0_dump_base
+	grep -q "^\[INFO FLW-1101\]" $(LE_LOGS)/6_0_dump_base.log
+
+$(LE_OBJECTS)/patched_netlist.tsv: $(LE_SYNTH_RESULTS)/1_2_yosys.v eco/dump_netlist.tcl
+	mkdir -p $(LE_OBJECTS)
+	LE_NETLIST=$(abspath $<) LE_DUMP=$(abspath $@) $(ORFS_LE) run RUN_SCRIPT=eco/dump_netlist.tcl RUN_LOG_NAME_STEM=6_0_dump_patched
+	grep -q "^\[INFO FLW-1101\]" $(LE_LOGS)/6_0_dump_patched.log
+
+$(LE_CONES): $(LE_OBJECTS)/base_netlist.tsv $(LE_OBJECTS)/patched_netlist.tsv eco/changed_registers.py
+	python3 -B eco/changed_registers.py --base $(LE_OBJECTS)/base_netlist.tsv --patched $(LE_OBJECTS)/patched_netlist.tsv \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --cones $@.tmp | tee $(LE_OBJECTS)/changed_registers.txt
+	mv $@.tmp $@
+
+$(LE_RESULTS)/6_1_fill.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORTS)/scan_chains.tsv eco/link_enable.tcl
+	mkdir -p $(LE_RESULTS) $(LE_LOGS) $(LE_REPORTS)
+	LE_SOURCE=$(abspath $(ECO_RESULTS)) LE_CONES=$(abspath $(LE_CONES)) LE_CHAINS=$(abspath $(REPORTS)/scan_chains.tsv) \
+	  LE_CHAINS_OUT=$(abspath $(LE_REPORTS)/scan_chains.tsv) LE_HOLD_MARGIN=$(LE_HOLD_MARGIN) \
+	  $(ORFS_LE) run RUN_SCRIPT=eco/link_enable.tcl RUN_LOG_NAME_STEM=6_0_link_enable
+	grep -q "^\[INFO FLW-1218\]" $(LE_LOGS)/6_0_link_enable.log
+	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable.log
+	test -s $@
+
+$(LE_RESULTS)/6_final.odb: $(LE_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(LE_RESULTS)/5_route.sdc
+	$(ORFS_LE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# TIMING AFTER THE ECO
+# One mode and corner a session, as sign-off times them. A list holds the endpoints under the
+# flow's ECO margins, and any negative slack fails.
+link-enable-timing: $(LE_TIMING)
+
+$(LE_OBJECTS)/timing_%.txt: $(LE_RESULTS)/6_final.odb flow/scripts/eco_scan.tcl
+	ECO_SOURCE=$(abspath $(LE_RESULTS)) ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
+	  ECO_LIST=$(abspath $@).tmp $(ORFS_LE) run RUN_SCRIPT=flow/scripts/eco_scan.tcl RUN_LOG_NAME_STEM=7_le_timing_$*
+	grep -q "^\[INFO FLW-1000\]" $(LE_LOGS)/7_le_timing_$*.log
+	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/7_le_timing_$*.log
+	! awk '$$3 < 0 {print "$*:", $$0; found = 1} END {exit !found}' $@.tmp
+	mv $@.tmp $@
+
+# SCAN FLUSH
+link-enable-flush: $(LE_RESULTS)/6_final.odb
+	python3 -B scripts/scan_flush.py --netlist $(LE_RESULTS)/6_final.v --chains $(LE_REPORTS)/scan_chains.tsv \
+	  --work $(WORK_HOME)/../own-checks/$(LE_VARIANT)/scan_flush
