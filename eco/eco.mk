@@ -51,12 +51,12 @@ ORFS_LE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # what the routed wires can take away
 LE_HOLD_MARGIN = 10
 
-.PHONY: link-enable-eco le-eco-run link-enable-timing link-enable-flush
+.PHONY: link-enable-eco le-eco-run link-enable-timing link-enable-flush link-enable-match
 
 link-enable-eco: link-enable-synth
 	$(MAKE) --no-print-directory le-eco-run
 
-le-eco-run: $(LE_RESULTS)/6_final.odb link-enable-timing link-enable-flush
+le-eco-run: $(LE_RESULTS)/6_final.odb link-enable-match link-enable-timing link-enable-flush
 	@grep -h "FLW-1202\|FLW-1206\|FLW-1215\|FLW-1216\|FLW-1218" $(LE_LOGS)/6_0_link_enable.log
 	@for session in func_slow func_fast shift_fast; do \
 	  printf "%-11s " $$session; grep -h "^worst slack" $(LE_LOGS)/7_le_timing_$$session.log | tr '\n' ' '; echo; \
@@ -107,3 +107,15 @@ $(LE_OBJECTS)/timing_%.txt: $(LE_RESULTS)/6_final.odb flow/scripts/eco_scan.tcl
 link-enable-flush: $(LE_RESULTS)/6_final.odb
 	python3 -B scripts/scan_flush.py --netlist $(LE_RESULTS)/6_final.v --chains $(LE_REPORTS)/scan_chains.tsv \
 	  --work $(WORK_HOME)/../own-checks/$(LE_VARIANT)/scan_flush
+
+# ROUTED NETLIST AGAINST THE PATCHED SYNTHESIS
+# Every register of the final netlist must take the next state of its twin in the patched
+# synthesized netlist, compared in functional mode over the same patterns as the cone search
+link-enable-match: $(LE_OBJECTS)/final_netlist.tsv $(LE_OBJECTS)/patched_netlist.tsv eco/changed_registers.py
+	python3 -B eco/changed_registers.py --base $(LE_OBJECTS)/patched_netlist.tsv --patched $(LE_OBJECTS)/final_netlist.tsv \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --layout
+
+$(LE_OBJECTS)/final_netlist.tsv: $(LE_RESULTS)/6_final.odb eco/dump_netlist.tcl
+	LE_NETLIST=$(abspath $(LE_RESULTS))/6_final.v LE_DUMP=$(abspath $@) $(ORFS_LE) run RUN_SCRIPT=eco/dump_netlist.tcl \
+	  RUN_LOG_NAME_STEM=7_le_dump_final
+	grep -q "^\[INFO FLW-1101\]" $(LE_LOGS)/7_le_dump_final.log
