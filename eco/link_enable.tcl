@@ -533,9 +533,8 @@ check_placement
 global_connect
 
 # ROUTING
-# Nets with changed pins lose their wires, and so does every signal net on a cell within 2 um
-# of a new cell, because old wires beside a new pin left it without an access point (DRT-1231)
-# in the flow's own ECO
+# Nets with changed pins lose their wires, and so does every signal net on a cell within 1 um
+# of a new cell, so that the new pins can be reached
 set rerouted $touched
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -544,7 +543,7 @@ foreach inst $new_cells {
     }
   }
 }
-set reach [expr {2 * $dbu}]
+set reach [expr {1 * $dbu}]
 set bin [expr {5 * $dbu}]
 set near_bins [dict create]
 set new_names [dict create]
@@ -604,43 +603,55 @@ utl::info FLW 1216 "link enable: [dict size $touched] nets with changed pins, $n
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_0_le_placed.odb
 
-# The router can stop with DRT-1231 at an untouched pin whose access old wires block. The wires
-# of that cell and its neighbours then go too, and the route starts again.
+# The router's first passes rip up and route every net of the block, which took 25 minutes a
+# pass and 28 GB on r6, and stopped with DRT-1231 at an untouched pin. For the route, every net
+# that keeps its wires is made special, with its shapes copied as special wires and its guides
+# dropped, so that the router keeps it as fixed metal and routes only the nets without wires.
+# The nets are made plain again afterwards, with their own wires untouched.
 proc route_changed_nets {} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/le_route_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]} {
-      return
+  set held [list]
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
     }
-    set log [open $::env(LOG_DIR)/6_0_link_enable.log]
-    set pin ""
-    foreach line [split [read $log] \n] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-    }
-    close $log
-    if {$attempt > 2 || $pin eq ""} {
-      error $message
-    }
-    set block [ord::get_db_block]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-    set box [$inst getBBox]
-    set cleared 0
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special_wire $via [$point getX] [$point getY] STRIPE
+        } else {
+          # Direction 1 is horizontal and 2 vertical, so that the box is read back as it is
+          set width [expr {[$shape xMax] - [$shape xMin]}]
+          set height [expr {[$shape yMax] - [$shape yMin]}]
+          odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+            STRIPE [expr {$width >= $height ? 1 : 2}]
         }
       }
     }
-    utl::warn FLW 1219 "link enable: no access point at $pin, $cleared more wires taken off, route $attempt again"
+    $net clearGuides
+    $net setSpecial
+    lappend held $net
+  }
+  utl::info FLW 1219 "link enable: [llength $held] routed nets held as special nets"
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/le_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+  foreach net $held {
+    foreach special_wire [$net getSWires] {
+      odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
   }
 }
 
