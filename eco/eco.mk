@@ -58,6 +58,7 @@ link-enable-eco: link-enable-synth
 
 le-eco-run: $(LE_RESULTS)/6_final.odb link-enable-match link-enable-timing link-enable-flush
 	@grep -h "FLW-1202\|FLW-1206\|FLW-1215\|FLW-1216\|FLW-1218" $(LE_LOGS)/6_0_link_enable.log
+	@grep -h "FLW-1219\|DRT-0199" $(LE_LOGS)/6_0_link_enable_route.log | tail -2
 	@for session in func_slow func_fast shift_fast; do \
 	  printf "%-11s " $$session; grep -h "^worst slack" $(LE_LOGS)/7_le_timing_$$session.log | tr '\n' ' '; echo; \
 	done
@@ -77,13 +78,20 @@ $(LE_CONES): $(LE_OBJECTS)/base_netlist.tsv $(LE_OBJECTS)/patched_netlist.tsv ec
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --cones $@.tmp | tee $(LE_OBJECTS)/changed_registers.txt
 	mv $@.tmp $@
 
-$(LE_RESULTS)/6_1_fill.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORTS)/scan_chains.tsv eco/link_enable.tcl
+$(LE_RESULTS)/6_0_le_placed.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORTS)/scan_chains.tsv eco/link_enable.tcl
 	mkdir -p $(LE_RESULTS) $(LE_LOGS) $(LE_REPORTS)
 	LE_SOURCE=$(abspath $(ECO_RESULTS)) LE_CONES=$(abspath $(LE_CONES)) LE_CHAINS=$(abspath $(REPORTS)/scan_chains.tsv) \
 	  LE_CHAINS_OUT=$(abspath $(LE_REPORTS)/scan_chains.tsv) LE_HOLD_MARGIN=$(LE_HOLD_MARGIN) \
 	  $(ORFS_LE) run RUN_SCRIPT=eco/link_enable.tcl RUN_LOG_NAME_STEM=6_0_link_enable
 	grep -q "^\[INFO FLW-1218\]" $(LE_LOGS)/6_0_link_enable.log
 	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable.log
+	test -s $@
+
+# The route holds every net that keeps its wires as fixed metal and routes the rest
+$(LE_RESULTS)/6_1_fill.odb: $(LE_RESULTS)/6_0_le_placed.odb eco/link_enable_route.tcl
+	$(ORFS_LE) run RUN_SCRIPT=eco/link_enable_route.tcl RUN_LOG_NAME_STEM=6_0_link_enable_route
+	grep -q "^\[INFO FLW-1220\]" $(LE_LOGS)/6_0_link_enable_route.log
+	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable_route.log
 	test -s $@
 
 $(LE_RESULTS)/6_final.odb: $(LE_RESULTS)/6_1_fill.odb
