@@ -17,7 +17,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set nets_before [llength [$block getNets]]
 
 global_route -start_incremental
 
@@ -74,7 +73,7 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Pins of nets with a changed pin list, whose wires go
+# Nets whose pins change lose their wires
 set touched [dict create]
 proc touch {net} {
   dict set ::touched [$net getName] 1

@@ -1,7 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 read_db $::env(RESULTS_DIR)/6_0_le_placed.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
 # The router's first passes rip up and route every net of the block, which took 25 minutes a
