@@ -7,9 +7,13 @@ source $::env(FASTROUTE_TCL)
 # pass and 28 GB on r6, and stopped with DRT-1231 at an untouched pin. For the route, every net
 # that keeps its wires is made special, with its shapes copied as special wires and its guides
 # dropped, so that the router keeps it as fixed metal and routes only the nets without wires.
-# The nets are made plain again afterwards, with their own wires untouched.
+# The router's writer replaces every wire that is not FIXED, so each held net's own wire is
+# detached from it meanwhile and attached again afterwards. Pin access is computed before the
+# nets are held, because its write-back crashed (signal 11 in dbITerm::setAccessPoint) when the
+# router computed it with the nets held.
 proc route_changed_nets {} {
-  set held [list]
+  pin_access
+  set held [dict create]
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -39,19 +43,22 @@ proc route_changed_nets {} {
         }
       }
     }
+    $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held $net
+    dict set held $net $wire
   }
-  utl::info FLW 1219 "link enable: [llength $held] routed nets held as special nets"
+  utl::info FLW 1219 "link enable: [dict size $held] routed nets held as special nets"
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/le_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/le_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 
-  foreach net $held {
+  dict for {net wire} $held {
     foreach special_wire [$net getSWires] {
       odb::dbSWire_destroy $special_wire
     }
     $net clearSpecial
+    $wire attach $net
   }
 }
 
