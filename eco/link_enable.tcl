@@ -618,4 +618,7 @@ foreach name [dict keys $before] {
 }
 utl::info FLW 1218 "link enable: $added cells added, $removed cells removed, $created nets new, [dict size $rerouted] nets to route"
 
+# The route session takes the access points written here
+pin_access
+
 write_db $::env(RESULTS_DIR)/6_0_le_placed.odb

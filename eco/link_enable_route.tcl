@@ -8,11 +8,11 @@ source $::env(FASTROUTE_TCL)
 # that keeps its wires is made special, with its shapes copied as special wires and its guides
 # dropped, so that the router keeps it as fixed metal and routes only the nets without wires.
 # The router's writer replaces every wire that is not FIXED, so each held net's own wire is
-# detached from it meanwhile and attached again afterwards. Pin access is computed before the
-# nets are held, because its write-back crashed (signal 11 in dbITerm::setAccessPoint) when the
-# router computed it with the nets held.
+# detached from it meanwhile and attached again afterwards. Pin access comes from the placement
+# session, because its write-back crashed (signal 11 in dbITerm::setAccessPoint) when the router
+# computed it with the nets held, and a pin_access run in this session left the router with the
+# nets as they were before they were held.
 proc route_changed_nets {} {
-  pin_access
   set held [dict create]
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
