@@ -100,6 +100,8 @@ foreach name $registers {
 # netlist becomes a new net.
 set anchors [dict create]
 set net_map [dict create]
+set leaf_nets [dict create]
+set leaf_loads [dict create]
 dict for {net leaf} $leaves {
   lassign $leaf kind name pin
   if {$kind eq "port"} {
@@ -127,6 +129,7 @@ dict for {net leaf} $leaves {
     }
   }
   dict set net_map $net $routed
+  dict set leaf_nets [$routed getName] 1
 }
 set created 0
 foreach connection $connections {
@@ -154,8 +157,12 @@ foreach gate $gates {
 foreach connection $connections {
   lassign $connection gate pin net
   set routed [dict get $net_map $net]
-  [[dict get $gate_insts $gate] findITerm $pin] connect $routed
+  set iterm [[dict get $gate_insts $gate] findITerm $pin]
+  $iterm connect $routed
   touch $routed
+  if {[dict exists $leaf_nets [$routed getName]] && [$iterm isInputSignal]} {
+    dict lappend leaf_loads [$routed getName] $iterm
+  }
 }
 
 # REGISTER INPUTS
@@ -169,6 +176,9 @@ foreach name $registers {
   if {$change eq "new"} {
     [$inst findITerm D] connect $routed
     touch $routed
+    if {[dict exists $leaf_nets [$routed getName]]} {
+      dict lappend leaf_loads [$routed getName] [$inst findITerm D]
+    }
     continue
   }
   set head [$inst findITerm D]
@@ -322,6 +332,42 @@ foreach inst $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# LEAF BUFFERS
+# A leaf whose new loads lie more than 10 um from its driver reaches them through a buffer of
+# its own beside the driver, so that the old loads keep their timing. The wire to the new cone
+# gates of release 1.1 put 6.4 fF on the core reset synchronizer and cost 43 ps of setup on
+# the receive gather paths behind it.
+set leaf_buffers 0
+dict for {name loads} $leaf_loads {
+  if {![dict exists $anchors $name]} {
+    continue
+  }
+  set driver [lindex [dict get $anchors $name] 0]
+  set far 0
+  foreach iterm $loads {
+    lassign [dict get $positions [[$iterm getInst] getName]] x y
+    if {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) > 10 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set pins [lmap iterm $loads {sta::find_pin [$iterm getName]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {[lindex $driver 0] / double($dbu)}] [expr {[lindex $driver 1] / double($dbu)}]] \
+    -buffer_name le_leaf_buffer_$leaf_buffers -net_name le_leaf_net_$leaf_buffers
+  set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+  lappend new_cells $buffer
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      touch [$iterm getNet]
+    }
+  }
+  incr leaf_buffers
+}
+utl::info FLW 1221 "link enable: $leaf_buffers leaves buffered for their new loads"
 
 # CLOCK AND SCAN ENABLE OF NEW REGISTERS
 # A new register takes the clock leaf and scan enable net of the nearest register of its own
