@@ -22,8 +22,8 @@ gds = "build/flow/results/asap7/copy_engine/$final/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/copy_engine/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_csr_bank._*_", "u_tx_path.u_link_select._*_", "u_tx_path.u_rd_issue._*_"]
-reason = "the ECO brings the changed registers' cones in whole, and the gates of their old cones in these three modules are removed once nothing reads them"
+except = ["u_csr_bank._*_", "u_tx_path.u_link_select._*_", "u_tx_path.u_rd_issue._*_", "u_tx_path.g_link*.u_resend_list._*_"]
+reason = "the ECO brings the changed registers' cones in whole, and the gates of their old cones in these modules are removed once nothing reads them"
 
 # CHANGE SIZE
 # The change is five flops (the four bits of LINK_ENABLE and the sixteenth register select),
