@@ -249,3 +249,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,120
      - :doc:`r6`
+   * - rel11_le, LINK_ENABLE ECO on rel11_eco
+     - 4fa9bf7 with eco/link_enable.patch
+     - GDS of the ECO variant; no sign-off run
+     - +27.5 (func SS, one corner a session)
+     - 0
+     - +2.4 (func and shift FF)
+     -
+     - 0
+     -
+     - :doc:`link_enable_eco`
