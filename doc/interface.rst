@@ -472,6 +472,7 @@ Word 0 is laid out as follows.
   Its other two words take the slots of the next two cycles, and a packet whose first word arrives in either of those cycles is dropped whole, without a response.
   With one request outstanding, as the ring master keeps it, this is never seen, but a top with a second ring master must allow for it.
 - While ``core_rst_n`` is low, a request for this node is answered at once with status 01 and has no register effect.
+  So is one that arrives while the node still sees the core reset through its synchronizer, after the pin has risen.
   A request that was in progress when the core reset began is also answered with status 01, and the reset clears any effect it had.
 
 .. list-table:: Register map (32-bit registers, word addresses)
@@ -527,6 +528,11 @@ Word 0 is laid out as follows.
      - RO
      - 0
      - completions sent
+   * - 0x0F
+     - LINK_ENABLE
+     - RW
+     - 0xF
+     - [3:0] link 0 to 3 may be chosen for a new chunk (release 1.2)
 
 - Any other address is answered with status 10 and has no effect, and a read of it returns 0.
 - A write to a read-only register is answered with status OK and has no effect.
@@ -536,6 +542,25 @@ Word 0 is laid out as follows.
 - A retire sets the row {generation, id} to idle with all fields zero, forgets which chunks of the id were accepted (the two generations share this record) and closes any chunk of that transfer still open on a link.
   It works in any row state.
   ``busy`` stays high until the retire has taken effect, and a header decided after ``busy`` falls sees the idle row.
+
+Link enable
+-----------
+
+``LINK_ENABLE`` takes a link out of the choice for new chunks while traffic runs, for example a link that retrains again and again.
+It was added in release 1.2.
+
+- A link whose bit is clear is not chosen for a new chunk.
+  Chunks already chosen for it, and their resends after a retrain, complete on it once it trains again, and while it stays down they and their transfers wait.
+  Its receive side is unchanged.
+- Every choice that can still go to a link whose bit a write clears is made before the write's response leaves the node, so no chunk is chosen for the link after that response.
+  The response counts from the ``ring_clk`` edge at which its first word is on ``ring_out``.
+- From that response until a later write sets the bit again or a core reset, the link sends the headers of at most four chunks that it has not sent before (its resend list holds four records), and a later read of ``TX_CHUNKSi`` returns at most four more than the first read after the response.
+  No header is sent on it of a chunk whose descriptor was taken after the response.
+  A resend of a header already sent is not counted.
+- With all four bits clear no chunk is chosen, the request waiting for a link stops the transmit pipeline, and descriptors wait in their queues, which fill and then hold ``dsc_ready`` low.
+  A queue then takes at most its 32 entries and the descriptors that the pipeline holds (three of one chunk each, two otherwise).
+  Setting a bit again resumes with the waiting request, and no descriptor or chunk is lost.
+- The choice among the enabled links is unchanged and the receive path does not read the register, so the latencies under Units and pipeline in *Copy engine specification* still hold.
 
 Reset of one domain
 -------------------
@@ -554,7 +579,7 @@ Each reset is held low as *Copy engine integration notes*, section Resets, requi
      - ``dsc_ready``, ``cpl_valid``, the ``axi_*valid`` outputs, ``axi_rready`` and ``axi_bready`` are low.
        Ring requests get status 01.
        Flits still arrive and are discarded, and no credit is returned.
-     - Queues, resend lists, open transfers in both directions, registers and counters are cleared.
+     - Queues, resend lists and open transfers in both directions are cleared, registers return to their reset values in the register map, and counters are cleared.
        A chunk in the TX FIFO is cut short.
      - ``dsc_ready`` rises a few cycles after the release, and a descriptor offered from the first cycle is taken once it does.
        Each link runs its retrain sequence once before it carries a chunk.
@@ -644,6 +669,16 @@ Where requests meet
    * - RETIRE
      - a ring reset while a write waits for ``busy``
      - the write is dropped, with no effect and no response
+   * - LINK_ENABLE
+     - a write in the cycle of a link choice
+     - the choice can still go to the link whose bit the write clears, and it is one of the chunks that the bound under `Link enable`_ allows
+   * - LINK_ENABLE
+     - a ring reset after the node has passed the write to the register bank
+     - the write takes effect or is lost, without a response, and software reads the register back once the ring is served again.
+       A write that takes effect does so before the first request served after the reset is answered
+   * - LINK_ENABLE
+     - a link's bit cleared during its retrain
+     - the resends after the retrain go on that link, and it takes no new chunk
    * - Ring
      - a request for this node while the core is in reset
      - answered with status 01, no effect
@@ -672,6 +707,10 @@ Software rules
   When only the receiving engine was reset, a sender can still be sending such a transfer, and its later chunks are dropped while the row is done.
   Software then retires the row only once that sender has sent the last chunk of every descriptor it was given (the sum of its TX_CHUNKS0 to TX_CHUNKS3 has reached their chunk total) or its own core was reset, and the resend window has passed since then.
   A completion that arrives after a core reset at the sender is final, and that transfer is neither retired as abandoned nor sent again.
+- A retrain of a link does not restart the resend window of a transfer if the sending engine had that link's ``LINK_ENABLE`` bit clear from before the transfer's descriptor was taken until the transfer completed, counted from the response of the clearing write, since none of its chunks was chosen for that link.
+- ``LINK_ENABLE`` is 0xF after a core reset.
+  Software that keeps a link out of use writes the register again after the reset and offers no descriptor until that write's response has returned.
+- After a ring reset that may have met a write to ``LINK_ENABLE``, software reads the register once the ring is served again, and the bound under `Link enable`_ runs from the response of the read that returns the new value.
 - A resend that arrives after its row was retired is accepted as a new chunk, so retiring early can write stale data.
 
 The 2 µs follow from the resend list.

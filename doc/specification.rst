@@ -237,7 +237,10 @@ A queue that ``dsc_sched`` keeps reading then takes its 32 entries, the descript
 For descriptors of three chunks this is at most 39, either with five descriptors chosen whole and two held (the one in the cut, whose request waits, and the one read ahead) or with four chosen whole and three held (the one whose last chunk waits, the one in the cut and the one read ahead).
 
 - The chunks of a descriptor are issued in chunk order, each to the link that ``link_select`` chooses.
-- A link is eligible when its resend list is not full and its TX space can take the next read.
+- A link is eligible when its ``LINK_ENABLE`` bit is set, its resend list is not full and its TX space can take the next read.
+  The bit joins the other terms in the eligibility register.
+  A write changes ``LINK_ENABLE`` at the end of the cycle in which ``csr_bank`` carries it out, so a choice in that cycle or the next can still go to a link whose bit the write clears, and no later choice can.
+  ``csr_bank`` acknowledges the write in the next cycle, and the response leaves the ring node at least two ``ring_clk`` cycles after that.
   Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
 - The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
   A choice debits the chunk's flits (4 × beats + 2).
@@ -352,7 +355,7 @@ Reset of one domain
 While a domain is in reset none of its ports accepts or offers a transfer.
 A reset of either side of a FIFO flushes it on both sides through the wrapper's handshake.
 
-- ``core_rst_n`` alone clears the queues, resend lists, gather buffers and registers, and abandons all open transfers in both directions.
+- ``core_rst_n`` alone clears the queues, resend lists and gather buffers, returns the registers to their reset values, and abandons all open transfers in both directions.
   The lnk side keeps running.
   It discards arriving flits during the RX FIFO flush and returns their credits when the flush ends, so the far sender's accounting stays correct.
   A TX FIFO flushed in mid-chunk ends that chunk early, and the far side aborts it when the next head flit arrives.
@@ -654,9 +657,11 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - ``test=errors``
      - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status, a ring reset after a STATUS write, which leaves STATUS unchanged, and late write responses: a transfer abandoned by its far engine with responses 900 ns after their last W beat, retired after a resend window paused by a held-back completion and used again whole, and a row retired against the software rules while a response is 1 µs late with SLVERR, whose next use completes after its last chunk alone with the write error and then drops its first chunk
    * - ``test=ring``
-     - all registers, unknown addresses, hop counts, retire while busy, a RETIRE write that waits while copies of finished one-beat chunks on all four links hold the retire before it busy, answered only after that retire, with new uses of both rows completing, and a second packet at every ``ring_clk`` offset across an access (a write for this node, dropped with no effect or served, and a request for a node further down, forwarded or dropped whole where it meets the response)
+     - all registers, unknown addresses, hop counts, retire while busy, a RETIRE write that waits while copies of finished one-beat chunks on all four links hold the retire before it busy, answered only after that retire, with new uses of both rows completing, and a second packet at every ``ring_clk`` offset across an access (a write for this node, dropped with no effect or served, and a request for a node further down, forwarded or dropped whole where it meets the response).
+       With the release 1.2 patch, ``LINK_ENABLE`` at 0xF after reset with bits [3:0] written and read back and the others reading 0
    * - ``test=select``
-     - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, the first link choice after a retrain of idle links whose debited counts differ (16 chunks on one link, 4 on each other), with the last winner on each link and the descriptor offered 8 lnk_clk cycles before, at and 8 cycles after the end of the retrain, full rate after a retrain in mid-traffic
+     - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, the first link choice after a retrain of idle links whose debited counts differ (16 chunks on one link, 4 on each other), with the last winner on each link and the descriptor offered 8 lnk_clk cycles before, at and 8 cycles after the end of the retrain, full rate after a retrain in mid-traffic.
+       With the release 1.2 patch the ``LINK_ENABLE`` cases follow, with descriptors in their own case files: a link disabled in mid-chunk that sends at most four new chunks and none of a later descriptor and then carries chunks again, the traffic meanwhile on three links giving ``FIGURE tx_three_links_lnk_cycles_per_chunk`` (reported, no limit), every bit clear until a queue fills and then one link enabled, a bit cleared in the retrain of a link whose chunks wait and then complete on it, a ring reset in the middle of a write with a lost write in the first cycle after it and a read-back, and a core reset with the bits cleared, a read in the first ring cycle after it and the register written again before any descriptor
    * - ``test=reset_cases``
      - the model counterexamples: a chunk left open by the sender's core reset, its transfer retired and used again on another link and then ended by a head flit (CE-3), copies of a finished chunk arriving from 15 core cycles before to 13 after its last write response (CE-5), a sender core reset in mid-chunk with the transfers resubmitted and the link retrained before their credits return (CE-2), a sender core reset just after the last flit of a transfer (CE-4)
    * - ``test=scan_clock``
@@ -698,6 +703,8 @@ Both check the counting rule for chunks under `Receive rules`_, that each transf
      - Retire, the reset clear, error flags and completion back-pressure are left out, as are the gather buffers and the AXI4 write channel beyond the order of B responses.
      - 1,397,542
      - 22 s
+
+A disabled link needs no change to ``chunk_protocol``, because the model already lets any eligible link take a chunk, so a clear bit only removes choices, and its retire waits until no copy of the transfer is left rather than for a time after a retrain.
 
 Neither model has a liveness property.
 In ``chunk_protocol`` the stuck-state detection stands in for it, since the state graph has no cycle other than the final state.

@@ -1,0 +1,40 @@
+include = ["signoff/copy_engine.limits.toml", "signoff/copy_engine_block.toml"]
+name = "copy_engine_le"
+design = "build/link_enable/design.json"
+patience = 4
+
+# Release 1.2 is release 1.1's routed database with the LINK_ENABLE change brought in by the
+# ECO stage of eco/eco.mk. The synthesized netlist is the patched RTL's.
+[vars]
+base = "rel11_eco"
+synth = "rel11_le_synth"
+final = "rel11_le"
+
+[files]
+synth = "build/flow/results/asap7/copy_engine/$synth/1_2_yosys.v"
+odb = "build/flow/results/asap7/copy_engine/$final/6_final.odb"
+gds = "build/flow/results/asap7/copy_engine/$final/6_final.gds"
+
+# FROZEN START
+# Release 1.1's routed database. Only the cells of the change may be added, and none of the
+# start cells may move, so the ports, pins, outline and placement are held. The names of the
+# cells the ECO adds or removes are listed by the ECO stage.
+[frozen]
+start = "build/flow/results/asap7/copy_engine/$base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_csr_bank._*_", "u_tx_path.u_link_select._*_", "u_tx_path.u_rd_issue._*_", "u_tx_path.g_link*.u_resend_list._*_"]
+reason = "the ECO brings the changed registers' cones in whole, and the gates of their old cones in these modules are removed once nothing reads them"
+
+# CHANGE SIZE
+# The change is five flops (the four bits of LINK_ENABLE and the sixteenth register select),
+# one more term in each of the four eligibility registers, and the read multiplexer, error
+# flag and write enable of one more register, about 60 gates with their cones. Hold and scan
+# buffers of the new paths may double that. Each new cell brings about three nets, and the
+# router rewires the neighbours it moves.
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
