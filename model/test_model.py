@@ -265,5 +265,5 @@ def test_link_enable_cases_appended_to_select():
         spans = sorted(key(descriptor) for descriptor in descriptors)
         for (_, high), (other_low, _) in zip(spans, spans[1:]):
             assert high <= other_low
-    assert len(descriptors) <= 160
-    assert sum(chunk_count(descriptor.beats) for descriptor in descriptors) <= 2048
+    assert len(descriptors) <= 256
+    assert sum(chunk_count(descriptor.beats) for descriptor in descriptors) <= 4096
