@@ -260,12 +260,12 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 12,085
      - :doc:`rel11`
    * - rel11_le, LINK_ENABLE ECO on rel11_eco
-     - 4fa9bf7 with eco/link_enable.patch
-     - GDS of the ECO variant; no sign-off run
-     - +27.5 (func SS, one corner a session)
+     - 322be92 with eco/link_enable.patch
+     - GDS of the ECO variant; whole sign-off FAIL on routing (77 spacing markers), the ECO's size targets and the missing record
+     - +27.5 (func SS, sign-off)
      - 0
      - +2.4 (func and shift FF)
      -
-     - 0
-     -
+     - 0 by the router and the DRC deck, 77 by sign-off's routing rules
+     - 12,096
      - :doc:`link_enable_eco`

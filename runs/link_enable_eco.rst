@@ -53,3 +53,26 @@ The route took 11 minutes and 15.7 GB and ended with no violation after 7 passes
 The scan flush passed on all 16 chains (16,713 flops).
 While the stage was written, the routed netlist was also compared with the patched synthesis register by register over the same patterns, and every register matched; that compare is not part of the stage, since sign-off's equivalence check judges it.
 On r6 the stage ran up to the placed database; its routes were stopped for memory while release 1.1 was routed and signed off, and r6_le was not finished.
+
+Sign-off of rel11_le
+--------------------
+
+``signoff run signoff/copy_engine_le.toml -j 6 --out build/signoff-le``, from a checkout of the release 1.2 work at 91bf6ec with the patched design file of ``make link-enable-design``, ended::
+
+    FAIL  routing      4 of 12 items passed, 1217 s
+    FAIL  goals        5 of 7 items passed, 0 s
+            fail cells_added: 189 (at most 120)
+            fail nets_rerouted: 2701 (at most 400)
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL copy_engine_le (not signed off): 27 passed; failed: routing, goals, record;
+      not applicable: antenna, rebuilt, levels, faults
+
+Frozen passes on ports, pins, pin order, outline and placement, with the 77 swept gates of the old cones excepted.
+Equivalence with the patched synthesis, the comparison with the patched RTL, gate-level simulation, the patched bench (with ``FIGURE tx_three_links_lnk_cycles_per_chunk 22``), coverage, mutants (26 of 30), slack (setup +27.5 ps at SS, hold +2.4 ps at FF), clocks, IR (1.99%), DRC and LVS pass.
+
+- Routing: 77 markers of the technology LEF's spacing rules between changed and held nets, though the router reported none. The route held every unchanged net as fixed special metal, and the router does not apply these rules against it. The next step is a repair pass of the detailed router over the markers' regions with the nets no longer held, followed by the final stages and sign-off again.
+- Goals: the targets in signoff/copy_engine_le.toml were set from the gates of the change alone (about 60 with their cones), but the stage copies the 14 changed registers' cones whole (159 gates) and routes again every net of a cell within 1 um of a new cell. Either the stage brings in only the change's own gates, or the targets are derived again from the cones; neither was done here.
+- Record: runs/signoff.csv holds no row for copy_engine_le, since the release is not settled.
+
+The project's checks on rel11_le (``make -k check-clocks check-hold-buffers check-vt check-reservation FLOW_VARIANT=rel11 ECO_VARIANT=rel11_le``, with release 1.1's LEF) pass: core_clk insertion 336.1 ps and skew 69.4 ps at SS, hold-buffer area 6.77%, SLVT 19.6%, reservation.
+The views were not built from rel11_le, the four-state check was not run on the patched RTL, and the floorplan and scan check was not run on rel11_le.

@@ -68,6 +68,31 @@ With one flat level, sign-off's own timing is the flat timing.
 - The layout picture shows the cell area, the macros, the M7 straps and the bands.
 - The hand-off views are rebuilt from rel11_eco; the LEF is unchanged from release 1.0, and the Liberty views follow the new timing.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the `LINK_ENABLE` register (ring address 0x0F), which takes a link out of the choice for new chunks while traffic runs (*Copy engine interface*, section Link enable).
+It is made the way a change to a handed-off block is made: rtl/, tb/ and the flow stay release 1.1's, so `make signoff` still rebuilds 1.1, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database.
+The text of the change was reviewed before its RTL (*Design review*, E1 to E8), and its testbench cases sit in test=select and test=ring of the patched bench, which keeps 12 runs.
+
+Release 1.2 is **not signed off** and not released.
+Its sign-off, `signoff run signoff/copy_engine_le.toml` on the ECO variant rel11_le from the work at 91bf6ec, gives SIGNOFF FAIL with 27 checks passing (runs: link_enable_eco):
+
+| figure | target | rel11_le | run |
+|---|---|---|---|
+| frozen ports, pins, pin order, outline, placement against rel11_eco | unchanged | pass, the 77 swept gates of the old cones excepted | rel11_le, sign-off |
+| cells added / removed | 120 at most | **189** / 77 | rel11_le, sign-off |
+| nets routed again | 400 at most | **2,701** | rel11_le, sign-off |
+| routing rules of the technology LEF | no marker | **77 spacing markers** between changed and held nets | rel11_le, sign-off |
+| equivalence, RTL comparison, gate-level simulation, DRC, LVS, IR, clocks | pass | pass | rel11_le, sign-off |
+| setup at SS / hold at FF | 0 | +27.5 ps / +2.4 ps | rel11_le, sign-off |
+| patched bench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 97.9% / 97.6%, 26 of 30 | rel11_le, sign-off |
+| transmit rate with three links enabled | reported | 22.00 lnk_clk cycles per chunk | rel11_le, sign-off bench |
+| clock skew, hold-buffer area, SLVT share, M7 reservation | as release 1.1 | 69.4 ps, 6.77%, 19.6%, pass | rel11_le, project checks |
+| scan flush | every chain | 16 of 16 chains, 16,713 flops | rel11_le, `make link-enable-eco` |
+
+The routing markers and the two size targets stand in signoff/pending with their causes; the record is not written until the release is settled.
+The hand-off views have not been built from rel11_le, and the integration notes still describe release 1.1.
+
 ## Release 1.0
 
 Release 1.0 is commit e99cf8e: run r6_eco of RTL 3c48fe4, handed off with SIGNOFF OPEN and **not signed off**, since mutants stood at 25 of 30 against 26 (runs: r6).
@@ -94,7 +119,7 @@ Release 1.1 replaces it.
 
 ### Open
 
-- Release 1.2 (the LINK_ENABLE register as an ECO on this database) is in progress; see its section below.
+- Release 1.2 (the LINK_ENABLE register as an ECO on this database) is in progress and not signed off: routing markers of its ECO route and its two size targets are open (section Release 1.2).
 - A single `make signoff` from the release commit was not run: the clean run of 322be92 was followed by a change to the ECO stage, which was then run again by hand on its routed database (runs: rel11).
 - The clean run's own sign-off step was stopped by a memory guard of the session, so its sign-off was run again on the same database from 9747d1e (SIGNOFF PASS, 29 checks) rather than inside `make signoff`.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
@@ -130,6 +155,9 @@ The project needs the tools installed on the machine: the `signoff` command (the
 | `make own-checks` | the project's checks on the ECO variant's final database: clocks, hold-buffer area, Vt share, M7 reservation, scan flush, shift data proof |
 | `make ir-sources` | the IR feed points of the final database's M7 straps, for the [power] sources of the sign-off configuration |
 | `make signoff` | the whole flow from a clean checkout, then the full sign-off and the project's own checks (FLOW_VARIANT names the run) |
+| `make link-enable-sources` | release 1.2: eco/link_enable.patch applied to a copy of rtl/, tb/ and sim/ in build/link_enable/src |
+| `make link-enable-eco FLOW_VARIANT=rel11` | release 1.2: the patched RTL synthesized and brought into release 1.1's routed database as the variant rel11_le, then timed and flushed |
+| `make link-enable-design` | release 1.2: the design file of the patched copy for signoff/copy_engine_le.toml |
 
 `build/` holds every built file and is never committed.
 
@@ -146,6 +174,7 @@ The project needs the tools installed on the machine: the `signoff` command (the
 | murphi/ | Murphi models of the chunk protocol and the receive pipeline |
 | flow/ | ORFS configuration, constraints by mode and the Tcl hooks of each stage |
 | scripts/ | the project's own checks for targets that sign-off does not measure |
-| signoff/ | sign-off configuration, the locked limits and the list of open items |
+| eco/ | release 1.2: the LINK_ENABLE patch, the ECO stage's scripts and its make targets |
+| signoff/ | sign-off configurations of release 1.1 (copy_engine) and 1.2 (copy_engine_le), the block settings they share, the locked limits and the list of open items |
 | runs/ | the table of flow runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes and design review |
