@@ -123,7 +123,7 @@ Release 1.1 replaces it.
 - A single `make signoff` from the release commit was not run: the clean run of 322be92 was followed by a change to the ECO stage, which was then run again by hand on its routed database (runs: rel11).
 - The clean run's own sign-off step was stopped by a memory guard of the session, so its sign-off was run again on the same database from 9747d1e (SIGNOFF PASS, 29 checks) rather than inside `make signoff`.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
-- Four mutants survive (runs: rel11, section Mutants); none is reached by a case that the specification states.
+- Four mutants survive (runs: rel11, section Mutants). None was reached by the specified cases tried; for survivor 27 a sweep of ring resets across an access, followed by a write in the first served cycle, was not run.
 - The base run's placement changed the logic of 35 registers, and the cause was not found (runs: equiv_base). Equivalence and gate-level simulation pass on every later run.
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
 - The FIFO flush handshake is designed for clock ratios up to about 2.5:1 and was tested by random simulation only; there is no formal proof of it.
