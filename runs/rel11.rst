@@ -47,7 +47,7 @@ Clean run
      - Liberty per mode and corner, LEF equal to r6's
 
 The flow stages took about two hours, from 23:32 to 01:34.
-The sign-off step of the run was spoilt: a memory guard that this session had started to protect the run stopped 9 of its openroad sessions at 01:35, so parasitics, slack, clocks, crossings and the timing checks after them ended in ERROR, and the step was stopped by hand.
+The sign-off step of the run was spoilt: a memory guard started beside the run to protect it from running out of memory matched the sign-off's own working folders and stopped 9 of its openroad sessions at 01:35, so parasitics, slack, clocks, crossings and the timing checks after them ended in ERROR, and the step was stopped by hand.
 The views built by the run were committed in 9747d1e, and the whole sign-off was run again on the run's database from that commit (below).
 ``make signoff`` then ran the project's checks, and the first of them failed::
 

@@ -21,7 +21,7 @@ The design is **signed off**: `signoff run signoff/copy_engine.toml -D variant=r
 
 The release database was built as follows (runs: rel11).
 `make signoff FLOW_VARIANT=rel11` ran once from a fresh clone of 322be92 with an empty build/ and an empty HOME, and its flow stages took about two hours on the machine's 15 cores, shared with other work.
-Its sign-off step was spoilt by a memory guard of the session that stopped nine of its timing sessions, and the whole sign-off was run again on its database from 9747d1e: SIGNOFF PASS, 29 checks.
+Its sign-off step was spoilt by a memory guard started beside the run, which stopped nine of its timing sessions, and the whole sign-off was run again on its database from 9747d1e: SIGNOFF PASS, 29 checks.
 Its project checks then found 83.0 ps of core_clk skew at SS against 80 ps, at the descriptor port registers behind their clock gate.
 The ECO stage now swaps the first buffer of such a branch to its RVT twin (commit 5d5ac8c), and `make eco` and `make views` were run again on the clean run's routed database, giving 69.1 ps.
 The release database should therefore be what `make signoff` gives at the release commit, since each stage repeats at its thread count, but that single invocation was not run after the ECO change.
@@ -121,7 +121,7 @@ Release 1.1 replaces it.
 
 - Release 1.2 (the LINK_ENABLE register as an ECO on this database) is in progress and not signed off: routing markers of its ECO route and its two size targets are open (section Release 1.2).
 - A single `make signoff` from the release commit was not run: the clean run of 322be92 was followed by a change to the ECO stage, which was then run again by hand on its routed database (runs: rel11).
-- The clean run's own sign-off step was stopped by a memory guard of the session, so its sign-off was run again on the same database from 9747d1e (SIGNOFF PASS, 29 checks) rather than inside `make signoff`.
+- The clean run's own sign-off step was stopped by a memory guard started beside the run, so its sign-off was run again on the same database from 9747d1e (SIGNOFF PASS, 29 checks) rather than inside `make signoff`.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
 - Four mutants survive (runs: rel11, section Mutants). None was reached by the specified cases tried; for survivor 27 a sweep of ring resets across an access, followed by a write in the first served cycle, was not run.
 - The base run's placement changed the logic of 35 registers, and the cause was not found (runs: equiv_base). Equivalence and gate-level simulation pass on every later run.
