@@ -53,7 +53,7 @@ def read_functions(liberty_dir):
 
 # NETLIST DUMP
 class Netlist:
-    def __init__(self, path, plain_names=False):
+    def __init__(self, path):
         self.masters = {}
         self.kinds = {}
         self.inputs = {}
@@ -70,8 +70,6 @@ class Netlist:
                         self.driver[net] = ("port", name, "")
                 elif fields[0] == "inst":
                     _, name, master, kind = fields
-                    if plain_names:
-                        name = name.replace("\\", "")
                     self.masters[name] = master
                     if kind == "cell" and SEQUENTIAL.match(master):
                         kind = "register" if master.startswith(("DFF", "SDF")) else "state"
@@ -82,8 +80,6 @@ class Netlist:
                     self.outputs[name] = {}
                 elif fields[0] == "pin":
                     _, inst, pin, direction, net = fields
-                    if plain_names:
-                        inst = inst.replace("\\", "")
                     if direction == "OUTPUT":
                         self.outputs[inst][pin] = net
                         self.driver[net] = ("pin", inst, pin)
@@ -230,19 +226,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="dump of the base variant's synthesized netlist")
 parser.add_argument("--patched", required=True, help="dump of the patched synthesized netlist")
 parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
-parser.add_argument("--cones", help="cone file written for the ECO session")
+parser.add_argument("--cones", required=True, help="cone file written for the ECO session")
 parser.add_argument("--limit", type=int, default=60)
-parser.add_argument("--layout", action="store_true",
-                    help="the second netlist is the routed one, which must match the first")
 arguments = parser.parse_args()
-if not arguments.layout and not arguments.cones:
-    fail("--cones is needed unless --layout is given")
 
-# A routed netlist has scan flops, a clock tree and resized cells, and writes names without the
-# database's escapes. Its registers are then compared by their D pins alone.
 functions = read_functions(arguments.liberty)
-base = Netlist(arguments.base, arguments.layout)
-patched = Netlist(arguments.patched, arguments.layout)
+base = Netlist(arguments.base)
+patched = Netlist(arguments.patched)
 
 # UNNAMED REGISTERS
 # Synthesis numbers a few registers instead of naming them, and the numbers move when their
@@ -297,10 +287,10 @@ for patched_name in sorted(patched.registers()):
     if base.kinds[name] != "register":
         changes.append((name, patched_name, "master"))
         continue
-    if not arguments.layout and base.masters[name] != patched.masters[patched_name]:
+    if base.masters[name] != patched.masters[patched_name]:
         changes.append((name, patched_name, "master"))
         continue
-    if not arguments.layout and base.clock_hash(base.inputs[name]["CLK"]) != patched.clock_hash(patched.inputs[patched_name]["CLK"]):
+    if base.clock_hash(base.inputs[name]["CLK"]) != patched.clock_hash(patched.inputs[patched_name]["CLK"]):
         changes.append((name, patched_name, "clock"))
         continue
     reason = differs(base.inputs[name]["D"], patched.inputs[patched_name]["D"])
@@ -311,23 +301,21 @@ removed = sorted(set(base.registers()) - {patched.name_of(name) for name in patc
 # Registers are the only endpoints the ECO rebuilds, so clock gates, macro inputs and outputs
 # must be unchanged
 others = []
-# (in a routed netlist, lockup latches and scan outputs are added and clocks are buffered)
 for name, kind in patched.kinds.items():
     if kind in ("macro", "state"):
         if name not in base.kinds:
-            if not (arguments.layout and patched.masters[name].startswith("DLL")):
-                others.append(f"{name} (new)")
+            others.append(f"{name} (new)")
             continue
         for pin, net in sorted(patched.inputs[name].items()):
             if pin not in base.inputs[name]:
                 others.append(f"{name}/{pin} (new)")
             elif kind == "state" and pin == "CLK":
-                if not arguments.layout and base.clock_hash(base.inputs[name][pin]) != patched.clock_hash(net):
+                if base.clock_hash(base.inputs[name][pin]) != patched.clock_hash(net):
                     others.append(f"{name}/{pin} (clock)")
             elif differs(base.inputs[name][pin], net):
                 others.append(f"{name}/{pin}")
 for name, (direction, net) in sorted(patched.ports.items()):
-    if direction == "OUTPUT" and not (arguments.layout and name.startswith("scan_out")):
+    if direction == "OUTPUT":
         if name not in base.ports:
             others.append(f"{name} (new port)")
         elif differs(base.ports[name][1], net):
@@ -342,15 +330,9 @@ print(f"{len(changes)} registers changed or new, {len(removed)} removed, {len(ot
 for name in others[:20]:
     print(f"changed endpoint {name}")
 if removed:
-    second = "routed" if arguments.layout else "patched"
-    fail(f"{len(removed)} registers missing from the {second} netlist, first {removed[0]}")
+    fail(f"{len(removed)} registers missing from the patched netlist, first {removed[0]}")
 if others:
     fail(f"changed endpoints other than registers, first {others[0]}")
-if arguments.layout:
-    if changes:
-        fail(f"{len(changes)} registers of the routed netlist differ, first {changes[0][0]}")
-    print(f"LAYOUT MATCHES: {len(patched.registers())} registers, by {PATTERN_BITS} patterns")
-    sys.exit(0)
 if not changes:
     fail("no register changed")
 if len(changes) > arguments.limit:
