@@ -53,7 +53,8 @@ proc worst_setup {option pins} {
 # and the swap stays only if the clock's skew falls, no register arrives later than the clock's
 # latest did, and paths from the branch keep the setup slack of the hold swaps below. The swaps
 # are made here, before the incremental global route opens, because a swap inside it drops the
-# cell's wires.
+# cell's wires. The SPEF is read again after the SDC, as in the timing sessions, since loads
+# set after it are otherwise timed wrongly.
 read_spef $::env(ECO_SOURCE)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -193,13 +194,6 @@ foreach bterm [$block getBTerms] {
   odb::dbNet_destroy $net
 }
 utl::info FLW 1001 "eco: $ties tie cells taken off scan_out nets"
-
-# The SPEF is read again after the SDC, as in the timing sessions, since loads set after it are
-# otherwise timed wrongly
-read_spef $::env(ECO_SOURCE)/6_final.spef
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-read_spef $::env(ECO_SOURCE)/6_final.spef
 
 # PORT BUFFERS
 # The flow buffered its ports before stitching joined the scan ports, and buffer_ports leaves
