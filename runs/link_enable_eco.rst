@@ -51,7 +51,7 @@ The route took 11 minutes and 15.7 GB and ended with no violation after 7 passes
      - +2.37
 
 The scan flush passed on all 16 chains (16,713 flops).
-While the stage was written, the routed netlist was also compared with the patched synthesis register by register over the same patterns, and every register matched; that compare is not part of the stage, since sign-off's equivalence check judges it.
+While the stage was written, the routed netlist was also compared with the patched synthesis register by register over the same patterns, and every register matched; that compare was then removed from the stage, since sign-off's equivalence check judges it.
 On r6 the stage ran up to the placed database; its routes were stopped for memory while release 1.1 was routed and signed off, and r6_le was not finished.
 
 Sign-off of rel11_le
