@@ -1,10 +1,17 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
+# A routed database is read as it is, a synthesized netlist is linked
+if {[info exists ::env(LE_DB)]} {
+  read_db $::env(LE_DB)
+  set source $::env(LE_DB)
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(LE_NETLIST)
+  link_design $::env(DESIGN_NAME)
+  set source $::env(LE_NETLIST)
 }
-read_verilog $::env(LE_NETLIST)
-link_design $::env(DESIGN_NAME)
 
 # CONNECTIONS
 # One line an object: the ports, then each instance with its master, then each instance pin
@@ -28,4 +35,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $file
-utl::info FLW 1101 "netlist dump: [llength [$block getInsts]] instances of $::env(LE_NETLIST)"
+utl::info FLW 1101 "netlist dump: [llength [$block getInsts]] instances of $source"

@@ -58,7 +58,7 @@ link-enable-eco: link-enable-synth
 
 le-eco-run: $(LE_RESULTS)/6_final.odb link-enable-timing link-enable-flush
 	@grep -h "FLW-1202\|FLW-1206\|FLW-1215\|FLW-1216\|FLW-1218" $(LE_LOGS)/6_0_link_enable.log
-	@grep -h "FLW-1219\|DRT-0199" $(LE_LOGS)/6_0_link_enable_route.log | tail -2
+	@grep -h "FLW-1219\|FLW-1232\|FLW-1234\|DRT-0199" $(LE_LOGS)/6_0_link_enable_route.log | tail -6
 	@for session in func_slow func_fast shift_fast; do \
 	  printf "%-11s " $$session; grep -h "^worst slack" $(LE_LOGS)/7_le_timing_$$session.log | tr '\n' ' '; echo; \
 	done
@@ -73,9 +73,19 @@ $(LE_OBJECTS)/patched_netlist.tsv: $(LE_SYNTH_RESULTS)/1_2_yosys.v eco/dump_netl
 	LE_NETLIST=$(abspath $<) LE_DUMP=$(abspath $@) $(ORFS_LE) run RUN_SCRIPT=eco/dump_netlist.tcl RUN_LOG_NAME_STEM=6_0_dump_patched
 	grep -q "^\[INFO FLW-1101\]" $(LE_LOGS)/6_0_dump_patched.log
 
-$(LE_CONES): $(LE_OBJECTS)/base_netlist.tsv $(LE_OBJECTS)/patched_netlist.tsv eco/changed_registers.py
+# The routed database that the ECO changes, for the patches that read its nets
+$(LE_OBJECTS)/routed_netlist.tsv: $(ECO_RESULTS)/6_final.odb eco/dump_netlist.tcl
+	mkdir -p $(LE_OBJECTS)
+	LE_DB=$(abspath $<) LE_DUMP=$(abspath $@) $(ORFS_LE) run RUN_SCRIPT=eco/dump_netlist.tcl RUN_LOG_NAME_STEM=6_0_dump_routed
+	grep -q "^\[INFO FLW-1101\]" $(LE_LOGS)/6_0_dump_routed.log
+
+# Each patch is proved by yosys sat before it is written to the cone file
+$(LE_CONES): $(LE_OBJECTS)/base_netlist.tsv $(LE_OBJECTS)/patched_netlist.tsv $(LE_OBJECTS)/routed_netlist.tsv eco/changed_registers.py
+	rm -rf $(LE_OBJECTS)/proofs
 	python3 -B eco/changed_registers.py --base $(LE_OBJECTS)/base_netlist.tsv --patched $(LE_OBJECTS)/patched_netlist.tsv \
-	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --cones $@.tmp | tee $(LE_OBJECTS)/changed_registers.txt
+	  --routed $(LE_OBJECTS)/routed_netlist.tsv --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --dont-use "$(DONT_USE_CELLS)" --proofs $(LE_OBJECTS)/proofs --cones $@.tmp > $(LE_OBJECTS)/changed_registers.txt; \
+	  status=$$?; cat $(LE_OBJECTS)/changed_registers.txt; exit $$status
 	mv $@.tmp $@
 
 $(LE_RESULTS)/6_0_le_placed.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORTS)/scan_chains.tsv eco/link_enable.tcl
@@ -88,7 +98,7 @@ $(LE_RESULTS)/6_0_le_placed.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORT
 	test -s $@
 
 # The route holds every net that keeps its wires as fixed metal and routes the rest
-$(LE_RESULTS)/6_1_fill.odb: $(LE_RESULTS)/6_0_le_placed.odb eco/link_enable_route.tcl
+$(LE_RESULTS)/6_1_fill.odb: $(LE_RESULTS)/6_0_le_placed.odb eco/link_enable_route.tcl eco/route_markers.tcl
 	$(ORFS_LE) run RUN_SCRIPT=eco/link_enable_route.tcl RUN_LOG_NAME_STEM=6_0_link_enable_route
 	grep -q "^\[INFO FLW-1220\]" $(LE_LOGS)/6_0_link_enable_route.log
 	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable_route.log
@@ -124,3 +134,25 @@ link-enable-design: $(LE_DESIGN)
 
 $(LE_DESIGN): $(LE_SOURCES)/.patched eco/design_paths.py
 	python3 eco/design_paths.py design.json $(LE_SOURCES) > $@
+
+# RELEASE 1.2 VIEWS
+# The hand-off views of release 1.2 are written by the flow's own view rules from the ECO
+# variant's final database, into a folder of their own, with the chain list that the ECO wrote.
+# The LEF and Liberty views are committed in eco/views/, and the release's sign-off compares
+# them with a fresh build.
+LE_VIEWS = build/link_enable/views
+
+.PHONY: link-enable-views link-enable-committed-views
+
+link-enable-views:
+	$(MAKE) --no-print-directory views ECO_VARIANT=$(LE_VARIANT) VIEWS=$(LE_VIEWS) REPORTS=$(LE_REPORTS)
+
+link-enable-committed-views: link-enable-views
+	mkdir -p eco/views
+	cp $(LE_VIEWS)/copy_engine.lef $(LE_VIEWS)/copy_engine_*.lib eco/views/
+
+# FOUR-STATE CHECK OF THE PATCHED RTL
+# The project's xprop bench, run on the patched copy of the sources
+.PHONY: link-enable-xprop
+link-enable-xprop: link-enable-sources
+	XPROP_SOURCES=$(abspath $(LE_SOURCES)) XPROP_WORK=$(abspath build/link_enable/xprop) scripts/xprop_check.sh

@@ -29,6 +29,7 @@ set gates [list]
 set gate_masters [dict create]
 set connections [list]
 set leaves [dict create]
+set patch_points [dict create]
 set file [open $::env(LE_CONES)]
 while {[gets $file line] >= 0} {
   set fields [split $line \t]
@@ -50,13 +51,16 @@ while {[gets $file line] >= 0} {
     leaf {
       dict set leaves [lindex $fields 1] [lrange $fields 2 4]
     }
+    point {
+      dict set patch_points [lindex $fields 1] [lrange $fields 2 3]
+    }
     default {
       utl::error FLW 1201 "link enable: unreadable line in $::env(LE_CONES): $line"
     }
   }
 }
 close $file
-utl::info FLW 1202 "link enable: [llength $registers] registers, [llength $gates] gates, [dict size $leaves] leaves"
+utl::info FLW 1202 "link enable: [llength $registers] registers, [llength $gates] gates, [dict size $leaves] leaves, [dict size $patch_points] patch points"
 
 proc center {iterm} {
   set box [$iterm getBBox]
@@ -104,7 +108,20 @@ set leaf_nets [dict create]
 set leaf_loads [dict create]
 dict for {net leaf} $leaves {
   lassign $leaf kind name pin
-  if {$kind eq "port"} {
+  if {$kind eq "net"} {
+    # A routed net that a copied cone or a patch cell reads as it is
+    set routed [$block findNet $name]
+    if {$routed eq "NULL"} {
+      utl::error FLW 1204 "link enable: net $name is not in the routed database"
+    }
+    set driver [$routed getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend anchors [$routed getName] [center $driver]
+    } elseif {[llength [$routed getBTerms]]} {
+      set box [[lindex [$routed getBTerms] 0] getBBox]
+      dict lappend anchors [$routed getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  } elseif {$kind eq "port"} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
       utl::error FLW 1204 "link enable: no port $name"
@@ -130,6 +147,16 @@ dict for {net leaf} $leaves {
   }
   dict set net_map $net $routed
   dict set leaf_nets [$routed getName] 1
+}
+# A patch point is a routed net whose loads its patch cell takes over; the cell reads it
+dict for {token point} $patch_points {
+  lassign $point name output
+  set routed [$block findNet $name]
+  if {$routed eq "NULL" || [$routed getFirstOutput] eq "NULL"} {
+    utl::error FLW 1204 "link enable: patch point $name is not a driven net of the routed database"
+  }
+  dict set net_map $token $routed
+  dict lappend anchors $name [center [$routed getFirstOutput]]
 }
 set created 0
 foreach connection $connections {
@@ -165,6 +192,30 @@ foreach connection $connections {
   }
 }
 
+# PATCH POINTS
+# The loads of each point move to its patch cell's output
+dict for {token point} $patch_points {
+  lassign $point name output
+  set routed [$block findNet $name]
+  set patch_net [dict get $net_map $output]
+  set patch_cell [[$patch_net getFirstOutput] getInst]
+  set moved 0
+  foreach iterm [$routed getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $patch_cell} {
+      continue
+    }
+    dict lappend anchors [$patch_net getName] [center $iterm]
+    $iterm disconnect
+    $iterm connect $patch_net
+    incr moved
+  }
+  if {!$moved || [llength [$routed getBTerms]]} {
+    utl::error FLW 1222 "link enable: patch point $name has no loads to move, or drives a port"
+  }
+  touch $routed
+  touch $patch_net
+}
+
 # REGISTER INPUTS
 # A changed register keeps the delay cells and buffers that feed its D pin alone, and the head
 # of that chain moves to the new cone. The nets left behind are swept below.
@@ -173,6 +224,9 @@ foreach name $registers {
   lassign [dict get $register_lines $name] master change data
   set inst [$block findInst $name]
   set routed [dict get $net_map $data]
+  if {$change eq "patched"} {
+    continue
+  }
   if {$change eq "new"} {
     [$inst findITerm D] connect $routed
     touch $routed
@@ -578,8 +632,9 @@ check_placement
 global_connect
 
 # ROUTING
-# Nets with changed pins lose their wires, and so does every signal net on a cell within 1 um
-# of a new cell, so that the new pins can be reached
+# Nets with changed pins lose their wires, and so does every net whose wire crosses a new cell
+# on M1 or M2 (vias from them included), where it would keep the router from the new pins.
+# Other nets near the new cells keep their wires.
 set rerouted $touched
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -588,52 +643,67 @@ foreach inst $new_cells {
     }
   }
 }
-set reach [expr {1 * $dbu}]
 set bin [expr {5 * $dbu}]
 set near_bins [dict create]
-set new_names [dict create]
 foreach cell $new_cells {
-  dict set new_names [$cell getName] 1
   set box [$cell getBBox]
-  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
-      dict lappend near_bins $x,$y $cell
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend near_bins $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [dict exists $new_names [$inst getName]]} {
+proc crosses_new_cell {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    set layer [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+  } else {
+    set layer [[$shape getTechLayer] getName]
+  }
+  if {$layer ni {M1 M2}} {
+    return 0
+  }
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  for {set x [expr {$x0 / $::bin}]} {$x <= $x1 / $::bin} {incr x} {
+    for {set y [expr {$y0 / $::bin}]} {$y <= $y1 / $::bin} {incr y} {
+      if {![dict exists $::near_bins $x,$y]} {
+        continue
+      }
+      foreach box [dict get $::near_bins $x,$y] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set crossing 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  set near 0
-  foreach corner [list "[$box xMin] [$box yMin]" "[$box xMax] [$box yMax]" "[$box xMin] [$box yMax]" "[$box xMax] [$box yMin]"] {
-    lassign $corner x y
-    set key [expr {$x / $bin}],[expr {$y / $bin}]
-    if {![dict exists $near_bins $key]} {
-      continue
-    }
-    foreach cell [dict get $near_bins $key] {
-      set cell_box [$cell getBBox]
-      if {[$box xMax] >= [$cell_box xMin] - $reach && [$box xMin] <= [$cell_box xMax] + $reach
-          && [$box yMax] >= [$cell_box yMin] - $reach && [$box yMin] <= [$cell_box yMax] + $reach} {
-        set near 1
+  set found 0
+  $path_iterator begin $wire
+  while {!$found && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      if {[crosses_new_cell [$path_shape cget -shape]]} {
+        set found 1
         break
       }
     }
-    if {$near} {
-      break
-    }
   }
-  if {!$near} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set rerouted [[$iterm getNet] getName] 1
-    }
+  if {$found} {
+    dict set rerouted [$net getName] 1
+    incr crossing
   }
 }
 set wires 0
@@ -644,7 +714,7 @@ foreach name [dict keys $rerouted] {
     incr wires
   }
 }
-utl::info FLW 1216 "link enable: [dict size $touched] nets with changed pins, $neighbours cells near new cells, [dict size $rerouted] nets to route, $wires wires taken off"
+utl::info FLW 1216 "link enable: [dict size $touched] nets with changed pins, $crossing nets crossing new cells, [dict size $rerouted] nets to route, $wires wires taken off"
 global_route -end_incremental
 
 # FIGURES

@@ -14,12 +14,19 @@ source $::env(FASTROUTE_TCL)
 # nets as they were before they were held.
 proc route_changed_nets {} {
   set held [dict create]
+  set routing [list]
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend routing [$net getName]
+      }
       continue
     }
     set special_wire [odb::dbSWire_create $net ROUTED]
@@ -60,16 +67,164 @@ proc route_changed_nets {} {
     $net clearSpecial
     $wire attach $net
   }
+  return $routing
 }
 
-route_changed_nets
+# SPACING AGAINST HELD METAL
+# The router does not apply every spacing rule of the technology LEF against the held metal
+# (corner and end-of-line spacing on M2 to M4 were missed on rel11_le). After each route, the
+# router's rule check runs in a session of its own on boxes around the nets just routed, and
+# the nets of each marker lose their wires and are routed again, held metal no longer.
+proc wire_box {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set box {}
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set edges [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$box eq {}} {
+        set box $edges
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [lindex $edges 0])}] [expr {min($y0, [lindex $edges 1])}] \
+          [expr {max($x1, [lindex $edges 2])}] [expr {max($y1, [lindex $edges 3])}]]
+      }
+    }
+  }
+  return $box
+}
+
+proc marker_nets {names round} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron]}]
+  set boxes [list]
+  foreach name $names {
+    set box [wire_box [$block findNet $name]]
+    if {$box ne {}} {
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  # Overlapping boxes are merged until none overlap
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result [list]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set placed 0
+      for {set index 0} {$index < [llength $result]} {incr index} {
+        lassign [lindex $result $index] a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set placed 1
+          set merged 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  set stem $::env(RESULTS_DIR)/le_check_$round
+  write_db $stem.odb
+  set file [open $stem.boxes w]
+  foreach box $boxes {
+    puts $file $box
+  }
+  close $file
+  set report $::env(REPORTS_DIR)/le_route_check_$round.rpt
+  exec env LE_CHECK_DB=$stem.odb LE_CHECK_BOXES=$stem.boxes LE_CHECK_REPORT=$report \
+    [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) eco/route_markers.tcl \
+    > $::env(LOG_DIR)/6_0_link_enable_check_$round.log 2>@1
+  if {![file exists $report]} {
+    utl::error FLW 1231 "link enable: the rule check of round $round wrote no report"
+  }
+  # A marker counts where it lies between two nets and one of them was routed in this round.
+  # Markers of one net alone are left: this check reads the database as it is, and marks shapes
+  # of single nets (end-of-line keep-out, metal spacing and width against no other net) that
+  # sign-off's routing check passes. On the released database rel11_eco it gave 25 such markers
+  # in a 20 um square of the descriptor intake, the same 25 as on rel11_le's first round there.
+  # Sign-off's check judges what is left.
+  set routed_now [dict create]
+  foreach name $names {
+    dict set routed_now $name 1
+  }
+  set nets [dict create]
+  set markers 0
+  set left 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    set marker_nets [list]
+    set ours 0
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $token 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 1235 "link enable: marker net [string range $token 4 end] of $report is not in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend marker_nets [$net getName]
+        incr ours [dict exists $routed_now [$net getName]]
+      }
+    }
+    if {!$ours || [llength $marker_nets] < 2} {
+      incr left
+      continue
+    }
+    incr markers
+    foreach name $marker_nets {
+      dict set nets $name 1
+    }
+  }
+  close $file
+  file delete $stem.odb
+  utl::info FLW 1232 "link enable: round $round, [llength $boxes] boxes checked, $markers markers on [dict size $nets] nets, $left markers of one net or of held nets alone left"
+  return [dict keys $nets]
+}
+
+proc route_and_repair {stage} {
+  set routed_nets [route_changed_nets]
+  for {set round 1} {$round <= 4} {incr round} {
+    set nets [marker_nets $routed_nets $stage.$round]
+    if {![llength $nets]} {
+      return
+    }
+    if {$round == 4} {
+      utl::error FLW 1233 "link enable: spacing markers left on [llength $nets] nets after three repair rounds"
+    }
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      dict set ::repaired $name 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set routed_nets [route_changed_nets]
+  }
+}
+
+set repaired [dict create]
+route_and_repair 0
 write_db $::env(RESULTS_DIR)/6_0_le_routed.odb
 
 # Rerouted long nets can break antenna rules again, and each repair costs another route
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas
-  route_changed_nets
+  route_and_repair $round
 }
+utl::info FLW 1234 "link enable: [dict size $repaired] nets routed again for spacing markers"
 check_antennas -report_file $::env(REPORTS_DIR)/le_antennas.log
 if {![design_is_routed -verbose]} {
   utl::error FLW 1217 "link enable: the design has unrouted nets"

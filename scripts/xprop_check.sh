@@ -3,6 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${XPROP_WORK:-$root/build/xprop}
+# The design may be read from a copy of the sources (a patched one, say), with the bench of this tree
+design_root=${XPROP_SOURCES:-$root}
 cell_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 limit_seconds=${XPROP_TIMEOUT:-900}
 
@@ -26,23 +28,23 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 for path in design["files"]:
     print(path)
-' "$root/design.json") || fail "cannot read the file list of design.json"
+' "$design_root/design.json") || fail "cannot read the file list of design.json"
 [ "${#rtl_files[@]}" -gt 0 ] || fail "empty file list in design.json"
 
 sources=()
 for path in "${rtl_files[@]}"; do
-  [ -f "$root/$path" ] || fail "missing $path"
-  sources+=("$root/$path")
+  [ -f "$design_root/$path" ] || fail "missing $path"
+  sources+=("$design_root/$path")
 done
 
 mapfile -t macros < <(python3 -c '
 import json, sys
 for name in json.load(open(sys.argv[1])).get("macros", []):
     print(name)
-' "$root/design.json")
+' "$design_root/design.json")
 for name in "${macros[@]}"; do
-  [ -f "$root/sim/$name.sv" ] || fail "missing macro model sim/$name.sv"
-  sources+=("$root/sim/$name.sv")
+  [ -f "$design_root/sim/$name.sv" ] || fail "missing macro model sim/$name.sv"
+  sources+=("$design_root/sim/$name.sv")
 done
 
 # KIT CELL MODELS

@@ -17,13 +17,14 @@ gds = "build/flow/results/asap7/copy_engine/$final/6_final.gds"
 
 # FROZEN START
 # Release 1.1's routed database. Only the cells of the change may be added, and none of the
-# start cells may move, so the ports, pins, outline and placement are held. The names of the
-# cells the ECO adds or removes are listed by the ECO stage.
+# start cells may move or go, so the ports, pins, outline and placement are held, and so is the
+# clock tree but for the five new flops, which are its only new sinks. The names of the cells
+# that the ECO adds are listed by the ECO stage.
 [frozen]
 start = "build/flow/results/asap7/copy_engine/$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_csr_bank._*_", "u_tx_path.u_link_select._*_", "u_tx_path.u_rd_issue._*_", "u_tx_path.g_link*.u_resend_list._*_"]
-reason = "the ECO brings the changed registers' cones in whole, and the gates of their old cones in these modules are removed once nothing reads them"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr_bank/cfg_link_enable*", "u_csr_bank/register_select?15?*"]
+reason = "the four LINK_ENABLE flops and the sixteenth register select are new registers of the patched RTL, clocked from the leaf of a register of their own module"
 
 # CHANGE SIZE
 # The change is five flops (the four bits of LINK_ENABLE and the sixteenth register select),
