@@ -88,18 +88,31 @@ $(LE_CONES): $(LE_OBJECTS)/base_netlist.tsv $(LE_OBJECTS)/patched_netlist.tsv $(
 	  status=$$?; cat $(LE_OBJECTS)/changed_registers.txt; exit $$status
 	mv $@.tmp $@
 
-$(LE_RESULTS)/6_0_le_placed.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORTS)/scan_chains.tsv eco/link_enable.tcl
-	mkdir -p $(LE_RESULTS) $(LE_LOGS) $(LE_REPORTS)
-	LE_SOURCE=$(abspath $(ECO_RESULTS)) LE_CONES=$(abspath $(LE_CONES)) LE_CHAINS=$(abspath $(REPORTS)/scan_chains.tsv) \
+# The placement session places the new cells and takes the wires off the nets to route. The
+# route holds every net that keeps its wires as fixed metal and routes the rest. Where the
+# router's rule check then finds markers between a routed net and held metal, their nets are
+# listed and both sessions run again with them, at most three rounds.
+LE_MARKER_NETS = $(LE_OBJECTS)/marker_nets.txt
+LE_PLACE = LE_SOURCE=$(abspath $(ECO_RESULTS)) LE_CONES=$(abspath $(LE_CONES)) LE_CHAINS=$(abspath $(REPORTS)/scan_chains.tsv) \
 	  LE_CHAINS_OUT=$(abspath $(LE_REPORTS)/scan_chains.tsv) LE_HOLD_MARGIN=$(LE_HOLD_MARGIN) \
-	  $(ORFS_LE) run RUN_SCRIPT=eco/link_enable.tcl RUN_LOG_NAME_STEM=6_0_link_enable
-	grep -q "^\[INFO FLW-1218\]" $(LE_LOGS)/6_0_link_enable.log
-	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable.log
-	test -s $@
+	  LE_MARKER_NETS=$(abspath $(LE_MARKER_NETS)) $(ORFS_LE) run RUN_SCRIPT=eco/link_enable.tcl RUN_LOG_NAME_STEM=6_0_link_enable
+LE_ROUTE = LE_MARKER_NETS=$(abspath $(LE_MARKER_NETS)) \
+	  $(ORFS_LE) run RUN_SCRIPT=eco/link_enable_route.tcl RUN_LOG_NAME_STEM=6_0_link_enable_route
 
-# The route holds every net that keeps its wires as fixed metal and routes the rest
-$(LE_RESULTS)/6_1_fill.odb: $(LE_RESULTS)/6_0_le_placed.odb eco/link_enable_route.tcl eco/route_markers.tcl
-	$(ORFS_LE) run RUN_SCRIPT=eco/link_enable_route.tcl RUN_LOG_NAME_STEM=6_0_link_enable_route
+$(LE_RESULTS)/6_1_fill.odb: $(LE_CONES) $(ECO_RESULTS)/6_final.odb $(REPORTS)/scan_chains.tsv eco/link_enable.tcl \
+                            eco/link_enable_route.tcl eco/route_markers.tcl
+	mkdir -p $(LE_RESULTS) $(LE_LOGS) $(LE_REPORTS)
+	rm -f $(LE_MARKER_NETS) $@
+	for round in 1 2 3; do \
+	  $(LE_PLACE) || exit 1; \
+	  grep -q "^\[INFO FLW-1218\]" $(LE_LOGS)/6_0_link_enable.log || exit 1; \
+	  ! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable.log || exit 1; \
+	  cp $(LE_LOGS)/6_0_link_enable.log $(LE_LOGS)/6_0_link_enable_round$$round.log; \
+	  if $(LE_ROUTE); then break; fi; \
+	  cp $(LE_LOGS)/6_0_link_enable_route.log $(LE_LOGS)/6_0_link_enable_route_round$$round.log; \
+	  grep -q "^\[ERROR FLW-1237\]" $(LE_LOGS)/6_0_link_enable_route.log || exit 1; \
+	  if [ $$round = 3 ]; then echo "link enable: spacing markers left after three rounds"; exit 1; fi; \
+	done
 	grep -q "^\[INFO FLW-1220\]" $(LE_LOGS)/6_0_link_enable_route.log
 	! grep -H "^\[ERROR\|^Error" $(LE_LOGS)/6_0_link_enable_route.log
 	test -s $@

@@ -706,6 +706,22 @@ foreach net [$block getNets] {
     incr crossing
   }
 }
+# Nets that an earlier round's route left with spacing markers against held metal are routed
+# again with the rest
+set marked 0
+if {[file exists $::env(LE_MARKER_NETS)]} {
+  set file [open $::env(LE_MARKER_NETS)]
+  while {[gets $file name] >= 0} {
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 1223 "link enable: marked net $name is not in the database"
+    }
+    if {![dict exists $rerouted $name]} {
+      dict set rerouted $name 1
+      incr marked
+    }
+  }
+  close $file
+}
 set wires 0
 foreach name [dict keys $rerouted] {
   set net [$block findNet $name]
@@ -714,7 +730,7 @@ foreach name [dict keys $rerouted] {
     incr wires
   }
 }
-utl::info FLW 1216 "link enable: [dict size $touched] nets with changed pins, $crossing nets crossing new cells, [dict size $rerouted] nets to route, $wires wires taken off"
+utl::info FLW 1216 "link enable: [dict size $touched] nets with changed pins, $crossing nets crossing new cells, $marked nets of earlier markers, [dict size $rerouted] nets to route, $wires wires taken off"
 global_route -end_incremental
 
 # FIGURES

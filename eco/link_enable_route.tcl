@@ -74,7 +74,9 @@ proc route_changed_nets {} {
 # The router does not apply every spacing rule of the technology LEF against the held metal
 # (corner and end-of-line spacing on M2 to M4 were missed on rel11_le). After each route, the
 # router's rule check runs in a session of its own on boxes around the nets just routed, and
-# the nets of each marker lose their wires and are routed again, held metal no longer.
+# the nets of each marker are routed again in another round, held metal no longer. Releasing
+# them in this session failed: without their guides they stayed unrouted, and with the guides
+# put back the router stopped with DRT-0053.
 proc wire_box {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -194,37 +196,30 @@ proc marker_nets {names round} {
   return [dict keys $nets]
 }
 
-proc route_and_repair {stage} {
+# A round with markers lists their nets, which lose their wires in the placement session of
+# the next round and are routed again from their own guides there, and stops
+proc route_and_check {stage} {
   set routed_nets [route_changed_nets]
-  for {set round 1} {$round <= 4} {incr round} {
-    set nets [marker_nets $routed_nets $stage.$round]
-    if {![llength $nets]} {
-      return
-    }
-    if {$round == 4} {
-      utl::error FLW 1233 "link enable: spacing markers left on [llength $nets] nets after three repair rounds"
-    }
-    foreach name $nets {
-      set net [[ord::get_db_block] findNet $name]
-      dict set ::repaired $name 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set routed_nets [route_changed_nets]
+  set nets [marker_nets $routed_nets $stage]
+  if {![llength $nets]} {
+    return
   }
+  set file [open $::env(LE_MARKER_NETS) a]
+  foreach name $nets {
+    puts $file $name
+  }
+  close $file
+  utl::error FLW 1237 "link enable: spacing markers on [llength $nets] nets, listed for another round"
 }
 
-set repaired [dict create]
-route_and_repair 0
+route_and_check 0
 write_db $::env(RESULTS_DIR)/6_0_le_routed.odb
 
 # Rerouted long nets can break antenna rules again, and each repair costs another route
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas
-  route_and_repair $round
+  route_and_check $round
 }
-utl::info FLW 1234 "link enable: [dict size $repaired] nets routed again for spacing markers"
 check_antennas -report_file $::env(REPORTS_DIR)/le_antennas.log
 if {![design_is_routed -verbose]} {
   utl::error FLW 1217 "link enable: the design has unrouted nets"

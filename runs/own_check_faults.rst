@@ -141,3 +141,14 @@ Not checked
 - No release run was made, so the five entries have not been planted from the configuration itself.
 - The clean figures of the clock and hold-buffer checks are r2's recorded ones and were not run again here.
 - The layout checks ran on r2 before its ECO, and on r3 only up to placement.
+
+ECO checks of release 1.2
+-------------------------
+
+The LINK_ENABLE ECO stage has two checks of its own.
+Each was seen to fail on a bad input in the run of ``make link-enable-eco FLOW_VARIANT=rel11`` that wrote rel11_le (run record *link_enable_eco*):
+
+- The patch proof of eco/changed_registers.py proves each patch with a yosys SAT miter of its register's next state.
+  Of its 16 miters, two were wrong patches for ``ring_rdata[2]`` that the 7,680 patterns could not tell from the right one; yosys found a counterexample for each (``proofs/patch_8.log`` and ``patch_9.log`` in the stage's objects folder), and the third candidate was proved.
+- The rule check of eco/route_markers.tcl, which the ECO route runs on boxes around the nets that it routed, was run by hand with 4 threads on two 10 um boxes of the first ECO database (the one with the 77 sign-off routing markers) and reported 9 markers there, among them the corner spacing between ``u_csr_bank/_0065_`` and ``u_csr_bank/_0225_`` that sign-off reported.
+  On the released database rel11_eco, a 20 um box of the descriptor intake gave 25 markers of single nets, which sign-off's routing check passes; the ECO route therefore acts only on markers between two nets.

@@ -23,7 +23,7 @@ gds = "build/flow/results/asap7/copy_engine/$final/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/copy_engine/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr_bank/cfg_link_enable*", "u_csr_bank/register_select?15?*"]
+except = ["u_csr_bank/cfg_link_enable*", "u_csr_bank/register_select*15*"]
 reason = "the four LINK_ENABLE flops and the sixteenth register select are new registers of the patched RTL, clocked from the leaf of a register of their own module"
 
 # CHANGE SIZE
@@ -39,3 +39,13 @@ max = 120
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# HAND-OFF VIEWS
+# Release 1.2's views are written from rel11_le by make link-enable-views and committed in eco/views/
+[[rebuilt]]
+committed = "eco/views/copy_engine.lef"
+built = "build/link_enable/views/copy_engine.lef"
+
+[[rebuilt]]
+committed = "eco/views/copy_engine_*.lib"
+built = "build/link_enable/views/copy_engine_*.lib"
