@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel11_eco, the release 1.1 run; sign-off's record check compares later runs with it.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel11_eco, the release 1.1 run (rows copy_engine), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
 WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
 Hold, overflow and DRC are blank where the stage was not reached.
 
@@ -259,13 +259,23 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,085
      - :doc:`rel11`
-   * - rel11_le, LINK_ENABLE ECO on rel11_eco
+   * - rel11_le (first), LINK_ENABLE ECO on rel11_eco, whole cones
      - 322be92 with eco/link_enable.patch
-     - GDS of the ECO variant; whole sign-off FAIL on routing (77 spacing markers), the ECO's size targets and the missing record
+     - GDS of the ECO variant; whole sign-off FAIL on routing (77 spacing markers), the ECO's size targets and the missing record; replaced by the run below
      - +27.5 (func SS, sign-off)
      - 0
      - +2.4 (func and shift FF)
      -
      - 0 by the router and the DRC deck, 77 by sign-off's routing rules
      - 12,096
+     - :doc:`link_enable_eco`
+   * - rel11_le, LINK_ENABLE ECO on rel11_eco, proved patch cells (release 1.2)
+     - 322be92 with eco/link_enable.patch, ECO stage of e5f5a5e
+     - GDS of the ECO variant; whole sign-off PASS (30 checks), 42 cells added, 125 nets routed again
+     - +32.8 (func SS, sign-off)
+     - 0
+     - +2.4 (func and shift FF)
+     -
+     - 0
+     - 12,090
      - :doc:`link_enable_eco`

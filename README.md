@@ -68,30 +68,37 @@ With one flat level, sign-off's own timing is the flat timing.
 - The layout picture shows the cell area, the macros, the M7 straps and the bands.
 - The hand-off views are rebuilt from rel11_eco; the LEF is unchanged from release 1.0, and the Liberty views follow the new timing.
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds the `LINK_ENABLE` register (ring address 0x0F), which takes a link out of the choice for new chunks while traffic runs (*Copy engine interface*, section Link enable).
-It is made the way a change to a handed-off block is made: rtl/, tb/ and the flow stay release 1.1's, so `make signoff` still rebuilds 1.1, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database.
+It is made the way a change to a handed-off block is made: rtl/, tb/ and the flow stay release 1.1's, so `make signoff` still rebuilds 1.1, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database and `make link-enable-views FLOW_VARIANT=rel11` for its views.
 The text of the change was reviewed before its RTL (*Design review*, E1 to E8), and its testbench cases sit in test=select and test=ring of the patched bench, which keeps 12 runs.
 
-Release 1.2 is **not signed off** and not released.
-Its sign-off, `signoff run signoff/copy_engine_le.toml` on the ECO variant rel11_le from the work at 91bf6ec, gives SIGNOFF FAIL with 27 checks passing (runs: link_enable_eco):
+The ECO patches each changed register with one cell at a net of its old cone, proved with a SAT miter against the patched synthesis, copies in the cones of the five new flops, and routes only the changed nets and those whose wires cross a new cell, holding the rest as fixed metal; nets with spacing markers against the held metal are routed again in a second round (runs: link_enable_eco).
+Release 1.2 is **signed off**: `signoff run signoff/copy_engine_le.toml -j 8 --record` on the ECO variant rel11_le, from commit e5f5a5e, gives SIGNOFF PASS with 30 checks passing (antenna, levels, faults and record not applicable), and the project's checks pass on rel11_le.
+The release commit and its `--release` run are given in the release note below.
 
 | figure | target | rel11_le | run |
 |---|---|---|---|
-| frozen ports, pins, pin order, outline, placement against rel11_eco | unchanged | pass, the 77 swept gates of the old cones excepted | rel11_le, sign-off |
-| cells added / removed | 120 at most | **189** / 77 | rel11_le, sign-off |
-| nets routed again | 400 at most | **2,701** | rel11_le, sign-off |
-| routing rules of the technology LEF | no marker | **77 spacing markers** between changed and held nets | rel11_le, sign-off |
-| equivalence, RTL comparison, gate-level simulation, DRC, LVS, IR, clocks | pass | pass | rel11_le, sign-off |
-| setup at SS / hold at FF | 0 | +27.5 ps / +2.4 ps | rel11_le, sign-off |
-| patched bench, coverage, mutants | all pass, 90%, 26 of 30 | pass, 97.9% / 97.6%, 26 of 30 | rel11_le, sign-off |
+| frozen ports, pins, pin order, outline, placement, clock tree against rel11_eco | unchanged | pass, the five new flops excepted from the clock tree | rel11_le, sign-off |
+| cells added / removed | 120 at most | 42 / 0 | rel11_le, sign-off |
+| nets routed again | 400 at most | 125 | rel11_le, sign-off |
+| routing rules of the technology LEF | no marker | pass | rel11_le, sign-off |
+| equivalence, RTL comparison, gate-level simulation, DRC, LVS, clocks, rebuilt views | pass | pass | rel11_le, sign-off |
+| setup at SS / hold at SS, TT, FF | 0 | +32.8 ps / +20.2, +10.3, +2.4 ps | rel11_le, sign-off |
+| static IR drop / power | 3% (2% goal) | 1.99% VDD, 1.81% VSS / 106.4 mW | rel11_le, sign-off |
+| patched bench, coverage, mutants | all pass, 90%, 26 of 30 | 18 of 18 items, 97.9% / 97.6%, 26 of 30 | rel11_le, sign-off |
 | transmit rate with three links enabled | reported | 22.00 lnk_clk cycles per chunk | rel11_le, sign-off bench |
-| clock skew, hold-buffer area, SLVT share, M7 reservation | as release 1.1 | 69.4 ps, 6.77%, 19.6%, pass | rel11_le, project checks |
+| clock insertion and skew, hold-buffer area, SLVT share, M7 reservation, floorplan and scan | as release 1.1 | 332.3 ps and 69.1 ps (core_clk, SS), 6.77%, 19.6%, pass, pass | rel11_le, project checks |
 | scan flush | every chain | 16 of 16 chains, 16,713 flops | rel11_le, `make link-enable-eco` |
+| four-state reset check of the patched RTL | pass | pass | `make link-enable-xprop` |
 
-The routing markers and the two size targets stand in signoff/pending with their causes; the record is not written until the release is settled.
-The hand-off views have not been built from rel11_le, and the integration notes still describe release 1.1.
+The hand-off views of release 1.2 are in eco/views/ (the LEF is release 1.1's, byte for byte), and the integration notes give the new register and the figures that moved (*Copy engine integration notes*, section Release 1.2).
+An earlier run of the stage, which copied whole cones, failed sign-off on 77 routing markers and both size targets (189 cells, 2,701 nets); it is kept in runs: link_enable_eco.
+
+### Release note, 1.2
+
+RELEASE_NOTE_12
 
 ## Release 1.0
 
@@ -103,6 +110,7 @@ Release 1.1 replaces it.
 ### Closed
 
 - Signed off: the whole sign-off of rel11_eco gives SIGNOFF PASS, and the project's checks pass on it.
+- Release 1.2, the LINK_ENABLE ECO: the whole sign-off of rel11_le gives SIGNOFF PASS with its frozen check and size targets met, and the project's checks pass on it.
 - Mutants: 26 of 30 over all modules and 15 of 20 in control logic; the four survivors are listed with the specified cases tried in runs: rel11.
 - Specification, interface, integration notes and the design review table, with R29 and R30 from going over the surviving mutants settled in the RTL and the interface.
 - A core reset leaves every row of the transfer table done, so a sender that kept running cannot reopen a row; the bench drives a far sender through a receiver-only reset, and chunk_protocol models it and fails on the old behaviour.
@@ -119,7 +127,8 @@ Release 1.1 replaces it.
 
 ### Open
 
-- Release 1.2 (the LINK_ENABLE register as an ECO on this database) is in progress and not signed off: routing markers of its ECO route and its two size targets are open (section Release 1.2).
+- Release 1.2's ECO database was built by `make link-enable-eco` on the routed database of the clean release 1.1 run, not in a run from a clean checkout through both releases.
+- The ECO route's rule check leaves markers of one net alone to sign-off, since it marks such shapes on the released database too (runs: link_enable_eco); sign-off's routing check passes on rel11_le.
 - A single `make signoff` from the release commit was not run: the clean run of 322be92 was followed by a change to the ECO stage, which was then run again by hand on its routed database (runs: rel11).
 - The clean run's own sign-off step was stopped by a memory guard started beside the run, so its sign-off was run again on the same database from 9747d1e (SIGNOFF PASS, 29 checks) rather than inside `make signoff`.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
@@ -158,6 +167,8 @@ The project needs the tools installed on the machine: the `signoff` command (the
 | `make link-enable-sources` | release 1.2: eco/link_enable.patch applied to a copy of rtl/, tb/ and sim/ in build/link_enable/src |
 | `make link-enable-eco FLOW_VARIANT=rel11` | release 1.2: the patched RTL synthesized and brought into release 1.1's routed database as the variant rel11_le, then timed and flushed |
 | `make link-enable-design` | release 1.2: the design file of the patched copy for signoff/copy_engine_le.toml |
+| `make link-enable-views FLOW_VARIANT=rel11` | release 1.2: hand-off views of rel11_le into build/link_enable/views; `make link-enable-committed-views` copies the LEF and Liberty into eco/views/ |
+| `make link-enable-xprop` | release 1.2: the four-state reset check on the patched RTL |
 
 `build/` holds every built file and is never committed.
 
