@@ -27,10 +27,11 @@ def fail(message):
     sys.exit(1)
 
 
-# CELL FUNCTIONS
-# Output pin functions of the combinational cells, from the kit's Liberty, as Python expressions
-def read_functions(liberty_dir):
-    functions = {}
+# CELL LIBRARY
+# Each cell of the kit's SS Liberty files with its area and the functions of its output pins, as
+# Python expressions
+def read_liberty(liberty_dir):
+    cells = {}
     for path in sorted(Path(liberty_dir).glob("asap7sc7p5t_*_SS_nldm_*.lib*")):
         opener = gzip.open if path.suffix == ".gz" else open
         cell = pin = None
@@ -39,6 +40,12 @@ def read_functions(liberty_dir):
                 match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
                 if match:
                     cell = match.group(1)
+                    pin = None
+                    cells.setdefault(cell, [0.0, {}])
+                    continue
+                match = re.match(r"\s*area\s*:\s*([0-9.]+)", line)
+                if match and cell and pin is None:
+                    cells[cell][0] = float(match.group(1))
                     continue
                 match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
                 if match:
@@ -48,51 +55,24 @@ def read_functions(liberty_dir):
                 if match and cell and pin:
                     text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     text = re.sub(r"\b0\b", "0", re.sub(r"\b1\b", "MASK", text))
-                    functions[(cell, pin)] = text
-    if not functions:
+                    cells[cell][1][pin] = text
+    if not any(outputs for _, outputs in cells.values()):
         fail(f"no cell functions in {liberty_dir}")
-    return functions
+    return cells
 
 
 # PATCH CELLS
 # The RVT cells of two to four inputs and one output that the flow may use, each by the truth
 # table it gives for every order of its inputs. Bit i of a table is the output for the inputs'
 # values as the bits of i, the first input in bit 0.
-def read_patch_cells(liberty_dir, dont_use):
-    cells = {}
-    for path in sorted(Path(liberty_dir).glob("asap7sc7p5t_*_RVT_SS_nldm_*.lib*")):
-        opener = gzip.open if path.suffix == ".gz" else open
-        cell = None
-        area = 0.0
-        outputs = {}
-        with opener(path, "rt") as liberty:
-            for line in list(liberty) + ["  cell (END) {\n"]:
-                match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-                if match:
-                    if cell and len(outputs) == 1:
-                        cells[cell] = (area, outputs)
-                    cell = match.group(1)
-                    outputs = {}
-                    continue
-                match = re.match(r"\s*area\s*:\s*([0-9.]+)", line)
-                if match and cell:
-                    area = float(match.group(1))
-                    continue
-                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-                if match:
-                    pin = match.group(1)
-                    continue
-                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
-                if match and cell:
-                    outputs[pin] = match.group(1)
+def read_patch_cells(library, dont_use):
     tables = {}
-    for cell, (area, outputs) in cells.items():
+    for cell, (area, outputs) in sorted(library.items()):
+        if not cell.endswith("_R") or len(outputs) != 1:
+            continue
         if any(fnmatch.fnmatchcase(cell, pattern) for pattern in dont_use):
             continue
-        (output, _), = outputs.items()
-        text = functions.get((cell, output))
-        if text is None:
-            continue
+        (output, text), = outputs.items()
         pins = sorted(set(re.findall(r"\b([A-Z][A-Z0-9]*)\b", text)) - {"MASK"})
         if len(pins) not in (2, 3, 4):
             continue
@@ -105,7 +85,7 @@ def read_patch_cells(liberty_dir, dont_use):
                 table |= (eval(code, {"__builtins__": {}}, scope) & 1) << index
             tables.setdefault((table, len(pins)), []).append((area, cell, list(order), output))
     if not tables:
-        fail(f"no patch cells in {liberty_dir}")
+        fail("no patch cells in the kit's Liberty")
     return tables
 
 
@@ -270,7 +250,8 @@ parser.add_argument("--tries", type=int, default=40, help="patches tried, cheape
 parser.add_argument("--limit", type=int, default=60)
 arguments = parser.parse_args()
 
-functions = read_functions(arguments.liberty)
+library = read_liberty(arguments.liberty)
+functions = {(cell, pin): text for cell, (_, outputs) in library.items() for pin, text in outputs.items()}
 base = Netlist(arguments.base)
 patched = Netlist(arguments.patched)
 
@@ -390,7 +371,7 @@ if unsupported:
 # registers, and changed registers with no such patch, get their whole cone copied the same
 # way. Every patch is proved with a SAT miter of its register's next state before it is used.
 routed = Netlist(arguments.routed)
-patch_cells = read_patch_cells(arguments.liberty, arguments.dont_use.split())
+patch_cells = read_patch_cells(library, arguments.dont_use.split())
 
 
 def signature(netlist, net):

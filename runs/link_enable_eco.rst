@@ -134,7 +134,7 @@ The rel11_eco figures are those of the release 1.1 record (runs: rel11); rel11_e
 Sign-off
 --------
 
-``signoff run signoff/copy_engine_le.toml -j 8 --record --out build/signoff-le``, from commit e5f5a5e with the patched design file of ``make link-enable-design``, ended (51 minutes)::
+``signoff run signoff/copy_engine_le.toml -j 8 --record --out build/signoff-le``, from commit e5f5a5e with the patched design file of ``make link-enable-design``, ended (23 minutes)::
 
     PASS  frozen       7 of 7 items passed
     PASS  routing      5 of 5 items passed
