@@ -32,9 +32,9 @@ le-synth-run:
 
 # ECO STAGE
 # The registers whose next state differs between the base variant's synthesized netlist and the
-# patched one are found by comparing the two, and their cones are copied into the base
-# variant's routed ECO database. The new variant is routed again where it changed, and the stock
-# final stages report, extract and stream it.
+# patched one are found by comparing the two. Each changed register gets a proved patch cell in
+# the base variant's routed ECO database, and each new register its cone. The new variant is
+# routed again where it changed, and the stock final stages report, extract and stream it.
 LE_VARIANT = $(FLOW_VARIANT)_le
 LE_BASE_NETLIST ?= $(RESULTS)/1_2_yosys.v
 LE_RESULTS = $(WORK_HOME)/results/asap7/copy_engine/$(LE_VARIANT)

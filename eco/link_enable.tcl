@@ -99,9 +99,9 @@ foreach name $registers {
 }
 
 # NETS OF THE CONES
-# A leaf is the net that the same-named register, macro pin or port drives in the routed database.
-# A port buffered by the flow is reached through its buffer. Every other net of the patched
-# netlist becomes a new net.
+# A leaf is the net that the same-named register, macro pin or port drives in the routed database,
+# or a routed net that the cone file names. A port buffered by the flow is reached through its
+# buffer. Every other net of the cone file becomes a new net.
 set anchors [dict create]
 set net_map [dict create]
 set leaf_nets [dict create]
