@@ -76,7 +76,8 @@ The text of the change was reviewed before its RTL (*Design review*, E1 to E8), 
 
 The ECO patches each changed register with one cell at a net of its old cone, proved with a SAT miter against the patched synthesis, copies in the cones of the five new flops, and routes only the changed nets and those whose wires cross a new cell, holding the rest as fixed metal; nets with spacing markers against the held metal are routed again in a second round (runs: link_enable_eco).
 Release 1.2 is **signed off**: `signoff run signoff/copy_engine_le.toml -j 8 --record` on the ECO variant rel11_le, from commit e5f5a5e, gives SIGNOFF PASS with 30 checks passing (antenna, levels, faults and record not applicable), and the project's checks pass on rel11_le.
-The release commit and its `--release` run are given in the release note below.
+Release 1.2 is commit fc37938 on main: release 1.1's RTL, testbench and flow with eco/link_enable.patch, the ECO stage that wrote rel11_le (e5f5a5e, with the cone search's Liberty reading merged into one reader in bc142f9, which gives the same cone file), the views of rel11_le in eco/views/ and the record rows of copy_engine_le.
+`signoff run signoff/copy_engine_le.toml --release -j 8` from fc37938 gives SIGNOFF PASS with 31 checks passing (antenna, levels and faults not applicable: the project's [[fault]] entries are in signoff/copy_engine.toml) and the record check passing 18 of 18 items.
 
 | figure | target | rel11_le | run |
 |---|---|---|---|
@@ -98,7 +99,10 @@ An earlier run of the stage, which copied whole cones, failed sign-off on 77 rou
 
 ### Release note, 1.2
 
-RELEASE_NOTE_12
+- Signed off: the LINK_ENABLE register as an ECO on release 1.1's routed database, with the frozen check against release 1.1 and the ECO's size targets (42 cells added, 125 nets routed again) passing.
+- ECO stage: each changed register gets one patch cell at a net of its old cone that only it reads, proved by a SAT miter against the patched synthesis; only the new registers' cones are copied in; the route holds unchanged nets as fixed metal and routes nets with markers against it again in a second round.
+- RTL and testbench: eco/link_enable.patch (register, link choice, bench cases in test=select and test=ring); rtl/ and tb/ stay release 1.1's.
+- Views: eco/views/, the LEF unchanged from release 1.1; `axi_arvalid` leaves 5.4 ps later at SS because three new flops share its clock leaf (*Copy engine integration notes*, section Release 1.2).
 
 ## Release 1.0
 
