@@ -279,3 +279,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,090
      - :doc:`link_enable_eco`
+   * - rel11 and rel11_le rebuilt from a clean checkout of eaaad3f
+     - 322be92, and 322be92 with eco/link_enable.patch
+     - GDS of both; ``make signoff`` whole sign-off PASS (30 checks) on the rebuilt rel11_eco; both sets of views equal to those committed; the rebuilt rel11_le not signed off again
+     - +33.0 (func SS, sign-off, rel11_eco); +32.81 (func SS, flow, rel11_le)
+     - 0
+     - +2.4 (func FF, rel11_eco)
+     - 0
+     - 0
+     - 12,085 (rel11_eco)
+     - :doc:`rebuild`

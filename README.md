@@ -24,7 +24,7 @@ The release database was built as follows (runs: rel11).
 Its sign-off step was spoilt by a memory guard started beside the run, which stopped nine of its timing sessions, and the whole sign-off was run again on its database from 9747d1e: SIGNOFF PASS, 29 checks.
 Its project checks then found 83.0 ps of core_clk skew at SS against 80 ps, at the descriptor port registers behind their clock gate.
 The ECO stage now swaps the first buffer of such a branch to its RVT twin (commit 5d5ac8c), and `make eco` and `make views` were run again on the clean run's routed database, giving 69.1 ps.
-The release database should therefore be what `make signoff` gives at the release commit, since each stage repeats at its thread count, but that single invocation was not run after the ECO change.
+That single invocation was later run on a new machine from a fresh clone of eaaad3f, whose RTL and base flow are the release commit's apart from where the ECO session reads the SPEF: it rebuilt rel11_eco with the same figures, its views equal to those committed, and SIGNOFF PASS with 30 checks (runs: rebuild).
 The figures below come from the record run on rel11_eco unless they name another.
 
 | target | limit | measured | run |
@@ -115,6 +115,7 @@ Release 1.1 replaces it.
 
 - Signed off: the whole sign-off of rel11_eco gives SIGNOFF PASS, and the project's checks pass on it.
 - Release 1.2, the LINK_ENABLE ECO: the whole sign-off of rel11_le gives SIGNOFF PASS with its frozen check and size targets met, and the project's checks pass on it.
+- Both releases rebuild from committed files: on a new machine, `make signoff FLOW_VARIANT=rel11` from a fresh clone of eaaad3f with an empty build/ and HOME gave rel11_eco with the same figures and SIGNOFF PASS (30 checks) inside the one command, and `make link-enable-eco FLOW_VARIANT=rel11` on it gave rel11_le with the same figures; both sets of committed views equal the rebuilt ones byte for byte (runs: rebuild).
 - Mutants: 26 of 30 over all modules and 15 of 20 in control logic; the four survivors are listed with the specified cases tried in runs: rel11.
 - Specification, interface, integration notes and the design review table, with R29 and R30 from going over the surviving mutants settled in the RTL and the interface.
 - A core reset leaves every row of the transfer table done, so a sender that kept running cannot reopen a row; the bench drives a far sender through a receiver-only reset, and chunk_protocol models it and fails on the old behaviour.
@@ -131,10 +132,9 @@ Release 1.1 replaces it.
 
 ### Open
 
-- Release 1.2's ECO database was built by `make link-enable-eco` on the routed database of the clean release 1.1 run, not in a run from a clean checkout through both releases.
+- The rebuilt rel11_le was not signed off again; its views equal the released ones, and release 1.2's sign-off figures come from the release run (runs: rebuild).
+- The ECO stage of release 1.2 needs about 41 GB at its peak (the marker check's session beside the waiting route session), and a sign-off run beside it got it killed for want of memory once (runs: rebuild).
 - The ECO route's rule check leaves markers of one net alone to sign-off, since it marks such shapes on the released database too (runs: link_enable_eco); sign-off's routing check passes on rel11_le.
-- A single `make signoff` from the release commit was not run: the clean run of 322be92 was followed by a change to the ECO stage, which was then run again by hand on its routed database (runs: rel11).
-- The clean run's own sign-off step was stopped by a memory guard started beside the run, so its sign-off was run again on the same database from 9747d1e (SIGNOFF PASS, 29 checks) rather than inside `make signoff`.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
 - Four mutants survive (runs: rel11, section Mutants). None was reached by the specified cases tried; for survivor 27 a sweep of ring resets across an access, followed by a write in the first served cycle, was not run.
 - The base run's placement changed the logic of 35 registers, and the cause was not found (runs: equiv_base). Equivalence and gate-level simulation pass on every later run.
