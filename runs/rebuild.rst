@@ -7,7 +7,7 @@ rtl/, tb/ and the flow of eaaad3f are release 1.1's, except that flow/scripts/ec
 Release 1.1: ``make signoff FLOW_VARIANT=rel11``
 --------------------------------------------------
 
-The one command ran every stage, the ECO, the views, the whole sign-off and the project's checks, from 11:59 to 14:07 UTC on 15 cores with no other work beside it until 13:45.
+The one command ran every stage, the ECO, the views, the whole sign-off and the project's checks, from 11:59 to 14:07 UTC on 15 cores with no other work beside it until 13:38, when the ECO stage below was started beside its views and sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,8 @@ Release 1.2: ``make link-enable-eco FLOW_VARIANT=rel11 NUM_CORES=8``
 ----------------------------------------------------------------------
 
 The ECO stage ran from the same clone on the rebuilt rel11_eco.
-Its first attempt was stopped by the kernel's out-of-memory killer while the sign-off above ran beside it: the session that checks the routed nets for markers (drt::check_drc) held 32.3 GB, on top of about 9 GB in the route session that waits for it.
-The stage needs about 41 GB at its peak and is run with nothing heavy beside it on this 48 GB machine.
+Its first attempt was stopped by the kernel's out-of-memory killer while the sign-off above ran beside it: the session that checks the routed nets for markers (drt::check_drc) held 32.3 GB when it was killed, and the route session that waits for it had reached a peak of 9.3 GB.
+The two together come to about 41 GB, so the stage is run with nothing heavy beside it on this 48 GB machine; its peak was not measured in a run alone.
 
 The second attempt, alone, gave release 1.2's figures: 14 changed registers, 9 patch points, 42 cells added and none removed, 8 markers on 14 nets after the first route round and none after the second, flow slack +32.81 ps setup and +20.15 ps hold at SS and +2.38 ps hold at FF, and the scan flush passing 16 chains with 16,713 flops.
 Its views, written by the views target at 4 threads from a copy of the rel11_le variant's results and reports, equal the LEF and the six Liberty views committed in eco/views/, byte for byte.

@@ -133,7 +133,7 @@ Release 1.1 replaces it.
 ### Open
 
 - The rebuilt rel11_le was not signed off again; its views equal the released ones, and release 1.2's sign-off figures come from the release run (runs: rebuild).
-- The ECO stage of release 1.2 needs about 41 GB at its peak (the marker check's session beside the waiting route session), and a sign-off run beside it got it killed for want of memory once (runs: rebuild).
+- The ECO stage of release 1.2 holds about 41 GB at its peak by the two sessions' figures added (32.3 GB in the marker check's session, 9.3 GB in the waiting route session), and a sign-off run beside it got it killed for want of memory once (runs: rebuild).
 - The ECO route's rule check leaves markers of one net alone to sign-off, since it marks such shapes on the released database too (runs: link_enable_eco); sign-off's routing check passes on rel11_le.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
 - Four mutants survive (runs: rel11, section Mutants). None was reached by the specified cases tried; for survivor 27 a sweep of ring resets across an access, followed by a write in the first served cycle, was not run.
