@@ -3,7 +3,6 @@ SIGNOFF_CONFIG = signoff/copy_engine.toml
 .DEFAULT_GOAL := ci
 
 include flow/flow.mk
-include eco/eco.mk
 
 .PHONY: ci bench mutants model xprop test-model signoff
 

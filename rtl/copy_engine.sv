@@ -277,6 +277,7 @@ module copy_engine #(
 
   // CONFIGURATION AND EVENTS
   logic [7:0] cfg_mark_weight;
+  logic [3:0] cfg_link_enable;
   logic       retire_valid;
   logic [5:0] retire_id;
   logic       retire_gen;
@@ -322,6 +323,7 @@ module copy_engine #(
     .lnk_mark_gray(lnk_mark_gray),
     .lnk_retrain(lnk_retrain),
     .cfg_mark_weight(cfg_mark_weight),
+    .cfg_link_enable(cfg_link_enable),
     .stat_chunk_sent(stat_chunk_sent),
     .stat_chunk_resent(stat_chunk_resent)
   );
@@ -407,6 +409,7 @@ module copy_engine #(
     .ring_rdata(ring_rdata),
     .ring_error(ring_error),
     .cfg_mark_weight(cfg_mark_weight),
+    .cfg_link_enable(cfg_link_enable),
     .retire_valid(retire_valid),
     .retire_id(retire_id),
     .retire_gen(retire_gen),

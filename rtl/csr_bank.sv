@@ -13,6 +13,7 @@ module csr_bank #(
   output logic [31:0] ring_rdata,
   output logic        ring_error,
   output logic [7:0]  cfg_mark_weight,
+  output logic [3:0]  cfg_link_enable,
   output logic        retire_valid,
   output logic [5:0]  retire_id,
   output logic        retire_gen,
@@ -32,9 +33,11 @@ module csr_bank #(
   localparam int ADDR_RETIRE = 3;
   localparam int FIRST_COUNTER = 4;
   localparam int COUNTERS = 11;
-  localparam int REGISTERS = 15;
+  localparam int ADDR_LINK_ENABLE = 15;
+  localparam int REGISTERS = 16;
   localparam logic [31:0] ID_VALUE = 32'hCE00_0000 + 32'(GATHER_DEPTH);
   localparam logic [7:0] MARK_WEIGHT_RESET = 8'd8;
+  localparam logic [3:0] LINK_ENABLE_RESET = 4'hF;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -88,6 +91,8 @@ module csr_bank #(
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter_value
     assign register_value[FIRST_COUNTER + i] = stat_count[i];
   end
+
+  assign register_value[ADDR_LINK_ENABLE] = {28'd0, cfg_link_enable};
 
   always_comb begin
     read_value = '0;
@@ -157,6 +162,7 @@ module csr_bank #(
       status_sticky <= '0;
       status_set <= '0;
       cfg_mark_weight <= MARK_WEIGHT_RESET;
+      cfg_link_enable <= LINK_ENABLE_RESET;
       retire_valid <= 1'b0;
       retire_id <= '0;
       retire_gen <= 1'b0;
@@ -170,6 +176,10 @@ module csr_bank #(
 
       if (write_enable[ADDR_MARK_WEIGHT]) begin
         cfg_mark_weight <= access_wdata[7:0];
+      end
+
+      if (write_enable[ADDR_LINK_ENABLE]) begin
+        cfg_link_enable <= access_wdata[3:0];
       end
 
       if (write_enable[ADDR_RETIRE] && !retire_valid) begin

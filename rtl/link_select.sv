@@ -14,6 +14,7 @@ module link_select (
   input  logic [3:0][15:0] acked,
   input  logic [3:0][7:0]  mark_gray,
   input  logic [7:0]       cfg_mark_weight,
+  input  logic [3:0]       cfg_link_enable,
   input  logic [3:0]       rebase_valid,
   input  logic [3:0][15:0] rebase_debited
 );
@@ -76,7 +77,8 @@ module link_select (
         end else begin
           outstanding[i] <= difference[9:0];
         end
-        eligible[i] <= link_run[i] && !list_full[i] && tx_room[i] && !rebase_valid[i] && !rebase_seen[i];
+        eligible[i] <= cfg_link_enable[i] && link_run[i] && !list_full[i] && tx_room[i] && !rebase_valid[i] &&
+                       !rebase_seen[i];
 
         mark_count[i] <= ce_pkg::gray_to_binary8(mark_gray[i]);
         // One mark is taken per cycle, and a decay step that meets a mark is skipped

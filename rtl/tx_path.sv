@@ -31,6 +31,7 @@ module tx_path (
   input  logic [3:0][7:0]  lnk_mark_gray,
   input  logic [3:0]       lnk_retrain,
   input  logic [7:0]       cfg_mark_weight,
+  input  logic [3:0]       cfg_link_enable,
   output logic [3:0]       stat_chunk_sent,     // one-cycle pulse per chunk first sent on link i
   output logic [3:0]       stat_chunk_resent    // one-cycle pulse per chunk resent on link i
 );
@@ -145,6 +146,7 @@ module tx_path (
     .acked(acked),
     .mark_gray(lnk_mark_gray),
     .cfg_mark_weight(cfg_mark_weight),
+    .cfg_link_enable(cfg_link_enable),
     .rebase_valid(rebase_done),
     .rebase_debited(rebase_debited)
   );

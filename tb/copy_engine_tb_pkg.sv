@@ -1,7 +1,7 @@
 package copy_engine_tb_pkg;
 
-  localparam int MAX_DESCRIPTORS = 128;
-  localparam int MAX_HEADERS = 1024;
+  localparam int MAX_DESCRIPTORS = 256;
+  localparam int MAX_HEADERS = 4096;
 
   int    failures = 0;
   string first_failure = "";
@@ -84,5 +84,6 @@ package copy_engine_tb_pkg;
   localparam logic [7:0] REG_RX_ACCEPTED = 8'h0C;
   localparam logic [7:0] REG_RX_DROPPED = 8'h0D;
   localparam logic [7:0] REG_COMPLETIONS = 8'h0E;
+  localparam logic [7:0] REG_LINK_ENABLE = 8'h0F;
 
 endpackage

@@ -46,6 +46,7 @@ module scoreboard (
   logic [31:0]  completion_file [MAX_DESCRIPTORS];
   int           descriptor_count = 0;
   int           first_header [MAX_DESCRIPTORS];
+  int           link_enable_first = 0;    // first descriptor of the LINK_ENABLE cases
 
   // TRANSFER STATE
   int           active [128];
@@ -201,6 +202,20 @@ module scoreboard (
       first_header[descriptor_count] = header_index;
       header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
       descriptor_count++;
+    end
+
+    // The LINK_ENABLE cases of release 1.2 are appended from their own files, so that the released bench reads
+    // the files of test=select unchanged.
+    link_enable_first = descriptor_count;
+    if (test == "select") begin
+      $readmemh("tests/cases/link_enable_descriptors.hex", descriptor_file, descriptor_count);
+      $readmemh("tests/cases/link_enable_headers.hex", header_file, header_index);
+      $readmemh("tests/cases/link_enable_completions.hex", completion_file, descriptor_count);
+      while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
+        first_header[descriptor_count] = header_index;
+        header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
+        descriptor_count++;
+      end
     end
     if (descriptor_count == 0)
       fail($sformatf("no descriptors in tests/cases/%s_descriptors.hex", test));
