@@ -71,7 +71,8 @@ With one flat level, sign-off's own timing is the flat timing.
 ## Release 1.2
 
 Release 1.2 adds the `LINK_ENABLE` register (ring address 0x0F), which takes a link out of the choice for new chunks while traffic runs (*Copy engine interface*, section Link enable).
-It is made the way a change to a handed-off block is made: rtl/, tb/ and the flow stay release 1.1's, so `make signoff` still rebuilds 1.1, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database and `make link-enable-views FLOW_VARIANT=rel11` for its views.
+It was made the way a change to a handed-off block is made: at commit fc37938, rtl/, tb/ and the flow are release 1.1's, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database and `make link-enable-views FLOW_VARIANT=rel11` for its views.
+The patch has since been folded into rtl/ and tb/, and eco/ is kept outside the build, so release 1.1 is rebuilt with `make signoff FLOW_VARIANT=rel11` from d340f0f and release 1.2 with those ECO targets from fc37938.
 The text of the change was reviewed before its RTL (*Design review*, E1 to E8), and its testbench cases sit in test=select and test=ring of the patched bench, which keeps 12 runs.
 
 The ECO patches each changed register with one cell at a net of its old cone, proved with a SAT miter against the patched synthesis, copies in the cones of the five new flops, and routes only the changed nets and those whose wires cross a new cell, holding the rest as fixed metal; nets with spacing markers against the held metal are routed again in a second round (runs: link_enable_eco).
@@ -155,7 +156,7 @@ The project needs the tools installed on the machine: the `signoff` command (the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources (lock, design, bench, mutants, coverage), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command: sign-off of the sources in rtl/ and tb/, the delivered RTL with `LINK_ENABLE` (lock, design, bench, mutants, coverage), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's own tests |
@@ -168,12 +169,6 @@ The project needs the tools installed on the machine: the `signoff` command (the
 | `make own-checks` | the project's checks on the ECO variant's final database: clocks, hold-buffer area, Vt share, M7 reservation, scan flush, shift data proof |
 | `make ir-sources` | the IR feed points of the final database's M7 straps, for the [power] sources of the sign-off configuration |
 | `make signoff` | the whole flow from a clean checkout, then the full sign-off and the project's own checks (FLOW_VARIANT names the run) |
-| `make link-enable-sources` | release 1.2: eco/link_enable.patch applied to a copy of rtl/, tb/ and sim/ in build/link_enable/src |
-| `make link-enable-eco FLOW_VARIANT=rel11` | release 1.2: the patched RTL synthesized and brought into release 1.1's routed database as the variant rel11_le, then timed and flushed |
-| `make link-enable-design` | release 1.2: the design file of the patched copy for signoff/copy_engine_le.toml |
-| `make link-enable-views FLOW_VARIANT=rel11` | release 1.2: hand-off views of rel11_le into build/link_enable/views; `make link-enable-committed-views` copies the LEF and Liberty into eco/views/ |
-| `make link-enable-xprop` | release 1.2: the four-state reset check on the patched RTL |
-
 `build/` holds every built file and is never committed.
 
 ## Layout of the repository
@@ -189,7 +184,7 @@ The project needs the tools installed on the machine: the `signoff` command (the
 | murphi/ | Murphi models of the chunk protocol and the receive pipeline |
 | flow/ | ORFS configuration, constraints by mode and the Tcl hooks of each stage |
 | scripts/ | the project's own checks for targets that sign-off does not measure |
-| eco/ | release 1.2: the LINK_ENABLE patch, the ECO stage's scripts and its make targets |
-| signoff/ | sign-off configurations of release 1.1 (copy_engine) and 1.2 (copy_engine_le), the block settings they share, the locked limits and the list of open items |
+| eco/ | release 1.2's ECO: the LINK_ENABLE patch, the ECO stage's scripts, make targets and sign-off configuration, and the views of rel11_le; they run at commit fc37938 and are outside the build and CI |
+| signoff/ | the sign-off configuration, the block settings, the locked limits and the list of open items |
 | runs/ | the table of flow runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes and design review |
