@@ -1200,6 +1200,17 @@ module copy_engine_tb;
     @(negedge core_clk);
     cpl_ready <= 1;
     wait_quiet();
+
+    // one-cycle retrains while a chunk arrives, each link idle and audited after it
+    for (int k = 63; k <= 66; k++) begin
+      int link;
+      submit(k, k);
+      wait_sent(k, 0, link);
+      wait_position(link, 4 + 8 * (k - 63));
+      pulse_retrain(link, 1);
+      wait_quiet();
+      audit_credits();
+    end
     check_counters(0, sb.completed_count);
   endtask
 
@@ -1226,6 +1237,8 @@ module copy_engine_tb;
     repeat (20) @(posedge lnk_clk);
     late_within_rule(6, 7, 8);
     late_against_rule(9, 10);
+    for (int k = 11; k <= 13; k++)
+      dropped_behind_first(k, k - 11);
   endtask
 
   // LATE WRITE RESPONSES
@@ -1320,6 +1333,36 @@ module copy_engine_tb;
     ring_expect(REG_RX_DROPPED, dropped_before + 1, "RX_DROPPED after the first chunk of a use completed early");
     if (sb.beats_written != written)
       fail($sformatf("%0d beats written into a row completed by a stale chunk", sb.beats_written - written));
+  endtask
+
+  // DROPPED COPY BEHIND AN ACCEPTED CHUNK
+  // The last chunk arrives first on link 1. Chunk 0 follows on link 0 with a poisoned copy of a chunk of
+  // descriptor 1, whose row is done, right behind it. Write responses of chunk 0 up to beat 13 come 300 cycles
+  // late, so its last groups wait in the gather ring while the copy is dropped. Chunk 1 is held back until the
+  // responses have returned, and the transfer must not complete before it.
+  task automatic dropped_behind_first(int index, int late_from);
+    logic [127:0] entry = sb.descriptor_file[index][127:0];
+
+    late_low = {descriptor_destination(entry) + 35'(late_from), 5'd0};
+    late_high = {descriptor_destination(entry) + 35'(14), 5'd0};
+    late_cycles = 300;
+    sb.expect_received(index);
+    replay(1, index, 2);
+    wait_replays();
+    replay(0, index, 0);
+    replay(0, 1, 1);
+    wait_replays();
+    for (int b = 0; b < 16; b++)
+      while (!sb.writes.exists(descriptor_destination(entry) + 35'(b)))
+        @(posedge core_clk);
+    while (sb.responses_due(index))
+      @(posedge core_clk);
+    repeat (200) @(posedge core_clk);
+    late_high = '0;
+    if (sb.completed[index])
+      fail($sformatf("descriptor %0d completed with chunk 1 never sent", index));
+    replay(2, index, 1);
+    wait_quiet();
   endtask
 
   task automatic run_ring();
