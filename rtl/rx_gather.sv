@@ -432,7 +432,7 @@ module rx_gather #(
           slot_cross[g] <= (entry_address[6:0] == 7'h7F);
         end
 
-        if (take_status) begin
+        if (take_status & decided_accept) begin
           slot_last[g] <= 1'b1;
           slot_poison[g] <= flit_data[STATUS_POISON_BIT];
         end
