@@ -327,6 +327,7 @@ A retrain of the transmit direction of link i runs as follows:
 
 1. ``tx_retrain`` rises, or ``lnk_rst_n`` is released (``lnk_tx`` leaves reset in this state).
    ``lnk_tx`` stops sending, empties the pool, clears acked and raises its retrain request.
+   A flit taken from the FIFO in the cycle in which ``tx_retrain`` rises is not sent, even when the retrain lasts one cycle.
 2. The core side sees ``retrain`` high, stops writing FIFO i and issuing reads for link i, waits for its outstanding reads of link i and discards their beats, clears the staging buffer and asks for a flush.
 3. The FIFO wrapper flushes both sides.
 4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and the TX FIFO has been flushed with nothing written since, and then it may send.
@@ -343,7 +344,7 @@ Each side of a FIFO owns one four-phase flush request, raised by its own reset a
 The other side echoes and acknowledges it, and a request that arrives while a flush is running merges into it.
 After an echo falls, the FIFO stays busy for 15 more cycles, which sets the clock ratio limit in *Copy engine integration notes*, section Clocks.
 
-On the receive side, ``lnk_rx`` returns a credit in any cycle where the FIFO's free entries exceed the credits already given and not used, unless the link is retraining or a cut marker is waiting.
+On the receive side, ``lnk_rx`` decides a credit in any cycle where the FIFO's free entries exceed the credits already given and not used, unless a cut marker is waiting or ``rx_retrain`` is high in that cycle or the one before, and the credit leaves on ``rx_credit`` in the next cycle.
 The free count covers only the 64 entries of the macro, not the show-ahead queue.
 When ``rx_retrain`` rises it forgets the credits given, and if a chunk is open (it tracks the chunk length from the header) it writes a cut marker into the FIFO before any credit is returned.
 Flits that arrive while ``rx_retrain`` is high or a cut marker is waiting are dropped, since the link layer never sends them then.

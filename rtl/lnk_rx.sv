@@ -96,11 +96,13 @@ module lnk_rx (
     end
   end
 
+  // The pin itself holds back a credit decided as rx_retrain rises, because after a one-cycle
+  // retrain that credit would leave while outstanding forgets it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_credit <= 1'b0;
     end else begin
-      rx_credit <= credit_give;
+      rx_credit <= credit_give && !rx_retrain;
     end
   end
 

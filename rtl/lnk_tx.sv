@@ -47,13 +47,15 @@ module lnk_tx (
   assign fifo_ready = !retrain_req && !retrain_in && (pool != 7'd0);
   assign send = fifo_valid && fifo_ready;
 
+  // A flit popped as tx_retrain rises is dropped at the pin, because after a one-cycle retrain
+  // it would leave on a credit that the retrain took away. Its chunk is resent.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
       tx_head <= 1'b0;
     end else begin
-      tx_valid <= send;
-      tx_head <= send && fifo_head;
+      tx_valid <= send && !tx_retrain;
+      tx_head <= send && fifo_head && !tx_retrain;
     end
   end
 
