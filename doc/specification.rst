@@ -654,7 +654,7 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - ``test=ring_reset``
      - ring reset alone in mid-traffic, in mid-packet and with a request waiting, an access in the first cycle after it, no register effect, and a ring reset while a RETIRE write waits for ``busy`` (after an even and after an odd number of ring accesses): no response, the waiting write has no effect and the retire before it stands
    * - ``test=limits``
-     - lengths of 1 and 4096 beats, a full queue with the links stopped that takes no more than the count under `Transmit rules`_ and then lowers its ready while another queue still takes, zero and minimal link credit, addresses at 0xFE0 of a page, a short last chunk, address wrap, completions held back, and one-cycle retrains at four points of a chunk, each followed by an audit of the idle link's 64 receive credits
+     - lengths of 1 and 4096 beats, a full queue with the links stopped that takes no more than the count under `Transmit rules`_ and then lowers its ready while another queue still takes, zero and minimal link credit, addresses at 0xFE0 of a page, a short last chunk, address wrap, completions held back, and one-cycle retrains at eight points of a chunk, each followed by an audit of the idle link's 64 receive credits
    * - ``test=errors``
      - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status, a ring reset after a STATUS write, which leaves STATUS unchanged, and late write responses: a transfer abandoned by its far engine with responses 900 ns after their last W beat, retired after a resend window paused by a held-back completion and used again whole, and a row retired against the software rules while a response is 1 µs late with SLVERR, whose next use completes after its last chunk alone with the write error and then drops its first chunk, and a poisoned copy of a done row's chunk right behind chunk 0 of a transfer whose last groups wait for late write responses, with chunk 1 held back, so that the transfer must not complete until chunk 1 arrives
    * - ``test=ring``

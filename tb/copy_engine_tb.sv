@@ -1202,11 +1202,11 @@ module copy_engine_tb;
     wait_quiet();
 
     // one-cycle retrains while a chunk arrives, each link idle and audited after it
-    for (int k = 63; k <= 66; k++) begin
+    for (int k = 63; k <= 70; k++) begin
       int link;
       submit(k, k);
       wait_sent(k, 0, link);
-      wait_position(link, 4 + 8 * (k - 63));
+      wait_position(link, 4 + 5 * (k - 63));
       pulse_retrain(link, 1);
       wait_quiet();
       audit_credits();
@@ -1237,7 +1237,7 @@ module copy_engine_tb;
     repeat (20) @(posedge lnk_clk);
     late_within_rule(6, 7, 8);
     late_against_rule(9, 10);
-    for (int k = 11; k <= 13; k++)
+    for (int k = 11; k <= 15; k++)
       dropped_behind_first(k, k - 11);
   endtask
 
@@ -1337,9 +1337,9 @@ module copy_engine_tb;
 
   // DROPPED COPY BEHIND AN ACCEPTED CHUNK
   // The last chunk arrives first on link 1. Chunk 0 follows on link 0 with a poisoned copy of a chunk of
-  // descriptor 1, whose row is done, right behind it. Write responses of chunk 0 up to beat 13 come 300 cycles
-  // late, so its last groups wait in the gather ring while the copy is dropped. Chunk 1 is held back until the
-  // responses have returned, and the transfer must not complete before it.
+  // descriptor 1, whose row is done, right behind it. Write responses of chunk 0 from beat late_from to beat 13
+  // come 300 cycles late, which for some start holds its beat 14 in the gather ring while the copy is dropped.
+  // Chunk 1 is held back until the responses have returned, and the transfer must not complete before it.
   task automatic dropped_behind_first(int index, int late_from);
     logic [127:0] entry = sb.descriptor_file[index][127:0];
 

@@ -152,7 +152,7 @@ def limits():
         case.add(16, 54 + slot, slot, source_offset=0xFE0)
     case.add(4, 62, 4, source=0xFF_FFFF_FFC0, destination=0xFF_FFFF_FFA0)
     # one-cycle retrains in mid-chunk
-    for trial in range(4):
+    for trial in range(8):
         case.add(13, 63 - trial, trial, generation=1)
     return case
 
@@ -176,7 +176,7 @@ def errors():
     case.add(32, 10, 7)
     case.add(32, 10, 7)
     # chunk 0 with a copy of a done row's chunk right behind it, while write responses hold its last groups
-    for trial in range(3):
+    for trial in range(5):
         case.add(48, 11 + trial, trial)
     return case
 
