@@ -72,6 +72,8 @@ module axi_memory #(
   int           outstanding [4] = '{default: 0};
   longint       cycle = 0;
   int           read_turn = 0;
+  bit           ar_order = 0;           // bursts return whole and in AR order, not interleaved over IDs
+  logic [3:0]   read_order [$];
   int           response_turn = 0;
 
   logic         next_rvalid = 0;
@@ -122,6 +124,7 @@ module axi_memory #(
         reads[id].delete();
         responses[id].delete();
       end
+      read_order.delete();
       writes.delete();
       outstanding = '{default: 0};
       next_rvalid = 0;
@@ -142,6 +145,7 @@ module axi_memory #(
         burst.id = arid;
         burst.error = 0;
         reads[arid].push_back(burst);
+        read_order.push_back(arid);
         outstanding[arid[1:0]]++;
         if (outstanding[arid[1:0]] > 9)
           fail($sformatf("%0d read bursts outstanding for link %0d, at most 9 allowed",
@@ -154,13 +158,19 @@ module axi_memory #(
         if (reads[rid][0].beat == reads[rid][0].beats) begin
           void'(reads[rid].pop_front());
           outstanding[rid[1:0]]--;
+          for (int n = 0; n < read_order.size(); n++)
+            if (read_order[n] == rid) begin
+              read_order.delete(n);
+              break;
+            end
         end
         next_rvalid = 0;
       end
       if (!next_rvalid) begin
         for (int k = 1; k <= 16; k++) begin
           automatic int id = (read_turn + k) % 16;
-          if (!next_rvalid && reads[id].size() != 0 && reads[id][0].due <= cycle) begin
+          if (!next_rvalid && reads[id].size() != 0 && reads[id][0].due <= cycle &&
+              (!ar_order || 4'(id) == read_order[0])) begin
             automatic logic [39:0] address = reads[id][0].address + 40'(32 * reads[id][0].beat);
             next_rvalid = 1;
             next_rid = 4'(id);

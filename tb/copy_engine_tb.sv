@@ -731,9 +731,9 @@ module copy_engine_tb;
     longint cycle = 0;
     int     total = 0;
 
-    for (int k = 0; k < sb.descriptor_count; k++)
+    for (int k = 0; k < sb.loopback_first; k++)
       total += chunk_total(descriptor_beats(sb.descriptor_file[k][127:0]));
-    submit(0, sb.descriptor_count - 1);
+    submit(0, sb.loopback_first - 1);
     while (rx_end == 0 && sb.open_transfers + submit_queue.size() != 0) begin
       @(posedge lnk_clk);
       cycle++;
@@ -757,6 +757,79 @@ module copy_engine_tb;
       if (tx_rate > 17.0 || rx_rate > 17.0)
         fail($sformatf("%0.2f lnk_clk cycles per chunk sent and %0.2f received, at most 17 allowed", tx_rate, rx_rate));
     end
+    check_counters(1, sb.completed_count);
+    run_loopback();
+  endtask
+
+  task automatic set_link_delay(int delay);
+    link[0].partner.flit_delay = delay;
+    link[0].partner.credit_delay = delay;
+    link[1].partner.flit_delay = delay;
+    link[1].partner.credit_delay = delay;
+    link[2].partner.flit_delay = delay;
+    link[2].partner.credit_delay = delay;
+    link[3].partner.flit_delay = delay;
+    link[3].partner.credit_delay = delay;
+  endtask
+
+  // Eight long transfers in eight queues at each link delay, read in AR order and with every write response 20
+  // cycles after its last beat. Each link's own receive side returns the credits that its transmit side spends.
+  task automatic run_loopback();
+    int  delays [4] = '{10, 12, 14, 16};
+    real worst = 0;
+
+    memory.ar_order = 1;
+    late_low = '0;
+    late_high = '1;
+    late_cycles = 20;
+    foreach (delays[d]) begin
+      int     first = sb.loopback_first + 8 * d;
+      int     sent_base = sb.tx_chunks_done;
+      int     written_base = sb.beats_written;
+      longint tx_start = 0;
+      longint tx_end = 0;
+      longint rx_start = 0;
+      longint rx_end = 0;
+      longint cycle = 0;
+
+      set_link_delay(delays[d]);
+      submit(first, first + 7);
+      while (rx_end == 0 && sb.open_transfers + submit_queue.size() != 0) begin
+        int sent;
+        int received;
+
+        @(posedge lnk_clk);
+        cycle++;
+        sent = sb.tx_chunks_done - sent_base;
+        received = (sb.beats_written - written_base) / 16;
+        if (tx_start == 0 && sent >= 64)
+          tx_start = cycle;
+        if (tx_end == 0 && sent >= 704)
+          tx_end = cycle;
+        if (rx_start == 0 && received >= 64)
+          rx_start = cycle;
+        if (rx_end == 0 && received >= 704)
+          rx_end = cycle;
+      end
+      wait_quiet();
+
+      if (tx_end == 0 || rx_end == 0)
+        fail($sformatf("loopback at delay %0d ended before its measurement window closed", delays[d]));
+      else begin
+        real tx_rate = real'(tx_end - tx_start) / 640.0;
+        real rx_rate = real'(rx_end - rx_start) / 640.0;
+        $display("loopback at link delay %0d: %0.2f lnk_clk cycles per chunk sent, %0.2f received", delays[d],
+                 tx_rate, rx_rate);
+        if (tx_rate > worst)
+          worst = tx_rate;
+        if (rx_rate > worst)
+          worst = rx_rate;
+      end
+    end
+
+    $display("FIGURE loopback_lnk_cycles_per_chunk %0.2f", worst);
+    if (worst > 17.0)
+      fail($sformatf("%0.2f lnk_clk cycles per chunk in loopback, at most 17 allowed", worst));
     check_counters(1, sb.completed_count);
   endtask
 
@@ -2303,7 +2376,7 @@ module copy_engine_tb;
 
   initial begin
     real limit_ns;
-    limit_ns = test == "select" ? 100000.0 : test == "limits" ? 60000.0 : 40000.0;
+    limit_ns = test == "select" ? 100000.0 : test == "workload" ? 120000.0 : test == "limits" ? 60000.0 : 40000.0;
     #(limit_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
     conclude();

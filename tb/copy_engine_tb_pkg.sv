@@ -1,7 +1,7 @@
 package copy_engine_tb_pkg;
 
   localparam int MAX_DESCRIPTORS = 256;
-  localparam int MAX_HEADERS = 4096;
+  localparam int MAX_HEADERS = 8192;
 
   int    failures = 0;
   string first_failure = "";

@@ -52,6 +52,10 @@ module link_partner #(
   // A record counts as credited only once the credit has had time to reach the engine's core side.
   localparam int CREDIT_MARGIN = 32;
 
+  // Link layer delay each way, which a test may change while the link is idle
+  int flit_delay = FLIT_DELAY;
+  int credit_delay = CREDIT_DELAY;
+
   flit_t  wire_flits [$];
   longint wire_credits [$];
   flit_t  replay [$];
@@ -177,9 +181,9 @@ module link_partner #(
           fail($sformatf("link %0d: flit %0d sent with %0d credits given", LINK, flits_sent, credits_passed));
         flit.head = tx_head;
         flit.flit = tx_flit;
-        flit.due = cycle + FLIT_DELAY;
+        flit.due = cycle + flit_delay;
         if (far_mode)
-          far_returns.push_back(cycle + FLIT_DELAY + CREDIT_DELAY);
+          far_returns.push_back(cycle + flit_delay + credit_delay);
         else
           wire_flits.push_back(flit);
       end
@@ -234,7 +238,7 @@ module link_partner #(
         credits_given++;
         if (credits_given - flits_delivered > 64)
           fail($sformatf("link %0d: %0d credits outstanding at the receiver", LINK, credits_given - flits_delivered));
-        wire_credits.push_back(cycle + CREDIT_DELAY);
+        wire_credits.push_back(cycle + credit_delay);
       end
       while (wire_credits.size() != 0 && wire_credits[0] <= cycle) begin
         void'(wire_credits.pop_front());

@@ -47,6 +47,7 @@ module scoreboard (
   int           descriptor_count = 0;
   int           first_header [MAX_DESCRIPTORS];
   int           link_enable_first = 0;    // first descriptor of the LINK_ENABLE cases
+  int           loopback_first = 0;       // first descriptor of the loopback phase of test=workload
 
   // TRANSFER STATE
   int           active [128];
@@ -211,6 +212,17 @@ module scoreboard (
       $readmemh("tests/cases/link_enable_descriptors.hex", descriptor_file, descriptor_count);
       $readmemh("tests/cases/link_enable_headers.hex", header_file, header_index);
       $readmemh("tests/cases/link_enable_completions.hex", completion_file, descriptor_count);
+      while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
+        first_header[descriptor_count] = header_index;
+        header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
+        descriptor_count++;
+      end
+    end
+    loopback_first = descriptor_count;
+    if (test == "workload") begin
+      $readmemh("tests/cases/loopback_descriptors.hex", descriptor_file, descriptor_count);
+      $readmemh("tests/cases/loopback_headers.hex", header_file, header_index);
+      $readmemh("tests/cases/loopback_completions.hex", completion_file, descriptor_count);
       while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
         first_header[descriptor_count] = header_index;
         header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));

@@ -81,6 +81,14 @@ def workload():
     return case
 
 
+def loopback():
+    case = Case("loopback", 14, region_base=0x2000_0000, appended=True)
+    for delay in range(4):
+        for queue in range(8):
+            case.add(2048, 16 + 8 * delay + queue, queue)
+    return case
+
+
 def retrain():
     case = Case("retrain", 2)
     for slot in range(16):
@@ -268,7 +276,7 @@ def scan_clock():
 
 
 def main():
-    for build in (workload, retrain, backtoback, core_reset, lnk_reset, ring_reset, limits, errors, ring, select,
+    for build in (workload, loopback, retrain, backtoback, core_reset, lnk_reset, ring_reset, limits, errors, ring, select,
                   link_enable, reset_cases, scan_clock):
         build().write()
 
