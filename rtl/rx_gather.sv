@@ -77,6 +77,7 @@ module rx_gather #(
   logic [SLOT_BITS-1:0] write_slot;
   logic [SLOT_BITS-1:0] taken_slot;
   logic        write_beat;
+  logic        slot_freeing;         // slot at fill_slot freed by this cycle's beat take
 
   // SLOTS
   logic [GROUPS-1:0][1:0]  slot_state;
@@ -165,7 +166,11 @@ module rx_gather #(
   assign decided_drop = (chunk_open & !chunk_pending & !chunk_accepted) | decision_drop;
   assign still_pending = chunk_pending & !dec_valid;
 
-  assign fill_writable = (slot_state[fill_slot] == SLOT_FREE) | ((slot_state[fill_slot] == SLOT_FILL) & !slot_complete[fill_slot]);
+  // A slot takes flits again in the cycle in which its last beat leaves for W. Waiting for the
+  // registered state adds a cycle to the ring loop, which then outlasts the other slot's fill.
+  assign slot_freeing = beat_take & (write_beat == slot_pair[write_slot]) & (write_slot == fill_slot);
+  assign fill_writable = (slot_state[fill_slot] == SLOT_FREE) | ((slot_state[fill_slot] == SLOT_FILL) & !slot_complete[fill_slot]) |
+                         slot_freeing;
 
   assign header_fresh = flit_valid & flit_head & !flit_cut & !chunk_open & !abort_request;
   assign discard_idle = flit_valid & !chunk_open & (!flit_head | flit_cut);
