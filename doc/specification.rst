@@ -400,6 +400,7 @@ The gather ring of ``GATHER_DEPTH`` beats per link is filled in groups of max(1,
 
 - At a depth of two, single-beat groups alternate.
   A beat fills in 4.5 core cycles at link rate, and four links need 0.86 AW, W and B transfers per core cycle in total, so W keeps up.
+  A slot takes flits again from the cycle in which its beat is taken for W, 5 core cycles after its last flit when no other link waits, which the other slot's fill of 4 cycles covers.
   The ring holds 8 flits, which also covers an uncontended header decision without a stall.
   A later decision, up to C11 with four headers at once, stalls the pop for a few cycles, and the pop rate recovers them within the chunk (a full chunk arrives over about 74 core cycles and is popped in 66).
 - At a depth of one, the link's only beat must be written before the next flit is popped, which takes about 8 core cycles per beat, or 0.56 flits per ``lnk_clk`` cycle.
@@ -641,7 +642,9 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - Run
      - Content
    * - ``test=workload``
-     - sustained traffic in both directions at once on four links, printing ``FIGURE tx_lnk_cycles_per_chunk`` and ``FIGURE rx_lnk_cycles_per_chunk`` (17 or less), and the activity for power
+     - sustained traffic in both directions at once on four links, printing ``FIGURE tx_lnk_cycles_per_chunk`` and ``FIGURE rx_lnk_cycles_per_chunk`` (17 or less), and the activity for power.
+       A loopback phase follows at link delays of 10, 12, 14 and 16 ``lnk_clk`` cycles each way, each with eight transfers of 2048 beats in eight queues, reads returned in AR order after 32 core cycles and write responses 20 core cycles after the last beat.
+       The slowest rate of either direction over 640 chunks after the first 64 is printed as ``FIGURE loopback_lnk_cycles_per_chunk`` (17 or less)
    * - ``test=retrain``
      - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another
    * - ``test=backtoback``
