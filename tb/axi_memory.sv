@@ -73,6 +73,7 @@ module axi_memory #(
   longint       cycle = 0;
   int           read_turn = 0;
   int           response_turn = 0;
+  int           read_latency = READ_LATENCY;   // core cycles from AR to the first R beat, set by a test
 
   logic         next_rvalid = 0;
   logic [255:0] next_rdata = '0;
@@ -138,7 +139,7 @@ module axi_memory #(
         burst.address = araddr;
         burst.beats = int'(arlen) + 1;
         burst.beat = 0;
-        burst.due = cycle + READ_LATENCY;
+        burst.due = cycle + read_latency;
         burst.id = arid;
         burst.error = 0;
         reads[arid].push_back(burst);

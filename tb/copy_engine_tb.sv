@@ -760,10 +760,30 @@ module copy_engine_tb;
     check_counters(1, sb.completed_count);
   endtask
 
+  // Link 1 alone takes a one-chunk descriptor, and a short retrain starts a few lnk_clk cycles after the offer. An
+  // idle retrain of link 1 comes first, so the last flush of its TX FIFO lies well before the offer. With a gap, a
+  // second retrain follows the first, close enough for the core side to see one.
+  task automatic retrain_at_chunk_start(int index, int read_latency, int offset, int cycles, int gap = 0);
+    memory.read_latency = read_latency;
+    pulse_retrain(1, 2);
+    repeat (300) @(posedge lnk_clk);
+
+    submit(index, index);
+    wait (dsc_valid);
+    repeat (offset) @(posedge lnk_clk);
+    pulse_retrain(1, cycles);
+    if (gap > 0) begin
+      repeat (gap) @(posedge lnk_clk);
+      pulse_retrain(1, cycles);
+    end
+    wait_quiet();
+  endtask
+
   task automatic run_retrain();
     int link;
+    int short_first = 16;    // one-chunk descriptors for the short retrains
 
-    submit(0, sb.descriptor_count - 1);
+    submit(0, short_first - 1);
 
     // duplicates on the same and on another link
     wait_sent(0, 1, link);
@@ -813,6 +833,24 @@ module copy_engine_tb;
     wait_quiet();
     reserve = '{default: 0};
     repeat (200) @(posedge lnk_clk);
+
+    // short retrains of link 1 as a new chunk starts
+    write_link_enable(4'h2);
+    for (int n = 0; n < 3; n++)
+      retrain_at_chunk_start(short_first + n, 32, 5 + n, 2);
+    for (int n = 0; n < 3; n++)
+      retrain_at_chunk_start(short_first + 3 + n, 60, 6, 8 + 2 * n);
+    for (int n = 0; n < 3; n++)
+      retrain_at_chunk_start(short_first + 6 + n, 150, 6, 18 + 2 * n);
+
+    // as the chunk's first flits reach the TX FIFO, and two retrains seen as one
+    for (int n = 0; n < 3; n++)
+      retrain_at_chunk_start(short_first + 9 + n, 32, 41 + 2 * n, 2);
+    retrain_at_chunk_start(short_first + 12, 32, 1, 2, 40);
+    retrain_at_chunk_start(short_first + 13, 32, 43, 2, 40);
+    memory.read_latency = 32;
+    write_link_enable(4'hF);
+
     check_counters(0, sb.completed_count);
   endtask
 

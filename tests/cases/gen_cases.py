@@ -85,6 +85,9 @@ def retrain():
     case = Case("retrain", 2)
     for slot in range(16):
         case.add(128, 16 + slot, slot % 8)
+    # one chunk each, offered to link 1 alone just before a short retrain
+    for slot in range(16, 30):
+        case.add(16, 16 + slot, slot % 8)
     return case
 
 
