@@ -69,6 +69,7 @@ module rd_issue (
   logic [4:0]  beats_returned [LINKS];
   logic [3:0]  room;
   logic [3:0]  ready;
+  logic [3:0]  issue_ready;
 
   // ISSUE
   logic        skid_valid;
@@ -170,8 +171,7 @@ module rd_issue (
       end
     end
 
-    // A link is not ready in the cycle after its issue, while the cursor moves on. A read
-    // may still go out in the first cycle of a stop, and its beats are drained like the rest.
+    // A link is not ready in the cycle after its issue, while the cursor moves on.
     // Pairs start at even beats of the chunk. A pair at a 4 KB boundary (beat address ending
     // in 0x7F) goes out as two single beats, and pairing resumes after the second one.
     always_ff @(posedge clk) begin
@@ -237,11 +237,15 @@ module rd_issue (
   end
 
   // LINK ROUND ROBIN
+  // ready is a cycle old, so link_stop masks it here. A read issued in the first cycle of a
+  // stop would be missed by the drain's idle test and its beats staged after the retrain.
+  assign issue_ready = ready & ~link_stop;
+
   always_comb begin
     issue_found = 1'b0;
     issue_link = last_issue;
     for (int step = 1; step <= LINKS; step++) begin
-      if (!issue_found && ready[2'(last_issue + 2'(step))]) begin
+      if (!issue_found && issue_ready[2'(last_issue + 2'(step))]) begin
         issue_found = 1'b1;
         issue_link = 2'(last_issue + 2'(step));
       end
