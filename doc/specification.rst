@@ -329,12 +329,18 @@ A retrain of the transmit direction of link i runs as follows:
    ``lnk_tx`` stops sending, empties the pool, clears acked and raises its retrain request.
 2. The core side sees ``retrain`` high, stops writing FIFO i and issuing reads for link i, waits for its outstanding reads of link i and discards their beats, clears the staging buffer and asks for a flush.
 3. The FIFO wrapper flushes both sides.
-4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and the TX FIFO has been flushed with nothing written since, and then it may send.
-   A flush that came before the retrain also counts, because two retrains close together can reach the core side as one, which then flushes once.
+4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and a flush asked for by the core side, and seen on the lnk side while the request is high, has ended, and then it may send.
+   An earlier flush does not count, because writes that followed it may still be crossing the pointer synchronizer.
+   After ``lnk_rst_n`` the reset's own flush counts.
 5. The core side sees ``retrain`` low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
 
 The core-side ``retrain`` is the synchronized retrain request ORed with the flush busy of the TX FIFO, and it is held for 6 core cycles after both have fallen.
 The acked and mark counts from the lnk side (``acked_gray``, ``mark_gray``) are not valid while it is high, and they are not used.
+
+Two retrains close together can reach the core side as one, with no gap in ``retrain`` between them, while ``lnk_tx`` waits for a flush of its own for the second.
+``lnk_tx`` therefore flips a toggle bit at every new request, synchronized to the core side beside the request.
+The core side notes the toggle when it asks for the flush, and if the toggle has moved by the time the flush ends, it asks for another before step 5.
+Where ``lnk_tx`` counts a flush that the core side noted under the old toggle, the extra flush follows with nothing written since, so it cuts no chunk.
 
 Credits that arrive while ``tx_retrain`` is low are counted from the first cycle, even while steps 2 and 3 are still running, so the far side's advertisement is not lost.
 The link layer must deliver no credit while ``tx_retrain`` is high (*Copy engine integration notes*, section Link layer), because such a credit is dropped (*Design review*, CE-1).

@@ -15,7 +15,8 @@ module cdc_fifo_64x64 (
   output logic        rd_head,
   output logic [63:0] rd_data,
   input  logic        rd_ready,
-  output logic        rd_flush_busy
+  output logic        rd_flush_busy,
+  output logic        rd_flush_echo
 );
 
   localparam int QUEUE_DEPTH = 3;
@@ -275,6 +276,7 @@ module cdc_fifo_64x64 (
 
   assign read_busy = !rrst_n || read_request || read_release || read_echo || (read_echo_hold != 4'd0);
   assign rd_flush_busy = read_busy;
+  assign rd_flush_echo = read_echo;
 
   // READ SIDE ECHO
   always_ff @(posedge rclk) begin

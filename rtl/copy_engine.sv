@@ -239,6 +239,7 @@ module copy_engine #(
   logic [3:0][15:0] lnk_acked_gray;
   logic [3:0][7:0]  lnk_mark_gray;
   logic [3:0]       lnk_retrain;
+  logic [3:0]       lnk_retrain_toggle;
 
   // LINK PORTS
   for (genvar link = 0; link < LINKS; link++) begin : g_link
@@ -271,7 +272,8 @@ module copy_engine #(
       .rxf_rd_ready(rxf_rd_ready[link]),
       .acked_gray(lnk_acked_gray[link]),
       .mark_gray(lnk_mark_gray[link]),
-      .retrain(lnk_retrain[link])
+      .retrain(lnk_retrain[link]),
+      .retrain_toggle(lnk_retrain_toggle[link])
     );
   end
 
@@ -322,6 +324,7 @@ module copy_engine #(
     .lnk_acked_gray(lnk_acked_gray),
     .lnk_mark_gray(lnk_mark_gray),
     .lnk_retrain(lnk_retrain),
+    .lnk_retrain_toggle(lnk_retrain_toggle),
     .cfg_mark_weight(cfg_mark_weight),
     .cfg_link_enable(cfg_link_enable),
     .stat_chunk_sent(stat_chunk_sent),

@@ -28,7 +28,8 @@ module link_port (
   input  logic        rxf_rd_ready,
   output logic [15:0] acked_gray,
   output logic [7:0]  mark_gray,
-  output logic        retrain
+  output logic        retrain,
+  output logic        retrain_toggle
 );
 
   localparam logic [2:0] RETRAIN_TAIL = 3'd6;
@@ -38,6 +39,7 @@ module link_port (
   logic [63:0] txf_rd_data;
   logic        txf_rd_ready;
   logic        txf_rd_flush_busy;
+  logic        txf_rd_flush_echo;
   logic        rxf_wr_valid;
   logic        rxf_wr_head;
   logic [63:0] rxf_wr_data;
@@ -47,6 +49,7 @@ module link_port (
   logic [15:0] lnk_acked_gray;
   logic [7:0]  lnk_mark_gray;
   logic        lnk_retrain_req;
+  logic        lnk_retrain_toggle;
   logic [15:0] acked_sync;
   logic [15:0] acked_hold;
   logic [7:0]  mark_sync;
@@ -71,7 +74,8 @@ module link_port (
     .rd_head(txf_rd_head),
     .rd_data(txf_rd_data),
     .rd_ready(txf_rd_ready),
-    .rd_flush_busy(txf_rd_flush_busy)
+    .rd_flush_busy(txf_rd_flush_busy),
+    .rd_flush_echo(txf_rd_flush_echo)
   );
 
   lnk_tx u_lnk_tx (
@@ -88,9 +92,11 @@ module link_port (
     .fifo_data(txf_rd_data),
     .fifo_ready(txf_rd_ready),
     .fifo_flush_busy(txf_rd_flush_busy),
+    .fifo_flush_echo(txf_rd_flush_echo),
     .acked_gray(lnk_acked_gray),
     .mark_gray(lnk_mark_gray),
-    .retrain_req(lnk_retrain_req)
+    .retrain_req(lnk_retrain_req),
+    .retrain_toggle(lnk_retrain_toggle)
   );
 
   // RECEIVE
@@ -126,7 +132,8 @@ module link_port (
     .rd_head(rxf_rd_head),
     .rd_data(rxf_rd_data),
     .rd_ready(rxf_rd_ready),
-    .rd_flush_busy()
+    .rd_flush_busy(),
+    .rd_flush_echo()
   );
 
   // STATUS INTO CORE CLOCK
@@ -149,6 +156,14 @@ module link_port (
     .rst_n(core_rst_n),
     .d(lnk_retrain_req),
     .q(retrain_sync)
+  );
+
+  // No reset, so the first flush after a core reset already sees the lnk side's toggle
+  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b0)) u_sync_retrain_toggle (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(lnk_retrain_toggle),
+    .q(retrain_toggle)
   );
 
   // The counts take one register more than retrain, because a reset or a retrain on the lnk

@@ -13,9 +13,11 @@ module lnk_tx (
   input  logic [63:0] fifo_data,
   output logic        fifo_ready,
   input  logic        fifo_flush_busy,
+  input  logic        fifo_flush_echo,
   output logic [15:0] acked_gray,
   output logic [7:0]  mark_gray,
-  output logic        retrain_req
+  output logic        retrain_req,
+  output logic        retrain_toggle
 );
 
   logic        credit_in;
@@ -23,7 +25,7 @@ module lnk_tx (
   logic        retrain_in;
   logic        credit_taken;
   logic        send;
-  logic        flush_seen;                    // TX FIFO flushed, nothing written since
+  logic        flush_seen;                    // core side flushed the TX FIFO for this request
   logic [6:0]  pool;
   logic [6:0]  pool_next;
   logic [6:0]  initial_left;                  // credits still due to refill the pool
@@ -62,28 +64,29 @@ module lnk_tx (
   end
 
   // RETRAIN SEQUENCE
-  // The retrain ends once the TX FIFO has been flushed with nothing written since. A flush
-  // that came before the retrain counts too, because two retrains close together can reach
-  // the core side as one, and the core side then flushes only once.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_seen <= 1'b0;
-    end else if (fifo_flush_busy) begin
-      flush_seen <= 1'b1;
-    end else if (fifo_valid) begin
-      flush_seen <= 1'b0;
-    end
-  end
-
+  // Only a flush whose request from the core side is seen here after retrain_req rose ends
+  // the retrain. An earlier flush may be followed by writes that have not yet crossed the
+  // pointer synchronizer. Every new request flips retrain_toggle, so the core side flushes
+  // again for a request that follows the last one too closely to show retrain_req low.
+  // The reset's own flush covers the retrain that the reset starts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retrain_req <= 1'b1;
+      retrain_toggle <= 1'b0;
+      flush_seen <= 1'b1;
     end else if (!retrain_req) begin
       if (retrain_in) begin
         retrain_req <= 1'b1;
+        retrain_toggle <= !retrain_toggle;
+        flush_seen <= fifo_flush_echo;
       end
-    end else if (flush_seen && !fifo_flush_busy && !retrain_in) begin
-      retrain_req <= 1'b0;
+    end else begin
+      if (fifo_flush_echo) begin
+        flush_seen <= 1'b1;
+      end
+      if (flush_seen && !fifo_flush_busy && !retrain_in) begin
+        retrain_req <= 1'b0;
+      end
     end
   end
 

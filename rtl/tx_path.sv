@@ -30,6 +30,7 @@ module tx_path (
   input  logic [3:0][15:0] lnk_acked_gray,
   input  logic [3:0][7:0]  lnk_mark_gray,
   input  logic [3:0]       lnk_retrain,
+  input  logic [3:0]       lnk_retrain_toggle,
   input  logic [7:0]       cfg_mark_weight,
   input  logic [3:0]       cfg_link_enable,
   output logic [3:0]       stat_chunk_sent,     // one-cycle pulse per chunk first sent on link i
@@ -243,6 +244,7 @@ module tx_path (
       .txf_flush_busy(txf_flush_busy[i]),
       .flit_written(flit_written[i]),
       .retrain(lnk_retrain[i]),
+      .retrain_toggle(lnk_retrain_toggle[i]),
       .reads_idle(reads_idle[i]),
       .link_stop(link_stop[i]),
       .link_drop(link_drop[i]),

@@ -23,6 +23,7 @@ module tx_stage #(
   input  logic                       txf_flush_busy,
   output logic                       flit_written,
   input  logic                       retrain,
+  input  logic                       retrain_toggle,
   input  logic                       reads_idle,
   output logic                       link_stop,
   output logic                       link_drop,
@@ -51,6 +52,7 @@ module tx_stage #(
 
   link_state_t state;
   send_phase_t phase;
+  logic        flush_toggle;     // retrain_toggle when the last flush was asked for
 
   // STAGING SLOTS
   logic [255:0] slot_data [2];
@@ -83,13 +85,16 @@ module tx_stage #(
 
   // RETRAIN SEQUENCE
   // A reset runs the whole sequence once, so the debited count restarts at zero behind a
-  // flush, as the link side's acked count does.
+  // flush, as the link side's acked count does. A toggle that has moved since the flush
+  // request means a new retrain request that retrain alone did not show, and it gets a
+  // flush of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= LINK_DRAIN;
       link_stop <= 1'b1;
       txf_flush_req <= 1'b0;
       rebase_start <= 1'b0;
+      flush_toggle <= 1'b0;
     end else begin
       txf_flush_req <= 1'b0;
       rebase_start <= 1'b0;
@@ -103,6 +108,7 @@ module tx_stage #(
         LINK_DRAIN: begin
           if (reads_idle) begin
             txf_flush_req <= 1'b1;
+            flush_toggle <= retrain_toggle;
             state <= LINK_FLUSH;
           end
         end
@@ -115,7 +121,9 @@ module tx_stage #(
           end
         end
         LINK_RETRAIN_WAIT: begin
-          if (!txf_flush_busy && !retrain) begin
+          if (!txf_flush_busy && (retrain_toggle != flush_toggle)) begin
+            state <= LINK_DRAIN;
+          end else if (!txf_flush_busy && !retrain) begin
             rebase_start <= 1'b1;
             state <= LINK_REBASE;
           end
