@@ -649,7 +649,7 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - ``test=workload``
      - sustained traffic in both directions at once on four links, printing ``FIGURE tx_lnk_cycles_per_chunk`` and ``FIGURE rx_lnk_cycles_per_chunk`` (17 or less), and the activity for power
    * - ``test=retrain``
-     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another
+     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another, and short retrains of link 1 alone as a new chunk starts (its first read in flight against a memory latency of 32, 60 or 150 core cycles, its first flits in the TX FIFO, and two retrains 40 ``lnk_clk`` cycles apart that the core side sees as one)
    * - ``test=backtoback``
      - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window
    * - ``test=core_reset``
@@ -701,7 +701,7 @@ Both check the counting rule for chunks under `Receive rules`_, that each transf
      - Chunks of three flits against an RX FIFO of two, a TX FIFO of one flit and a resend list of two records.
        A flit or credit crosses the link in the step that sends it.
        Only chunk 0 of transfer 0 can be poisoned, and any eligible link may be chosen.
-       A run has one core reset, at the sender or at the receiver (both in one run give 25.5 million states and 381 s).
+       A run has one core reset, at the sender or at the receiver (both in one run give 25.5 million states and 381 s), and one retrain, so the toggle that gives two close retrains a flush each is left out.
        Data values, addresses, AXI4 timing and the congestion weight are left out.
      - 8,569,672
      - 110 s
