@@ -330,12 +330,18 @@ A retrain of the transmit direction of link i runs as follows:
    A flit taken from the FIFO in the cycle in which ``tx_retrain`` rises is not sent, even when the retrain lasts one cycle.
 2. The core side sees ``retrain`` high, stops writing FIFO i and issuing reads for link i, waits for its outstanding reads of link i and discards their beats, clears the staging buffer and asks for a flush.
 3. The FIFO wrapper flushes both sides.
-4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and the TX FIFO has been flushed with nothing written since, and then it may send.
-   A flush that came before the retrain also counts, because two retrains close together can reach the core side as one, which then flushes once.
+4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and a flush asked for by the core side, and seen on the lnk side while the request is high, has ended, and then it may send.
+   An earlier flush does not count, because writes that followed it may still be crossing the pointer synchronizer.
+   After ``lnk_rst_n`` the reset's own flush counts.
 5. The core side sees ``retrain`` low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
 
 The core-side ``retrain`` is the synchronized retrain request ORed with the flush busy of the TX FIFO, and it is held for 6 core cycles after both have fallen.
 The acked and mark counts from the lnk side (``acked_gray``, ``mark_gray``) are not valid while it is high, and they are not used.
+
+Two retrains close together can reach the core side as one, with no gap in ``retrain`` between them, while ``lnk_tx`` waits for a flush of its own for the second.
+``lnk_tx`` therefore flips a toggle bit at every new request, synchronized to the core side beside the request.
+The core side notes the toggle when it asks for the flush, and if the toggle has moved by the time the flush ends, it asks for another before step 5.
+Where ``lnk_tx`` counts a flush that the core side noted under the old toggle, the extra flush follows with nothing written since, so it cuts no chunk.
 
 Credits that arrive while ``tx_retrain`` is low are counted from the first cycle, even while steps 2 and 3 are still running, so the far side's advertisement is not lost.
 The link layer must deliver no credit while ``tx_retrain`` is high (*Copy engine integration notes*, section Link layer), because such a credit is dropped (*Design review*, CE-1).
@@ -647,7 +653,7 @@ It also checks that on each link the chunks of one queue are first sent in the o
        A loopback phase follows at link delays of 10, 12, 14 and 16 ``lnk_clk`` cycles each way, each with eight transfers of 2048 beats in eight queues, reads returned in AR order after 32 core cycles and write responses 20 core cycles after the last beat.
        The slowest rate of either direction over 640 chunks after the first 64 is printed as ``FIGURE loopback_lnk_cycles_per_chunk`` (17 or less)
    * - ``test=retrain``
-     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another
+     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another, and short retrains of link 1 alone as a new chunk starts (its first read in flight against a memory latency of 32, 60 or 150 core cycles, its first flits in the TX FIFO, and two retrains 40 ``lnk_clk`` cycles apart that the core side sees as one)
    * - ``test=backtoback``
      - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window
    * - ``test=core_reset``
@@ -699,7 +705,7 @@ Both check the counting rule for chunks under `Receive rules`_, that each transf
      - Chunks of three flits against an RX FIFO of two, a TX FIFO of one flit and a resend list of two records.
        A flit or credit crosses the link in the step that sends it.
        Only chunk 0 of transfer 0 can be poisoned, and any eligible link may be chosen.
-       A run has one core reset, at the sender or at the receiver (both in one run give 25.5 million states and 381 s).
+       A run has one core reset, at the sender or at the receiver (both in one run give 25.5 million states and 381 s), and one retrain, so the toggle that gives two close retrains a flush each is left out.
        Data values, addresses, AXI4 timing and the congestion weight are left out.
      - 8,569,672
      - 110 s
