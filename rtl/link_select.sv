@@ -220,7 +220,18 @@ module link_select (
     assign debited[i] = count;
   end
 
-  // Choice and debit within two cycles of the request
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(request_fire, 2) || $past(choice_valid));
+  // ASSERTIONS
+  // The debit of a choice in cycle R is in the count by R+2. A cost is two stages behind the
+  // count, so a choice may read it only once the count of that link has held for two cycles.
+  for (genvar i = 0; i < LINKS; i++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !($past(request_fire, 2) && ($past(winner_index, 2) == 2'(i)))
+      || (debited[i] == $past(debited[i], 2) + {9'd0, $past(sel_flits, 2)}))
+      else $error("link_select: link %0d not debited within two cycles of its choice", i);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(request_fire && eligible[i]) || (!debit[i] && (debited[i] == $past(debited[i], 2))))
+      else $error("link_select: link %0d cost read before its debited count reached it", i);
+  end
 
 endmodule

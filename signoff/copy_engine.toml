@@ -56,6 +56,24 @@ command = "make xprop"
 says = "XPROP unknown dsc_ready"
 release = true
 
+# LATENCY ASSERTIONS ON BROKEN RTL
+# Each bound that the specification leaves to an RTL assertion is missed by one patched copy of
+# the RTL, and the command runs the whole bench. A late debit fails every run that sends, and an
+# early choice after a rebase fails test=retrain, limits and select.
+[[fault]]
+name = "assert_debit_late"
+patch = "tests/cases/faults/debit_late.patch"
+command = "signoff run signoff/copy_engine.toml --only design,bench -j 2 --out build/fault-bench"
+says = "not debited within two cycles of its choice"
+release = true
+
+[[fault]]
+name = "assert_rebase_cost_early"
+patch = "tests/cases/faults/rebase_cost_early.patch"
+command = "signoff run signoff/copy_engine.toml --only design,bench -j 2 --out build/fault-bench"
+says = "cost read before its debited count reached it"
+release = true
+
 # HAND-OFF VIEWS
 # Committed in views/ by make committed-views, from the views that make views builds
 [[rebuilt]]
