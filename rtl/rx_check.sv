@@ -439,6 +439,14 @@ module rx_check (
       !($past(header_request[link], 4) && !$past(header_request[link], 5) && !$past(init_busy, 4) && $past(quiet[link], 4) && $past(quiet[link], 3))
       || dec_valid[link] || $past(dec_valid[link]) || $past(dec_valid[link], 2) || $past(dec_valid[link], 3))
       else $error("rx_check: link %0d header decision later than five cycles", link);
+
+    // Four headers that rise together take four slots, so the last is decided by C11
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(($past(header_request, 10) == 4'hF) && ($past(header_request, 11) == 4'h0) && !$past(init_busy, 10))
+      || dec_valid[link] || $past(dec_valid[link]) || $past(dec_valid[link], 2) || $past(dec_valid[link], 3)
+      || $past(dec_valid[link], 4) || $past(dec_valid[link], 5) || $past(dec_valid[link], 6)
+      || $past(dec_valid[link], 7) || $past(dec_valid[link], 8) || $past(dec_valid[link], 9))
+      else $error("rx_check: link %0d header decision later than C11 with four headers at once", link);
   end
 
 endmodule

@@ -58,8 +58,9 @@ release = true
 
 # LATENCY ASSERTIONS ON BROKEN RTL
 # Each bound that the specification leaves to an RTL assertion is missed by one patched copy of
-# the RTL, and the command runs the whole bench. A late debit fails every run that sends, and an
-# early choice after a rebase fails test=retrain, limits and select.
+# the RTL, and the command runs the whole bench. A late debit fails every run that sends, an
+# early choice after a rebase fails test=retrain, limits and select, and four headers at once
+# come in test=limits, errors, core_reset, ring and ring_reset.
 [[fault]]
 name = "assert_debit_late"
 patch = "tests/cases/faults/debit_late.patch"
@@ -72,6 +73,13 @@ name = "assert_rebase_cost_early"
 patch = "tests/cases/faults/rebase_cost_early.patch"
 command = "signoff run signoff/copy_engine.toml --only design,bench -j 2 --out build/fault-bench"
 says = "cost read before its debited count reached it"
+release = true
+
+[[fault]]
+name = "assert_link_op_bubble"
+patch = "tests/cases/faults/link_op_bubble.patch"
+command = "signoff run signoff/copy_engine.toml --only design,bench -j 2 --out build/fault-bench"
+says = "header decision later than C11 with four headers at once"
 release = true
 
 # HAND-OFF VIEWS
