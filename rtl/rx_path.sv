@@ -294,4 +294,28 @@ module rx_path #(
     .stat_write_error(stat_write_error)
   );
 
+  // ASSERTIONS
+  // A head flit popped in C0 that meets an accepted open chunk raises an abort in C1, and its
+  // own header follows one slot after the abort, so it is decided by C7 when no other link has
+  // a request in C1 to C4. A cut marker also aborts, but no header stands behind it.
+  // Signals under $past are kept at module level, because Verilator never samples a net
+  // declared inside a generate block there.
+  logic [3:0] head_pop;        // head flit taken from the FIFO, not a cut marker
+  logic [3:0] abort_request;
+  logic [3:0] quiet;           // no other link has a request
+
+  assign abort_request = link_op_valid & link_op_abort;
+
+  for (genvar link = 0; link < 4; link++) begin : g_abort_bound
+    assign head_pop[link] = rxf_rd_valid[link] & rxf_rd_ready[link] & rxf_rd_head[link] & !rxf_rd_data[link][ce_pkg::HDR_CUT_BIT];
+    assign quiet[link] = !(|(link_op_valid & ~(4'b1 << link)));
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !($past(head_pop[link], 7) && $past(abort_request[link], 6) && !$past(abort_request[link], 7)
+        && $past(quiet[link], 6) && $past(quiet[link], 5) && $past(quiet[link], 4) && $past(quiet[link], 3))
+      || dec_valid[link] || $past(dec_valid[link]) || $past(dec_valid[link], 2) || $past(dec_valid[link], 3)
+      || $past(dec_valid[link], 4) || $past(dec_valid[link], 5))
+      else $error("rx_path: link %0d header behind an abort decided later than C7", link);
+  end
+
 endmodule

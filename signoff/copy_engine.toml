@@ -59,8 +59,8 @@ release = true
 # LATENCY ASSERTIONS ON BROKEN RTL
 # Each bound that the specification leaves to an RTL assertion is missed by one patched copy of
 # the RTL, and the command runs the whole bench. A late debit fails every run that sends, an
-# early choice after a rebase fails test=retrain, limits and select, and four headers at once
-# come in test=limits, errors, core_reset, ring and ring_reset.
+# early choice after a rebase fails test=retrain, limits and select, four headers at once come
+# in test=limits, errors, core_reset, ring and ring_reset, and the lone abort in test=reset_cases.
 [[fault]]
 name = "assert_debit_late"
 patch = "tests/cases/faults/debit_late.patch"
@@ -80,6 +80,13 @@ name = "assert_link_op_bubble"
 patch = "tests/cases/faults/link_op_bubble.patch"
 command = "signoff run signoff/copy_engine.toml --only design,bench -j 2 --out build/fault-bench"
 says = "header decision later than C11 with four headers at once"
+release = true
+
+[[fault]]
+name = "assert_abort_header_late"
+patch = "tests/cases/faults/abort_header_late.patch"
+command = "signoff run signoff/copy_engine.toml --only design,bench -j 2 --out build/fault-bench"
+says = "header behind an abort decided later than C7"
 release = true
 
 # HAND-OFF VIEWS

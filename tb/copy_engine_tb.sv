@@ -1948,6 +1948,16 @@ module copy_engine_tb;
     repeat (200) @(posedge core_clk);
     ring_expect(REG_RX_ACCEPTED, accepted_before + 24, "RX_ACCEPTED after 24 late copies");
     ring_expect(REG_RX_DROPPED, dropped_before + 24, "RX_DROPPED after 24 late copies");
+
+    // chunk cut short, then resent whole on the same link while the other links are idle
+    // The resend's head flit aborts the open copy, so its header must find the bit cleared.
+    sb.expect_received(30);
+    replay(1, 30, 0, 6);
+    wait_replays();
+    repeat (100) @(posedge core_clk);
+    replay(1, 30, 0);
+    wait_replays();
+    wait_quiet();
     reserve = '{default: 0};
 
     // sender reset in mid-chunk with credits out, then a retrain of that link before the new credits return

@@ -257,6 +257,7 @@ def reset_cases():
     case.add(32, 5, 5)
     for slot in range(6, 30):
         case.add(16, slot, slot % 8)
+    case.add(16, 30, 6)
     return case
 
 
