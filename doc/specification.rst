@@ -663,7 +663,8 @@ It also checks that on each link the chunks of one queue are first sent in the o
      - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, the first link choice after a retrain of idle links whose debited counts differ (16 chunks on one link, 4 on each other), with the last winner on each link and the descriptor offered 8 lnk_clk cycles before, at and 8 cycles after the end of the retrain, full rate after a retrain in mid-traffic.
        With the release 1.2 patch the ``LINK_ENABLE`` cases follow, with descriptors in their own case files: a link disabled in mid-chunk that sends at most four new chunks and none of a later descriptor and then carries chunks again, the traffic meanwhile on three links giving ``FIGURE tx_three_links_lnk_cycles_per_chunk`` (reported, no limit), every bit clear until a queue fills and then one link enabled, a bit cleared in the retrain of a link whose chunks wait and then complete on it, a ring reset in the middle of a write with a lost write in the first cycle after it and a read-back, and a core reset with the bits cleared, a read in the first ring cycle after it and the register written again before any descriptor
    * - ``test=reset_cases``
-     - the model counterexamples: a chunk left open by the sender's core reset, its transfer retired and used again on another link and then ended by a head flit (CE-3), copies of a finished chunk arriving from 15 core cycles before to 13 after its last write response (CE-5), a sender core reset in mid-chunk with the transfers resubmitted and the link retrained before their credits return (CE-2), a sender core reset just after the last flit of a transfer (CE-4)
+     - the model counterexamples: a chunk left open by the sender's core reset, its transfer retired and used again on another link and then ended by a head flit (CE-3), copies of a finished chunk arriving from 15 core cycles before to 13 after its last write response (CE-5), a sender core reset in mid-chunk with the transfers resubmitted and the link retrained before their credits return (CE-2), a sender core reset just after the last flit of a transfer (CE-4).
+       After CE-5 a chunk is cut short and then resent whole on the same link while the other links are idle, so the resend's head flit aborts the open copy with no other request waiting (the abort bound under `Units and pipeline`_)
    * - ``test=scan_clock``
      - ``test_mode`` at 1 and ``scan_en`` at 0 with the functional clock pins held low, a short transfer and ring accesses on ``scan_clk``
 
