@@ -46,6 +46,9 @@ module axi_memory #(
   input  logic [39:0]  late_high,
   input  int           late_cycles,
   input  logic         late_error,           // and with SLVERR
+  input  int           first_beat_delay,     // cycles from AR to the first beat, READ_LATENCY when 0
+  input  int           beat_gap,             // cycles from one beat of a burst to the next
+  input  logic         reorder,              // beats of due bursts of all IDs in random order
 
   output logic         write_seen = 0,
   output logic [39:0]  write_address,
@@ -138,7 +141,7 @@ module axi_memory #(
         burst.address = araddr;
         burst.beats = int'(arlen) + 1;
         burst.beat = 0;
-        burst.due = cycle + READ_LATENCY;
+        burst.due = cycle + (first_beat_delay > 0 ? first_beat_delay : READ_LATENCY);
         burst.id = arid;
         burst.error = 0;
         reads[arid].push_back(burst);
@@ -146,11 +149,14 @@ module axi_memory #(
         if (outstanding[arid[1:0]] > 9)
           fail($sformatf("%0d read bursts outstanding for link %0d, at most 9 allowed",
                          outstanding[arid[1:0]], arid[1:0]));
+        if (outstanding.sum() > 36)
+          fail($sformatf("%0d read bursts outstanding, at most 36 allowed", outstanding.sum()));
       end
 
       // read data, interleaved over IDs
       if (rvalid && rready) begin
         reads[rid][0].beat++;
+        reads[rid][0].due = cycle + beat_gap;
         if (reads[rid][0].beat == reads[rid][0].beats) begin
           void'(reads[rid].pop_front());
           outstanding[rid[1:0]]--;
@@ -158,18 +164,30 @@ module axi_memory #(
         next_rvalid = 0;
       end
       if (!next_rvalid) begin
-        for (int k = 1; k <= 16; k++) begin
-          automatic int id = (read_turn + k) % 16;
-          if (!next_rvalid && reads[id].size() != 0 && reads[id][0].due <= cycle) begin
-            automatic logic [39:0] address = reads[id][0].address + 40'(32 * reads[id][0].beat);
-            next_rvalid = 1;
-            next_rid = 4'(id);
-            next_rdata = memory_read(address[39:5]);
-            next_rlast = reads[id][0].beat == reads[id][0].beats - 1;
-            next_rresp = in_window(address, slave_error_low, slave_error_high) ? 2'b10 :
-                         in_window(address, decode_error_low, decode_error_high) ? 2'b11 : 2'b00;
-            read_turn = id;
+        automatic int choice = -1;
+        if (reorder) begin
+          automatic int due [$];
+          for (int id = 0; id < 16; id++)
+            if (reads[id].size() != 0 && reads[id][0].due <= cycle)
+              due.push_back(id);
+          if (due.size() != 0)
+            choice = due[$urandom_range(due.size() - 1)];
+        end else begin
+          for (int k = 1; k <= 16; k++) begin
+            automatic int id = (read_turn + k) % 16;
+            if (choice < 0 && reads[id].size() != 0 && reads[id][0].due <= cycle)
+              choice = id;
           end
+        end
+        if (choice >= 0) begin
+          automatic logic [39:0] address = reads[choice][0].address + 40'(32 * reads[choice][0].beat);
+          next_rvalid = 1;
+          next_rid = 4'(choice);
+          next_rdata = memory_read(address[39:5]);
+          next_rlast = reads[choice][0].beat == reads[choice][0].beats - 1;
+          next_rresp = in_window(address, slave_error_low, slave_error_high) ? 2'b10 :
+                       in_window(address, decode_error_low, decode_error_high) ? 2'b11 : 2'b00;
+          read_turn = choice;
         end
       end
 

@@ -222,6 +222,9 @@ module copy_engine_tb;
   logic [39:0] late_high = '0;
   int          late_cycles = 0;
   logic        late_error = 0;
+  int          first_beat_delay = 0;
+  int          beat_gap = 0;
+  logic        reorder = 0;
 
   axi_memory memory (
     .clk               (core_clk),
@@ -266,6 +269,9 @@ module copy_engine_tb;
     .late_high         (late_high),
     .late_cycles       (late_cycles),
     .late_error        (late_error),
+    .first_beat_delay  (first_beat_delay),
+    .beat_gap          (beat_gap),
+    .reorder           (reorder),
     .write_seen        (write_seen),
     .write_address     (write_address),
     .write_data        (write_data),
@@ -287,6 +293,7 @@ module copy_engine_tb;
   int          replays_requested [4] = '{default: 0};
   logic        credit_audit = 0;
   logic        far_sender = 0;
+  int          far_delay = 6;
 
   for (genvar i = 0; i < 4; i++) begin : link
     link_partner #(.LINK(i)) partner (
@@ -314,6 +321,7 @@ module copy_engine_tb;
       .inject_flit     (inject_flit[i]),
       .audit           (credit_audit),
       .far_sender      (far_sender),
+      .far_delay       (far_delay),
       .injected_chunks (injected_chunks[i])
     );
   end
@@ -864,9 +872,64 @@ module copy_engine_tb;
     submit(9, 9);
     wait_quiet();
 
+    split_reads_outstanding(14);
+
     reserve = '{default: 0};
     repeat (200) @(posedge lnk_clk);
     check_counters(1, sb.completed_count);
+
+    // the far receivers stay to the end of the run
+    reorder_throughput(18);
+  endtask
+
+  // A chunk from beat 123 of a page is read in nine bursts, two of them single beats at the 4 KB split. Slow second
+  // beats keep all nine outstanding on link 0 while the next chunk waits for its first read.
+  task automatic split_reads_outstanding(int first);
+    write_link_enable(4'h1);
+    @(negedge core_clk);
+    first_beat_delay = 30;
+    beat_gap = 60;
+    submit(first, first + 3);
+    wait_quiet();
+    @(negedge core_clk);
+    first_beat_delay = 0;
+    beat_gap = 0;
+    write_link_enable(4'hF);
+  endtask
+
+  // Transmit alone, to far receivers 12 lnk_clk cycles away, from a memory that returns the beats of all links in
+  // random order.
+  task automatic reorder_throughput(int first);
+    int     base = sb.tx_chunks_done;
+    int     total = 0;
+    longint cycles = 0;
+    real    rate;
+
+    for (int k = first; k < first + 8; k++) begin
+      sb.expect_sent(k);
+      total += chunk_total(descriptor_beats(sb.descriptor_file[k][127:0]));
+    end
+    @(negedge core_clk);
+    reorder = 1;
+    far_delay = 12;
+    far_sender = 1;
+    submit(first, first + 7);
+
+    while (sb.tx_chunks_done < base + total / 8)
+      @(posedge lnk_clk);
+    while (sb.tx_chunks_done < base + total * 7 / 8) begin
+      @(posedge lnk_clk);
+      cycles++;
+    end
+    rate = real'(cycles) / real'(total * 7 / 8 - total / 8);
+    $display("FIGURE tx_reorder_lnk_cycles_per_chunk %0.2f", rate);
+    if (rate > 17.0)
+      fail($sformatf("%0.2f lnk_clk cycles per chunk sent with reordered reads, at most 17 allowed", rate));
+
+    while (sb.tx_chunks_done < base + total)
+      @(posedge lnk_clk);
+    @(negedge core_clk);
+    reorder = 0;
   endtask
 
   task automatic run_core_reset();

@@ -29,6 +29,7 @@ module link_partner #(
   input  logic [63:0] inject_flit,
   input  logic        audit,             // rising edge: the link is idle and must hold 64 credits each way
   input  logic        far_sender,        // from its rising edge on an idle link: injected chunks come from a far engine
+  input  int          far_delay,         // cycles each way between this engine and the far receiver
   output int          injected_chunks
 );
   import copy_engine_tb_pkg::*;
@@ -179,7 +180,7 @@ module link_partner #(
         flit.flit = tx_flit;
         flit.due = cycle + FLIT_DELAY;
         if (far_mode)
-          far_returns.push_back(cycle + FLIT_DELAY + CREDIT_DELAY);
+          far_returns.push_back(cycle + 2 * far_delay);
         else
           wire_flits.push_back(flit);
       end

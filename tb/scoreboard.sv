@@ -54,6 +54,7 @@ module scoreboard (
   bit           completed [MAX_DESCRIPTORS] = '{default: 0};
   bit           abandoned [MAX_DESCRIPTORS] = '{default: 0};
   bit           received_only [MAX_DESCRIPTORS] = '{default: 0};   // chunks come from the link partner alone
+  bit           sent_only [MAX_DESCRIPTORS] = '{default: 0};       // chunks go to a far receiver alone
   bit           refused [MAX_DESCRIPTORS] = '{default: 0};         // its row is done at the receiver, no chunk written
   bit           refusal_expected [MAX_DESCRIPTORS] = '{default: 0};
   bit           early_completion [MAX_DESCRIPTORS] = '{default: 0};  // a stale chunk counted into its row first
@@ -156,6 +157,10 @@ module scoreboard (
     active[descriptor_row(descriptor(index))] = index;
   endfunction
 
+  function automatic void expect_sent(int index);
+    sent_only[index] = 1;
+  endfunction
+
   // A far engine abandons a transfer when its own core is reset, and the row is then retired.
   function automatic void abandon(int index);
     abandoned[index] = 1;
@@ -256,10 +261,10 @@ module scoreboard (
       else if (accepted[index])
         fail($sformatf("descriptor %0d taken twice", index));
       else begin
-        refused[index] = !claim_row(index);
+        refused[index] = sent_only[index] ? 0 : !claim_row(index);
         accepted[index] = 1;
         accepted_count++;
-        if (!refused[index])
+        if (!refused[index] && !sent_only[index])
           open_transfers++;
         take_order[index] = queue_accepted[dsc_queue];
         queue_accepted[dsc_queue]++;
@@ -362,7 +367,7 @@ module scoreboard (
     final_seen <= final_check;
     if (final_check && !final_seen)
       for (int k = 0; k < descriptor_count; k++) begin
-        if (accepted[k] && !abandoned[k] && !refused[k] && !completed[k])
+        if (accepted[k] && !abandoned[k] && !refused[k] && !completed[k] && !sent_only[k])
           fail($sformatf("descriptor %0d never completed", k));
         if (accepted[k] && !abandoned[k] && !received_only[k])
           for (int c = 0; c < chunk_total(descriptor_beats(descriptor(k))); c++)

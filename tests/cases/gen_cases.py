@@ -100,6 +100,12 @@ def backtoback():
     case.add(16, 34, 6, generation=1)
     for slot in range(4):
         case.add(64, 35 + slot, slot)
+    # chunks from beat 123 of a page, so each one has a pair split at 4 KB, on link 0 alone
+    for slot in range(4):
+        case.add(16, 40 + slot, slot, source_offset=0xF60)
+    # long transfers for the reordering memory, one per queue
+    for slot in range(8):
+        case.add(1024, 44 + slot, slot)
     return case
 
 
