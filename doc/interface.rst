@@ -108,7 +108,7 @@ Valid and ready pairs follow the usual rule: a transfer happens in a cycle where
      - in
      - 1
      - core
-     - not used, because the engine knows the burst length
+     - last beat of a burst
    * - ``axi_awvalid``, ``axi_awready``
      - out, in
      - 1, 1

@@ -383,7 +383,9 @@ The target of one chunk per 17 cycles allows each link 68 cycles per chunk, whic
   Round robin gives each link a two-beat burst every eight core cycles, which is one flit per core cycle, so R does not wait on one link.
 
 The TX space of a link is the 64-entry FIFO and two staging beats (8 flits), 72 flits or 576 bytes.
-Reads are reserved into it 8 flits at a time, so at most nine bursts per link are outstanding.
+Reads are reserved into it 8 flits at a time, whether they read one beat or two, so at most nine bursts per link are outstanding.
+The first and last read of a chunk reserve one more flit each, for the header and the status flit.
+A one-beat read gives its unused 4 flits back once its beat has arrived, which ``rd_issue`` sees as a beat with ``axi_rlast`` set and no earlier beat of the burst.
 The link drains one flit per ``lnk_clk`` cycle, so the space covers a read loop of 72 ns, or 81 core cycles.
 The free-space synchronizer, read issue, port registers, staging and FIFO write take about 20 of these, which leaves about 60 core cycles of memory latency at the AXI4 pins.
 The testbench memory answers in 32 core cycles.

@@ -15,6 +15,7 @@ module rd_issue (
   input  logic [255:0]               axi_rdata,
   input  logic [3:0]                 axi_rid,
   input  logic [1:0]                 axi_rresp,
+  input  logic                       axi_rlast,
   input  logic [3:0]                 link_stop,
   input  logic [3:0]                 link_drop,
   input  logic [3:0]                 link_clear,
@@ -64,7 +65,9 @@ module rd_issue (
   // Reservations and their use are counted apart, so the issue decision feeds a plain
   // increment and the difference is taken a cycle later from registers only.
   logic [7:0]  reserved [LINKS];     // flits reserved by reads
-  logic [7:0]  written [LINKS];      // flits written into the FIFO
+  logic [7:0]  released [LINKS];     // flits written into the FIFO or never needed
+  logic [3:0]  in_burst;             // first beat of a two-beat burst delivered
+  logic [3:0]  single_returned;      // beat of a one-beat burst delivered
   logic [7:0]  committed [LINKS];
   logic [4:0]  beats_returned [LINKS];
   logic [3:0]  room;
@@ -94,9 +97,11 @@ module rd_issue (
   logic [1:0]   beat_count_next;
   logic         r_push;
   logic         beat_pop;
+  logic         beat_last;
   logic [255:0] entry_data [2];
   logic [1:0]   entry_link [2];
   logic         entry_error [2];
+  logic         entry_last [2];
 
   // CURSORS
   for (genvar i = 0; i < LINKS; i++) begin : g_cursor
@@ -193,27 +198,27 @@ module rd_issue (
         candidate_single[i] <= single;
         candidate_last[i] <= final_read;
         candidate_split[i] <= crossing && (beats_left[i] != 4'd0);
-        candidate_flits[i] <= (single ? 4'd4 : 4'd8) + {3'd0, first[i]} + {3'd0, final_read};
+        candidate_flits[i] <= 4'd8 + {3'd0, first[i]} + {3'd0, final_read};
       end
     end
 
     // TX SPACE
-    assign committed[i] = reserved[i] - written[i];
+    assign committed[i] = reserved[i] - released[i];
     // A read goes out only if its flits, with all others reserved, fit in the FIFO and the
     // staging buffer, so a full staging buffer always drains into the FIFO without the link.
     assign room[i] = (committed[i] + 8'(READ_FLITS_MAX)) <= ({1'b0, txf_wr_free[i]} + 8'(STAGE_FLITS));
 
+    // Every burst reserves two beats, so nine of them fill the TX space. A one-beat burst
+    // gives its second beat back once its only beat has been delivered.
     always_ff @(posedge clk) begin
       if (!rst_n || link_clear[i]) begin
         reserved[i] <= '0;
-        written[i] <= '0;
+        released[i] <= '0;
       end else begin
         if (issue[i]) begin
           reserved[i] <= reserved[i] + {4'd0, candidate_flits[i]};
         end
-        if (flit_written[i]) begin
-          written[i] <= written[i] + 8'd1;
-        end
+        released[i] <= released[i] + {7'd0, flit_written[i]} + {5'd0, single_returned[i], 2'd0};
       end
     end
 
@@ -230,6 +235,20 @@ module rd_issue (
           beats_returned[i] <= beats_returned[i] + 5'd1;
         end
         tx_room[i] <= room[i];
+      end
+    end
+
+    // Bursts of one link return in order, so a last beat with no first beat before it
+    // ends a one-beat burst.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_burst[i] <= 1'b0;
+        single_returned[i] <= 1'b0;
+      end else begin
+        single_returned[i] <= beat_pop && (beat_link == 2'(i)) && beat_last && !in_burst[i];
+        if (beat_pop && (beat_link == 2'(i))) begin
+          in_burst[i] <= !beat_last;
+        end
       end
     end
 
@@ -319,6 +338,7 @@ module rd_issue (
   assign beat_link = entry_link[beat_read_ptr];
   assign beat_data = entry_data[beat_read_ptr];
   assign beat_error = entry_error[beat_read_ptr];
+  assign beat_last = entry_last[beat_read_ptr];
   assign beat_pop = beat_valid && (link_drop[beat_link] || stage_room[beat_link]);
   assign beat_count_next = beat_count + {1'b0, r_push} - {1'b0, beat_pop};
 
@@ -327,6 +347,7 @@ module rd_issue (
     logic [255:0] data;
     logic [1:0]   link;
     logic         error;
+    logic         last;
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -339,11 +360,13 @@ module rd_issue (
       data <= axi_rdata;
       link <= axi_rid[1:0];
       error <= axi_rresp[1];
+      last <= axi_rlast;
     end
 
     assign entry_data[e] = data;
     assign entry_link[e] = link;
     assign entry_error[e] = error;
+    assign entry_last[e] = last;
   end
 
   always_ff @(posedge clk) begin

@@ -151,7 +151,6 @@ module tx_path (
     .rebase_debited(rebase_debited)
   );
 
-  // Every beat carries its link in rid, so rlast is left unused.
   rd_issue u_rd_issue (
     .clk(clk),
     .rst_n(rst_n),
@@ -168,6 +167,7 @@ module tx_path (
     .axi_rdata(axi_rdata),
     .axi_rid(axi_rid),
     .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
     .link_stop(link_stop),
     .link_drop(link_drop),
     .link_clear(link_clear),
