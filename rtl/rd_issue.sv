@@ -32,12 +32,14 @@ module rd_issue (
   output logic [1:0]                 beat_link,
   output logic [255:0]               beat_data,
   output logic                       beat_error,
-  input  logic [3:0]                 stage_room
+  input  logic [3:0]                 stage_room,
+  input  logic [3:0]                 stage_empty
 );
 
   localparam int LINKS = ce_pkg::LINKS;
   localparam int READ_FLITS_MAX = 10;  // two beats, header and status
   localparam int STAGE_FLITS = 8;
+  localparam int QUEUE_BEATS = 6;
 
   // READ CURSOR PER LINK
   // The beat address is kept as a 4 KB page and a beat offset in it. The next page is
@@ -91,17 +93,24 @@ module rd_issue (
   logic        skid_clk;
 
   // BEAT QUEUE
-  logic         beat_write_ptr;
-  logic         beat_read_ptr;
-  logic [1:0]   beat_count;
-  logic [1:0]   beat_count_next;
-  logic         r_push;
-  logic         beat_pop;
-  logic         beat_last;
-  logic [255:0] entry_data [2];
-  logic [1:0]   entry_link [2];
-  logic         entry_error [2];
-  logic         entry_last [2];
+  logic [2:0]             beat_count;
+  logic [2:0]             beat_count_next;
+  logic                   r_push;
+  logic                   beat_pop;
+  logic                   beat_last;
+  logic [3:0]             offered;         // link of the beat on offer
+  logic [3:0]             room_next;       // link sure to take a beat in the next cycle
+  logic [QUEUE_BEATS-1:0] entry_valid;
+  logic [QUEUE_BEATS-1:0] entry_write;
+  logic [QUEUE_BEATS-1:0] entry_pop;
+  logic [QUEUE_BEATS-1:0] entry_ready;
+  logic [QUEUE_BEATS-1:0] entry_offer;
+  logic [QUEUE_BEATS-1:0] entry_offer_next;
+  logic [QUEUE_BEATS-1:0] entry_before [QUEUE_BEATS];   // entries that arrived earlier
+  logic [255:0]           entry_data [QUEUE_BEATS];
+  logic [1:0]             entry_link [QUEUE_BEATS];
+  logic                   entry_error [QUEUE_BEATS];
+  logic                   entry_last [QUEUE_BEATS];
 
   // CURSORS
   for (genvar i = 0; i < LINKS; i++) begin : g_cursor
@@ -331,18 +340,50 @@ module rd_issue (
   end
 
   // BEAT QUEUE
-  // rready is registered, so the queue has two entries and asks for a beat only when
-  // one entry is sure to be free in the next cycle.
+  // One entry at a time is offered to the staging buffers, chosen in the cycle before from
+  // registers, so the 256-bit select stays a registered one. The choice is the oldest entry
+  // whose link is sure to have room, so a beat for a full staging buffer holds up no other
+  // link, and the beats of one link keep their order. An entry becomes eligible in the cycle
+  // after its beat arrives.
   assign r_push = axi_rvalid && axi_rready;
-  assign beat_valid = (beat_count != 2'd0);
-  assign beat_link = entry_link[beat_read_ptr];
-  assign beat_data = entry_data[beat_read_ptr];
-  assign beat_error = entry_error[beat_read_ptr];
-  assign beat_last = entry_last[beat_read_ptr];
-  assign beat_pop = beat_valid && (link_drop[beat_link] || stage_room[beat_link]);
-  assign beat_count_next = beat_count + {1'b0, r_push} - {1'b0, beat_pop};
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  always_comb begin
+    entry_write = '0;
+    for (int e = QUEUE_BEATS - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        entry_write = '0;
+        entry_write[e] = r_push;
+      end
+    end
+  end
+
+  always_comb begin
+    beat_link = '0;
+    beat_data = '0;
+    beat_error = 1'b0;
+    beat_last = 1'b0;
+    for (int e = 0; e < QUEUE_BEATS; e++) begin
+      beat_link = beat_link | ({2{entry_offer[e]}} & entry_link[e]);
+      beat_data = beat_data | ({256{entry_offer[e]}} & entry_data[e]);
+      beat_error = beat_error | (entry_offer[e] && entry_error[e]);
+      beat_last = beat_last | (entry_offer[e] && entry_last[e]);
+    end
+  end
+
+  assign beat_valid = |entry_offer;
+  assign beat_pop = beat_valid && (link_drop[beat_link] || stage_room[beat_link]);
+  assign entry_pop = beat_pop ? entry_offer : '0;
+  assign beat_count_next = beat_count + {2'd0, r_push} - {2'd0, beat_pop};
+
+  // A link that is offered a beat now may be full after it, so it needs an empty buffer.
+  always_comb begin
+    offered = '0;
+    offered[beat_link] = beat_valid;
+  end
+
+  assign room_next = link_drop | (offered & stage_empty) | (~offered & stage_room);
+
+  for (genvar e = 0; e < QUEUE_BEATS; e++) begin : g_entry
     logic         entry_clk;
     logic [255:0] data;
     logic [1:0]   link;
@@ -351,7 +392,7 @@ module rd_issue (
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(r_push && (beat_write_ptr == 1'(e))),
+      .enable(entry_write[e]),
       .test_en(scan_en),
       .gclk(entry_clk)
     );
@@ -367,23 +408,39 @@ module rd_issue (
     assign entry_link[e] = link;
     assign entry_error[e] = error;
     assign entry_last[e] = last;
+    assign entry_ready[e] = entry_valid[e] && !entry_pop[e] && room_next[link];
+    assign entry_offer_next[e] = entry_ready[e] && !(|(entry_ready & entry_before[e]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+        entry_offer[e] <= 1'b0;
+        entry_before[e] <= '0;
+      end else begin
+        entry_offer[e] <= entry_offer_next[e];
+        if (entry_write[e]) begin
+          entry_valid[e] <= 1'b1;
+        end else if (entry_pop[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+        for (int f = 0; f < QUEUE_BEATS; f++) begin
+          if (entry_write[e]) begin
+            entry_before[e][f] <= entry_valid[f];
+          end else if (entry_write[f]) begin
+            entry_before[e][f] <= 1'b0;
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_write_ptr <= 1'b0;
-      beat_read_ptr <= 1'b0;
       beat_count <= '0;
       axi_rready <= 1'b0;
     end else begin
-      if (r_push) begin
-        beat_write_ptr <= !beat_write_ptr;
-      end
-      if (beat_pop) begin
-        beat_read_ptr <= !beat_read_ptr;
-      end
       beat_count <= beat_count_next;
-      axi_rready <= (beat_count_next != 2'd2);
+      axi_rready <= (beat_count_next != 3'(QUEUE_BEATS));
     end
   end
 

@@ -80,6 +80,7 @@ module tx_path (
   logic [3:0]                   tx_room;
   logic [3:0]                   reads_idle;
   logic [3:0]                   stage_room;
+  logic [3:0]                   stage_empty;
 
   // R BEATS
   logic                beat_valid;
@@ -184,7 +185,8 @@ module tx_path (
     .beat_link(beat_link),
     .beat_data(beat_data),
     .beat_error(beat_error),
-    .stage_room(stage_room)
+    .stage_room(stage_room),
+    .stage_empty(stage_empty)
   );
 
   // LINKS
@@ -230,6 +232,7 @@ module tx_path (
       .beat_data(beat_data),
       .beat_error(beat_error),
       .stage_room(stage_room[i]),
+      .stage_empty(stage_empty[i]),
       .list_head(list_head[i]),
       .record_header(record_header[i]),
       .record_sent(record_sent[i]),

@@ -10,6 +10,7 @@ module tx_stage #(
   input  logic [255:0]               beat_data,
   input  logic                       beat_error,
   output logic                       stage_room,
+  output logic                       stage_empty,
   input  logic [2:0]                 list_head,
   input  ce_pkg::header_t [3:0]      record_header,
   input  logic [3:0]                 record_sent,
@@ -136,6 +137,7 @@ module tx_stage #(
 
   // STAGING BUFFER
   assign stage_room = (slot_count != 2'd2);
+  assign stage_empty = (slot_count == 2'd0);
   assign beat_write = beat_valid && (beat_link == 2'(LINK)) && stage_room && !link_drop;
   assign slot_release = emit_data && (flit_index == 2'd3);
 
