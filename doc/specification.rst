@@ -380,7 +380,9 @@ The target of one chunk per 17 cycles allows each link 68 cycles per chunk, whic
 - AXI4 moves 32 bytes per core cycle, or 36.0 GB/s per direction, so R and W are each busy 86% of the time at full link rate (84% at the target).
   AR runs at 0.43 bursts per core cycle.
 - A link takes one 64-bit FIFO write per core cycle, 1.125 times its drain rate.
-  Round robin gives each link a two-beat burst every eight core cycles, which is one flit per core cycle, so R does not wait on one link.
+  Round robin gives each link a two-beat burst every eight core cycles, which is one flit per core cycle.
+- Beats of different links can return in any order and interleaved, so R beats enter a queue of six in ``rd_issue``.
+  In each cycle the oldest beat whose staging buffer is sure to have room is offered, so a beat for a full staging buffer holds up no other link and R does not wait on one link.
 
 The TX space of a link is the 64-entry FIFO and two staging beats (8 flits), 72 flits or 576 bytes.
 Reads are reserved into it 8 flits at a time, whether they read one beat or two, so at most nine bursts per link are outstanding.
@@ -647,7 +649,8 @@ It also checks that on each link the chunks of one queue are first sent in the o
    * - ``test=retrain``
      - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another
    * - ``test=backtoback``
-     - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window
+     - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window.
+       Then chunks read as nine bursts with a 4 KB split each, on link 0 alone from a memory with slow second beats (at most nine bursts outstanding per link and 36 in all), and transmit alone to far receivers 12 ``lnk_clk`` cycles away from a memory that returns the beats of all links in random order, printing ``FIGURE tx_reorder_lnk_cycles_per_chunk`` (17 or less)
    * - ``test=core_reset``
      - core reset alone in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it (a descriptor whose chunks all meet the done row), retire of the abandoned transfers, and a core reset of the receiver alone at chunk 60 of a 256-chunk transfer that a far engine keeps sending, retired after its last chunk and the resend window and then used again (R21)
    * - ``test=lnk_reset``
