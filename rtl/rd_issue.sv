@@ -15,6 +15,7 @@ module rd_issue (
   input  logic [255:0]               axi_rdata,
   input  logic [3:0]                 axi_rid,
   input  logic [1:0]                 axi_rresp,
+  input  logic                       axi_rlast,
   input  logic [3:0]                 link_stop,
   input  logic [3:0]                 link_drop,
   input  logic [3:0]                 link_clear,
@@ -31,12 +32,14 @@ module rd_issue (
   output logic [1:0]                 beat_link,
   output logic [255:0]               beat_data,
   output logic                       beat_error,
-  input  logic [3:0]                 stage_room
+  input  logic [3:0]                 stage_room,
+  input  logic [3:0]                 stage_empty
 );
 
   localparam int LINKS = ce_pkg::LINKS;
   localparam int READ_FLITS_MAX = 10;  // two beats, header and status
   localparam int STAGE_FLITS = 8;
+  localparam int QUEUE_BEATS = 6;
 
   // READ CURSOR PER LINK
   // The beat address is kept as a 4 KB page and a beat offset in it. The next page is
@@ -64,7 +67,9 @@ module rd_issue (
   // Reservations and their use are counted apart, so the issue decision feeds a plain
   // increment and the difference is taken a cycle later from registers only.
   logic [7:0]  reserved [LINKS];     // flits reserved by reads
-  logic [7:0]  written [LINKS];      // flits written into the FIFO
+  logic [7:0]  released [LINKS];     // flits written into the FIFO or never needed
+  logic [3:0]  in_burst;             // first beat of a two-beat burst delivered
+  logic [3:0]  single_returned;      // beat of a one-beat burst delivered
   logic [7:0]  committed [LINKS];
   logic [4:0]  beats_returned [LINKS];
   logic [3:0]  room;
@@ -89,15 +94,24 @@ module rd_issue (
   logic        skid_clk;
 
   // BEAT QUEUE
-  logic         beat_write_ptr;
-  logic         beat_read_ptr;
-  logic [1:0]   beat_count;
-  logic [1:0]   beat_count_next;
-  logic         r_push;
-  logic         beat_pop;
-  logic [255:0] entry_data [2];
-  logic [1:0]   entry_link [2];
-  logic         entry_error [2];
+  logic [2:0]             beat_count;
+  logic [2:0]             beat_count_next;
+  logic                   r_push;
+  logic                   beat_pop;
+  logic                   beat_last;
+  logic [3:0]             offered;         // link of the beat on offer
+  logic [3:0]             room_next;       // link sure to take a beat in the next cycle
+  logic [QUEUE_BEATS-1:0] entry_valid;
+  logic [QUEUE_BEATS-1:0] entry_write;
+  logic [QUEUE_BEATS-1:0] entry_pop;
+  logic [QUEUE_BEATS-1:0] entry_ready;
+  logic [QUEUE_BEATS-1:0] entry_offer;
+  logic [QUEUE_BEATS-1:0] entry_offer_next;
+  logic [QUEUE_BEATS-1:0] entry_before [QUEUE_BEATS];   // entries that arrived earlier
+  logic [255:0]           entry_data [QUEUE_BEATS];
+  logic [1:0]             entry_link [QUEUE_BEATS];
+  logic                   entry_error [QUEUE_BEATS];
+  logic                   entry_last [QUEUE_BEATS];
 
   // CURSORS
   for (genvar i = 0; i < LINKS; i++) begin : g_cursor
@@ -193,27 +207,27 @@ module rd_issue (
         candidate_single[i] <= single;
         candidate_last[i] <= final_read;
         candidate_split[i] <= crossing && (beats_left[i] != 4'd0);
-        candidate_flits[i] <= (single ? 4'd4 : 4'd8) + {3'd0, first[i]} + {3'd0, final_read};
+        candidate_flits[i] <= 4'd8 + {3'd0, first[i]} + {3'd0, final_read};
       end
     end
 
     // TX SPACE
-    assign committed[i] = reserved[i] - written[i];
+    assign committed[i] = reserved[i] - released[i];
     // A read goes out only if its flits, with all others reserved, fit in the FIFO and the
     // staging buffer, so a full staging buffer always drains into the FIFO without the link.
     assign room[i] = (committed[i] + 8'(READ_FLITS_MAX)) <= ({1'b0, txf_wr_free[i]} + 8'(STAGE_FLITS));
 
+    // Every burst reserves two beats, so nine of them fill the TX space. A one-beat burst
+    // gives its second beat back once its only beat has been delivered.
     always_ff @(posedge clk) begin
       if (!rst_n || link_clear[i]) begin
         reserved[i] <= '0;
-        written[i] <= '0;
+        released[i] <= '0;
       end else begin
         if (issue[i]) begin
           reserved[i] <= reserved[i] + {4'd0, candidate_flits[i]};
         end
-        if (flit_written[i]) begin
-          written[i] <= written[i] + 8'd1;
-        end
+        released[i] <= released[i] + {7'd0, flit_written[i]} + {5'd0, single_returned[i], 2'd0};
       end
     end
 
@@ -230,6 +244,20 @@ module rd_issue (
           beats_returned[i] <= beats_returned[i] + 5'd1;
         end
         tx_room[i] <= room[i];
+      end
+    end
+
+    // Bursts of one link return in order, so a last beat with no first beat before it
+    // ends a one-beat burst.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_burst[i] <= 1'b0;
+        single_returned[i] <= 1'b0;
+      end else begin
+        single_returned[i] <= beat_pop && (beat_link == 2'(i)) && beat_last && !in_burst[i];
+        if (beat_pop && (beat_link == 2'(i))) begin
+          in_burst[i] <= !beat_last;
+        end
       end
     end
 
@@ -316,25 +344,59 @@ module rd_issue (
   end
 
   // BEAT QUEUE
-  // rready is registered, so the queue has two entries and asks for a beat only when
-  // one entry is sure to be free in the next cycle.
+  // One entry at a time is offered to the staging buffers, chosen in the cycle before from
+  // registers, so the 256-bit select stays a registered one. The choice is the oldest entry
+  // whose link is sure to have room, so a beat for a full staging buffer holds up no other
+  // link, and the beats of one link keep their order. An entry becomes eligible in the cycle
+  // after its beat arrives.
   assign r_push = axi_rvalid && axi_rready;
-  assign beat_valid = (beat_count != 2'd0);
-  assign beat_link = entry_link[beat_read_ptr];
-  assign beat_data = entry_data[beat_read_ptr];
-  assign beat_error = entry_error[beat_read_ptr];
-  assign beat_pop = beat_valid && (link_drop[beat_link] || stage_room[beat_link]);
-  assign beat_count_next = beat_count + {1'b0, r_push} - {1'b0, beat_pop};
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry
+  always_comb begin
+    entry_write = '0;
+    for (int e = QUEUE_BEATS - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        entry_write = '0;
+        entry_write[e] = r_push;
+      end
+    end
+  end
+
+  always_comb begin
+    beat_link = '0;
+    beat_data = '0;
+    beat_error = 1'b0;
+    beat_last = 1'b0;
+    for (int e = 0; e < QUEUE_BEATS; e++) begin
+      beat_link = beat_link | ({2{entry_offer[e]}} & entry_link[e]);
+      beat_data = beat_data | ({256{entry_offer[e]}} & entry_data[e]);
+      beat_error = beat_error | (entry_offer[e] && entry_error[e]);
+      beat_last = beat_last | (entry_offer[e] && entry_last[e]);
+    end
+  end
+
+  assign beat_valid = |entry_offer;
+  assign beat_pop = beat_valid && (link_drop[beat_link] || stage_room[beat_link]);
+  assign entry_pop = beat_pop ? entry_offer : '0;
+  assign beat_count_next = beat_count + {2'd0, r_push} - {2'd0, beat_pop};
+
+  // A link that is offered a beat now may be full after it, so it needs an empty buffer.
+  always_comb begin
+    offered = '0;
+    offered[beat_link] = beat_valid;
+  end
+
+  assign room_next = link_drop | (offered & stage_empty) | (~offered & stage_room);
+
+  for (genvar e = 0; e < QUEUE_BEATS; e++) begin : g_entry
     logic         entry_clk;
     logic [255:0] data;
     logic [1:0]   link;
     logic         error;
+    logic         last;
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(r_push && (beat_write_ptr == 1'(e))),
+      .enable(entry_write[e]),
       .test_en(scan_en),
       .gclk(entry_clk)
     );
@@ -343,28 +405,46 @@ module rd_issue (
       data <= axi_rdata;
       link <= axi_rid[1:0];
       error <= axi_rresp[1];
+      last <= axi_rlast;
     end
 
     assign entry_data[e] = data;
     assign entry_link[e] = link;
     assign entry_error[e] = error;
+    assign entry_last[e] = last;
+    assign entry_ready[e] = entry_valid[e] && !entry_pop[e] && room_next[link];
+    assign entry_offer_next[e] = entry_ready[e] && !(|(entry_ready & entry_before[e]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+        entry_offer[e] <= 1'b0;
+        entry_before[e] <= '0;
+      end else begin
+        entry_offer[e] <= entry_offer_next[e];
+        if (entry_write[e]) begin
+          entry_valid[e] <= 1'b1;
+        end else if (entry_pop[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+        for (int f = 0; f < QUEUE_BEATS; f++) begin
+          if (entry_write[e]) begin
+            entry_before[e][f] <= entry_valid[f];
+          end else if (entry_write[f]) begin
+            entry_before[e][f] <= 1'b0;
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_write_ptr <= 1'b0;
-      beat_read_ptr <= 1'b0;
       beat_count <= '0;
       axi_rready <= 1'b0;
     end else begin
-      if (r_push) begin
-        beat_write_ptr <= !beat_write_ptr;
-      end
-      if (beat_pop) begin
-        beat_read_ptr <= !beat_read_ptr;
-      end
       beat_count <= beat_count_next;
-      axi_rready <= (beat_count_next != 2'd2);
+      axi_rready <= (beat_count_next != 3'(QUEUE_BEATS));
     end
   end
 

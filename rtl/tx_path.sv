@@ -81,6 +81,7 @@ module tx_path (
   logic [3:0]                   tx_room;
   logic [3:0]                   reads_idle;
   logic [3:0]                   stage_room;
+  logic [3:0]                   stage_empty;
 
   // R BEATS
   logic                beat_valid;
@@ -152,7 +153,6 @@ module tx_path (
     .rebase_debited(rebase_debited)
   );
 
-  // Every beat carries its link in rid, so rlast is left unused.
   rd_issue u_rd_issue (
     .clk(clk),
     .rst_n(rst_n),
@@ -169,6 +169,7 @@ module tx_path (
     .axi_rdata(axi_rdata),
     .axi_rid(axi_rid),
     .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
     .link_stop(link_stop),
     .link_drop(link_drop),
     .link_clear(link_clear),
@@ -185,7 +186,8 @@ module tx_path (
     .beat_link(beat_link),
     .beat_data(beat_data),
     .beat_error(beat_error),
-    .stage_room(stage_room)
+    .stage_room(stage_room),
+    .stage_empty(stage_empty)
   );
 
   // LINKS
@@ -231,6 +233,7 @@ module tx_path (
       .beat_data(beat_data),
       .beat_error(beat_error),
       .stage_room(stage_room[i]),
+      .stage_empty(stage_empty[i]),
       .list_head(list_head[i]),
       .record_header(record_header[i]),
       .record_sent(record_sent[i]),

@@ -33,8 +33,8 @@ reason = "addresses are beat aligned, bursts are INCR of 32-byte beats and at mo
 
 [[allow]]
 what = "unread_input"
-names = ["axi_rid[2]", "axi_rid[3]", "axi_bid[2]", "axi_bid[3]", "axi_rlast", "axi_rresp[0]"]
-reason = "the engine issues IDs 0 to 3 only, knows each read burst's length, and treats OKAY and EXOKAY alike"
+names = ["axi_rid[2]", "axi_rid[3]", "axi_bid[2]", "axi_bid[3]", "axi_rresp[0]"]
+reason = "the engine issues IDs 0 to 3 only, and treats OKAY and EXOKAY alike"
 
 # SCAN
 [[allow]]
