@@ -547,7 +547,7 @@ Link enable
 -----------
 
 ``LINK_ENABLE`` takes a link out of the choice for new chunks while traffic runs, for example a link that retrains again and again.
-It comes with release 1.2, an ECO on release 1.1 whose RTL does not have it, and reads as an unknown address there.
+It came with release 1.2. Release 1.1 does not have it and answers its address as an unknown one.
 
 - A link whose bit is clear is not chosen for a new chunk.
   Chunks already chosen for it, and their resends after a retrain, complete on it once it trains again, and while it stays down they and their transfers wait.

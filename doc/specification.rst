@@ -673,10 +673,10 @@ It also checks that on each link the chunks of one queue are first sent in the o
      - SLVERR and DECERR on reads (first and later bursts) and on writes, completion flags and the sticky status, a ring reset after a STATUS write, which leaves STATUS unchanged, and late write responses: a transfer abandoned by its far engine with responses 900 ns after their last W beat, retired after a resend window paused by a held-back completion and used again whole, and a row retired against the software rules while a response is 1 µs late with SLVERR, whose next use completes after its last chunk alone with the write error and then drops its first chunk, and a poisoned copy of a done row's chunk right behind chunk 0 of a transfer whose last groups wait for late write responses, with chunk 1 held back, so that the transfer must not complete until chunk 1 arrives
    * - ``test=ring``
      - all registers, unknown addresses, hop counts, retire while busy, a RETIRE write that waits while copies of finished one-beat chunks on all four links hold the retire before it busy, answered only after that retire, with new uses of both rows completing, and a second packet at every ``ring_clk`` offset across an access (a write for this node, dropped with no effect or served, and a request for a node further down, forwarded or dropped whole where it meets the response).
-       With the release 1.2 patch, ``LINK_ENABLE`` at 0xF after reset with bits [3:0] written and read back and the others reading 0
+       ``LINK_ENABLE`` at 0xF after reset with bits [3:0] written and read back and the others reading 0
    * - ``test=select``
      - descriptors of eight queues served in round robin, link choice on equal credit (round robin after the last winner), with congestion marks on one link and after a link reset that follows marks, a fixed number of core cycles from an idle descriptor to its first read, every slot of every resend list resent after a retrain, a retrain of idle links that resends nothing, the first link choice after a retrain of idle links whose debited counts differ (16 chunks on one link, 4 on each other), with the last winner on each link and the descriptor offered 8 lnk_clk cycles before, at and 8 cycles after the end of the retrain, full rate after a retrain in mid-traffic.
-       With the release 1.2 patch the ``LINK_ENABLE`` cases follow, with descriptors in their own case files: a link disabled in mid-chunk that sends at most four new chunks and none of a later descriptor and then carries chunks again, the traffic meanwhile on three links giving ``FIGURE tx_three_links_lnk_cycles_per_chunk`` (reported, no limit), every bit clear until a queue fills and then one link enabled, a bit cleared in the retrain of a link whose chunks wait and then complete on it, a ring reset in the middle of a write with a lost write in the first cycle after it and a read-back, and a core reset with the bits cleared, a read in the first ring cycle after it and the register written again before any descriptor
+       The ``LINK_ENABLE`` cases follow, with descriptors in their own case files: a link disabled in mid-chunk that sends at most four new chunks and none of a later descriptor and then carries chunks again, the traffic meanwhile on three links giving ``FIGURE tx_three_links_lnk_cycles_per_chunk`` (reported, no limit), every bit clear until a queue fills and then one link enabled, a bit cleared in the retrain of a link whose chunks wait and then complete on it, a ring reset in the middle of a write with a lost write in the first cycle after it and a read-back, and a core reset with the bits cleared, a read in the first ring cycle after it and the register written again before any descriptor
    * - ``test=reset_cases``
      - the model counterexamples: a chunk left open by the sender's core reset, its transfer retired and used again on another link and then ended by a head flit (CE-3), copies of a finished chunk arriving from 15 core cycles before to 13 after its last write response (CE-5), a sender core reset in mid-chunk with the transfers resubmitted and the link retrained before their credits return (CE-2), a sender core reset just after the last flit of a transfer (CE-4).
        After CE-5 a chunk is cut short and then resent whole on the same link while the other links are idle, so the resend's head flit aborts the open copy with no other request waiting (the abort bound under `Units and pipeline`_)

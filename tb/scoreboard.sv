@@ -210,8 +210,7 @@ module scoreboard (
       descriptor_count++;
     end
 
-    // The LINK_ENABLE cases of release 1.2 are appended from their own files, so that the released bench reads
-    // the files of test=select unchanged.
+    // LINK_ENABLE cases, appended from their own files
     link_enable_first = descriptor_count;
     if (test == "select") begin
       $readmemh("tests/cases/link_enable_descriptors.hex", descriptor_file, descriptor_count);
