@@ -6,6 +6,7 @@ Findings R1 to R19 come from that review, and S1 to S5 from a second review of t
 R20 to R28 come from a review of the first routed run (r2) and its run records, in which nothing was run.
 R29 and R30 come from going over the surviving mutants of the sign-off's draw against the specification and the interface.
 E1 to E8 come from a review of the ``LINK_ENABLE`` change of release 1.2, as written into the specification and the interface before its RTL.
+P1 to P7 are defects of release 1.2 found by driving its ports with legal input, each mended in release 1.3.
 CE-1 to CE-5 are counterexamples found by the Murphi models ``chunk_protocol`` and ``rx_pipeline``.
 Each fix is part of the specification, and the last column names the testbench run, model or check that covers it.
 
@@ -250,6 +251,44 @@ Each fix is part of the specification, and the last column names the testbench r
      - minor
      - The cases are folded into ``test=select`` and ``test=ring``, so the testbench keeps 12 runs.
      - ``test=select``, ``test=ring``
+   * - P1
+     - A chunk dropped right behind an accepted chunk writes the end-of-chunk and poison fields of the gather slot that ``fill_slot`` has gone back to, which can still hold an earlier group of the accepted chunk.
+       That chunk then counts at the wrong write response and again at its real end, so a transfer completes before all its chunks are written.
+     - serious
+     - The slot's last and poison fields are written only for an accepted chunk.
+     - ``test=errors``
+   * - P2
+     - A read issued for a link in the first cycle of its ``link_stop`` escapes the drain, and its beats are staged as the resent chunk's first beats.
+       A retrain that meets a new chunk's first flits ends on the flush of an earlier retrain, so those flits leave and the later flush cuts the chunk.
+     - serious
+     - No read is issued for a stopped link, and ``lnk_tx`` ends a request only on a flush seen while it is high, with a toggle that makes the core side flush again when two retrains reach it as one.
+     - ``test=retrain``
+   * - P3
+     - A credit decided in the cycle in which ``rx_retrain`` rises leaves after a one-cycle retrain and is forgotten, so the far sender holds 65 credits.
+       A flit taken from the TX FIFO as ``tx_retrain`` rises leaves on a credit that the retrain took away.
+     - serious
+     - The retrain pins themselves hold back ``rx_credit`` and ``tx_valid`` in that cycle.
+     - ``test=limits``
+   * - P4
+     - A one-beat read reserves 4 flits of TX space, so up to 18 bursts per link can be outstanding against the interface's nine.
+     - serious
+     - Every burst reserves 8 flits, and a one-beat read gives 4 back when its beat arrives.
+     - ``test=backtoback``
+   * - P5
+     - With bursts of different IDs returned out of order, two or three beats of one link fill its staging buffer and stop R for every link (23.9 ``lnk_clk`` cycles per chunk).
+     - serious
+     - A six-beat R queue offers the oldest beat whose link has room.
+     - ``test=backtoback``, ``tx_reorder_lnk_cycles_per_chunk`` at 17 or less
+   * - P6
+     - At a gather depth of two, a slot reads as free a cycle after its beat is taken for W, so with four links in loopback the receive side returns credits late (17.11 ``lnk_clk`` cycles per chunk).
+     - serious
+     - A slot takes flits again in the cycle in which its beat is taken for W.
+     - ``test=workload``, ``loopback_lnk_cycles_per_chunk`` at 17 or less
+   * - P7
+     - The assertion of the link choice latency could not fail, and no assertion checked the debit, the C11 bound or the abort's extra slot.
+     - minor
+     - Assertions of each bound, each seen to fail on a broken copy of the RTL kept as a release fault.
+     - ``test=select``, ``test=limits``, ``test=reset_cases``
    * - CE-1
      - A credit that reaches a sender while its ``tx_retrain`` is high is dropped with the pool.
        If the far end releases ``rx_retrain`` and advertises its credits before that, they are lost for good and the link runs short of credit.
