@@ -657,7 +657,8 @@ It also checks that on each link the chunks of one queue are first sent in the o
        A loopback phase follows at link delays of 10, 12, 14 and 16 ``lnk_clk`` cycles each way, each with eight transfers of 2048 beats in eight queues, reads returned in AR order after 32 core cycles and write responses 20 core cycles after the last beat.
        The slowest rate of either direction over 640 chunks after the first 64 is printed as ``FIGURE loopback_lnk_cycles_per_chunk`` (17 or less)
    * - ``test=retrain``
-     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another, and short retrains of link 1 alone as a new chunk starts (its first read in flight against a memory latency of 32, 60 or 150 core cycles, its first flits in the TX FIFO, and two retrains 40 ``lnk_clk`` cycles apart that the core side sees as one)
+     - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another, and short retrains of link 1 alone as a new chunk starts (its first read in flight against a memory latency of 32, 60 or 150 core cycles, its first flits in the TX FIFO, and two retrains 40 ``lnk_clk`` cycles apart).
+       Each link alone then takes a new chunk through two retrains, the second starting 26 to 33 ``lnk_clk`` cycles after the first ends, which spans the gap at which the core side sees the two as one and must flush once more for the second
    * - ``test=backtoback``
      - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window.
        Then chunks read as nine bursts with a 4 KB split each, on link 0 alone from a memory with slow second beats (at most nine bursts outstanding per link and 36 in all), and transmit alone to far receivers 12 ``lnk_clk`` cycles away from a memory that returns the beats of all links in random order, printing ``FIGURE tx_reorder_lnk_cycles_per_chunk`` (17 or less)

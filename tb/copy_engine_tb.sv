@@ -837,28 +837,31 @@ module copy_engine_tb;
     check_counters(1, sb.completed_count);
   endtask
 
-  // Link 1 alone takes a one-chunk descriptor, and a short retrain starts a few lnk_clk cycles after the offer. An
-  // idle retrain of link 1 comes first, so the last flush of its TX FIFO lies well before the offer. With a gap, a
-  // second retrain follows the first, close enough for the core side to see one.
-  task automatic retrain_at_chunk_start(int index, int read_latency, int offset, int cycles, int gap = 0);
+  // One link alone takes a one-chunk descriptor, and a short retrain starts a few lnk_clk cycles after the offer. An
+  // idle retrain of the link comes first, so the last flush of its TX FIFO lies well before the offer. With a gap, a
+  // second retrain follows the first.
+  task automatic retrain_at_chunk_start(int link, int index, int read_latency, int offset, int cycles, int gap = 0);
     memory.read_latency = read_latency;
-    pulse_retrain(1, 2);
+    pulse_retrain(link, 2);
     repeat (300) @(posedge lnk_clk);
 
     submit(index, index);
     wait (dsc_valid);
     repeat (offset) @(posedge lnk_clk);
-    pulse_retrain(1, cycles);
+    pulse_retrain(link, cycles);
     if (gap > 0) begin
       repeat (gap) @(posedge lnk_clk);
-      pulse_retrain(1, cycles);
+      pulse_retrain(link, cycles);
     end
     wait_quiet();
+    if (sb.sent_link[index][0] != link)
+      fail($sformatf("descriptor %0d sent on link %0d with link %0d alone enabled", index, sb.sent_link[index][0], link));
   endtask
 
   task automatic run_retrain();
     int link;
     int short_first = 16;    // one-chunk descriptors for the short retrains
+    int double_first = 30;   // and for two retrains close together on every link
 
     submit(0, short_first - 1);
 
@@ -914,17 +917,26 @@ module copy_engine_tb;
     // short retrains of link 1 as a new chunk starts
     write_link_enable(4'h2);
     for (int n = 0; n < 3; n++)
-      retrain_at_chunk_start(short_first + n, 32, 5 + n, 2);
+      retrain_at_chunk_start(1, short_first + n, 32, 5 + n, 2);
     for (int n = 0; n < 3; n++)
-      retrain_at_chunk_start(short_first + 3 + n, 60, 6, 8 + 2 * n);
+      retrain_at_chunk_start(1, short_first + 3 + n, 60, 6, 8 + 2 * n);
     for (int n = 0; n < 3; n++)
-      retrain_at_chunk_start(short_first + 6 + n, 150, 6, 18 + 2 * n);
+      retrain_at_chunk_start(1, short_first + 6 + n, 150, 6, 18 + 2 * n);
 
     // as the chunk's first flits reach the TX FIFO, and two retrains seen as one
     for (int n = 0; n < 3; n++)
-      retrain_at_chunk_start(short_first + 9 + n, 32, 41 + 2 * n, 2);
-    retrain_at_chunk_start(short_first + 12, 32, 1, 2, 40);
-    retrain_at_chunk_start(short_first + 13, 32, 43, 2, 40);
+      retrain_at_chunk_start(1, short_first + 9 + n, 32, 41 + 2 * n, 2);
+    retrain_at_chunk_start(1, short_first + 12, 32, 1, 2, 40);
+    retrain_at_chunk_start(1, short_first + 13, 32, 43, 2, 40);
+
+    // two retrains on every link
+    // The second starts 26 to 33 lnk_clk cycles after the first ends. On each link this range spans the gap at which
+    // the core side sees the two as one and must flush again for the second.
+    for (int i = 0; i < 4; i++) begin
+      write_link_enable(4'(1 << i));
+      for (int gap = 26; gap <= 33; gap++)
+        retrain_at_chunk_start(i, double_first + 8 * i + gap - 26, 32, 1, 2, gap);
+    end
     memory.read_latency = 32;
     write_link_enable(4'hF);
 
@@ -2526,7 +2538,8 @@ module copy_engine_tb;
 
   initial begin
     real limit_ns;
-    limit_ns = test == "select" ? 100000.0 : test == "workload" ? 120000.0 : test == "limits" ? 60000.0 : 40000.0;
+    limit_ns = test == "select" ? 100000.0 : test == "workload" ? 120000.0 : test == "limits" ? 60000.0 :
+               test == "retrain" ? 100000.0 : 40000.0;
     #(limit_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test, limit_ns));
     conclude();

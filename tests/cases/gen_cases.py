@@ -96,6 +96,9 @@ def retrain():
     # one chunk each, offered to link 1 alone just before a short retrain
     for slot in range(16, 30):
         case.add(16, 16 + slot, slot % 8)
+    # one chunk each for two retrains close together, eight on each link, on the ids left free
+    for slot in range(30, 62):
+        case.add(16, (16 + slot) % 64, slot % 8)
     return case
 
 
