@@ -987,6 +987,9 @@ module copy_engine_tb;
 
     // the far receivers stay to the end of the run
     reorder_throughput(18);
+    for (int i = 0; i < 4; i++)
+      receive_backlog(i, 26 + i);
+    late_high = '0;
   endtask
 
   // A chunk from beat 123 of a page is read in nine bursts, two of them single beats at the 4 KB split. Slow second
@@ -1037,6 +1040,57 @@ module copy_engine_tb;
       @(posedge lnk_clk);
     @(negedge core_clk);
     reorder = 0;
+  endtask
+
+  // A far engine sends six chunks on one link, and the write responses of chunk 0 come 300 core cycles after their
+  // last beat, so the link stalls with its RX FIFO full. From the first chunk that starts after those responses,
+  // the FIFO is popped at one flit per core cycle, so three full chunks are written in 3 x 66 core cycles. Each end of
+  // the window is the first beat of a chunk, which waits for its header decision in C4 or C5, so 2 cycles are allowed.
+  task automatic receive_backlog(int link, int index);
+    logic [127:0] entry = sb.descriptor_file[index][127:0];
+    logic [34:0]  destination = descriptor_destination(entry);
+    int           chunks = chunk_total(descriptor_beats(entry));
+    int           first = 1;
+    int           cycles = 0;
+
+    late_low = {destination, 5'd0};
+    late_high = {destination + 35'(16), 5'd0};
+    late_cycles = 300;
+    sb.expect_received(index);
+    fork
+      for (int c = 0; c < chunks; c++) begin
+        while (replays_requested[link] - injected_chunks[link] >= 2)
+          @(posedge lnk_clk);
+        replay(link, index, c);
+      end
+      begin
+        for (int b = 0; b < 16; b++)
+          while (!sb.writes.exists(destination + 35'(b)) || sb.pending[destination + 35'(b)] != 0)
+            @(posedge core_clk);
+        while (sb.writes.exists(destination + 35'(16 * first)))
+          first++;
+        if (first + 3 < chunks) begin
+          while (!sb.writes.exists(destination + 35'(16 * first)))
+            @(posedge core_clk);
+          while (!sb.writes.exists(destination + 35'(16 * (first + 3)))) begin
+            @(posedge core_clk);
+            cycles++;
+          end
+        end
+      end
+    join
+    wait_quiet();
+
+    if (first + 3 >= chunks)
+      fail($sformatf("link %0d: chunk %0d started before the late write responses of chunk 0 returned", link,
+                     chunks - 3));
+    else begin
+      $display("link %0d: chunks %0d to %0d written in %0d core cycles from a full RX FIFO", link, first, first + 2,
+               cycles);
+      if (cycles > 3 * 66 + 2)
+        fail($sformatf("link %0d: 3 chunks written in %0d core cycles from a full RX FIFO, at most %0d allowed", link,
+                       cycles, 3 * 66 + 2));
+    end
   endtask
 
   task automatic run_core_reset();

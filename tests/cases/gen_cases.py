@@ -117,6 +117,9 @@ def backtoback():
     # long transfers for the reordering memory, one per queue
     for slot in range(8):
         case.add(1024, 44 + slot, slot)
+    # six chunks for each link's receive backlog, from the far engine
+    for link in range(4):
+        case.add(96, 52 + link, link)
     return case
 
 
