@@ -660,7 +660,9 @@ It also checks that on each link the chunks of one queue are first sent in the o
      - retrains in mid-chunk on each side and on all links at once, full resend lists, resends first and in order, duplicates on the same link and on another, and short retrains of link 1 alone as a new chunk starts (its first read in flight against a memory latency of 32, 60 or 150 core cycles, its first flits in the TX FIFO, and two retrains 40 ``lnk_clk`` cycles apart that the core side sees as one)
    * - ``test=backtoback``
      - four chunks of one transfer finishing together, back-to-back headers of one transfer on one link and on several, resends after completion, an id reused with both generations and retired after the resend window.
-       Then chunks read as nine bursts with a 4 KB split each, on link 0 alone from a memory with slow second beats (at most nine bursts outstanding per link and 36 in all), and transmit alone to far receivers 12 ``lnk_clk`` cycles away from a memory that returns the beats of all links in random order, printing ``FIGURE tx_reorder_lnk_cycles_per_chunk`` (17 or less)
+       Then chunks read as nine bursts with a 4 KB split each, on link 0 alone from a memory with slow second beats (at most nine bursts outstanding per link and 36 in all), and transmit alone to far receivers 12 ``lnk_clk`` cycles away from a memory that returns the beats of all links in random order, printing ``FIGURE tx_reorder_lnk_cycles_per_chunk`` (17 or less).
+       Last, a far engine sends six chunks on each link in turn while the write responses of the first chunk come 300 core cycles late, which stalls the link with its RX FIFO full.
+       Once they have returned, the next three full chunks must be written within 200 core cycles, which is one flit per core cycle with a cycle at each end for the header decision
    * - ``test=core_reset``
      - core reset alone in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it (a descriptor whose chunks all meet the done row), retire of the abandoned transfers, and a core reset of the receiver alone at chunk 60 of a 256-chunk transfer that a far engine keeps sending, retired after its last chunk and the resend window and then used again (R21)
    * - ``test=lnk_reset``
