@@ -293,13 +293,15 @@ foreach list [lsort [glob $::env(ECO_LISTS)/*.txt]] {
   close $file
 }
 
-# A shortfall of a few ps is mended without new wires where the endpoint's driver is an LVT cell
-# with an RVT twin, which has the same layout but for the threshold layer. For SDFHx1 the twin
+# A shortfall of a few ps is mended without new wires where the endpoint's driver is an LVT or SLVT
+# cell with an RVT twin, which has the same layout but for the threshold layer. For SDFHx1 the twin
 # is 5.8 to 7.5 ps slower from clock to QN at FF over the load table, and 18 to 23 ps slower at
 # SS, so the swap serves a shortfall of up to 5 ps, and only where every path through the
 # driver's output has 35 ps of setup slack at SS (25 ps for the swap, the setup margin and 5 ps
 # more). On r6 the two delay cells of the first ECO brought 396 nets to be routed again, and
-# the router stopped with DRT-1231 at an SE pin after an hour and a half.
+# the router stopped with DRT-1231 at an SE pin after an hour and a half. On rel13 one delay cell
+# at a D pin with an SLVT driver did the same at an SI pin after 40 minutes. An SLVT driver steps
+# further to RVT than an LVT one, which the setup checks below bound.
 set swap_limit 5.0
 set swap_setup 35.0
 set swap_capture [expr {11.0 + $::env(ECO_SETUP_MARGIN)}]
@@ -321,7 +323,7 @@ foreach name [dict keys $shortfalls] {
     utl::info FLW 1010 [format "eco: %s short by %.1f ps, driver %s made RVT already" $name $shortfall [$driver getName]]
     continue
   }
-  if {![regexp {^(.*)_ASAP7_75t_L$} [[$driver getMaster] getName] -> base]} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> base]} {
     utl::info FLW 1011 [format "eco: %s short by %.1f ps, its driver %s is %s" $name $shortfall \
       [$driver getName] [[$driver getMaster] getName]]
     continue
