@@ -4,43 +4,30 @@ Copy engine integration notes
 The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um square, with four clocks, three functional resets and sixteen scan chains.
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
-The measured figures in these notes are from the release run rel11_eco, the ECO variant of run rel11 of RTL 322be92 (run record *rel11*), unless they name another run.
-We took them from the views that ``make views`` built on rel11_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from its whole sign-off.
-The whole sign-off of rel11_eco gives SIGNOFF PASS, with 26 of 30 mutants caught, and the project's checks pass on the same database.
+The measured figures in these notes are from the release run rel13_eco, the ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
+We took them from the views that ``make views`` built on rel13_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from the scan chain report of rel13's stitching.
+The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data and X propagation pass on rel13_eco.
 The README gives the block's sign-off status and what is still open.
-Release 1.2 differs from release 1.1 only as the next section says.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with the ``LINK_ENABLE`` register at ring address 0x0F, brought into release 1.1's routed database by an ECO (run record *link_enable_eco*, ECO variant rel11_le of rel11_eco).
-``LINK_ENABLE`` is read and written over the register ring like the other registers; its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF after a core reset, and its other bits read 0 (*Copy engine interface*, sections Link enable and Software rules).
+Release 1.3 mends the defects of release 1.2 listed in *Design review*, rows P1 to P7.
+Its layout is a new run of the mended RTL, rel13 with its ECO variant rel13_eco, and not an ECO of release 1.2's database, so every cell and every clock tree was placed and built again.
+The chip sees these changes at the ports:
+
+- ``axi_rlast`` is now read, and the memory must assert it on the last beat of each burst and on no other beat.
+- At most nine read bursts are outstanding per link, 36 in all, also when chunks are read in one-beat bursts (*Copy engine interface*, section AXI4 read port).
+- A one-cycle ``rx_retrain`` holds back ``rx_credit`` in its cycle, and a one-cycle ``tx_retrain`` holds back ``tx_valid`` in its cycle.
+  A retrain of any length therefore leaves at most 64 credits with the far sender, and no flit leaves on a credit that the retrain took away.
+- Transmit and loopback throughput hold their rate when the memory returns reads of different IDs out of order.
+
+``LINK_ENABLE`` is unchanged from release 1.2.
+It is read and written over the register ring like the other registers at ring address 0x0F, its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF after a core reset, and its other bits read 0 (*Copy engine interface*, sections Link enable and Software rules).
 On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
-Ports, pins, pin order, outline and placement of the released cells are release 1.1's (sign-off's frozen check of rel11_le against rel11_eco), and the LEF of release 1.2 (eco/views/copy_engine.lef) is byte for byte that of release 1.1.
-Its Liberty views are in eco/views/, written from rel11_le by ``make link-enable-views`` in the same way as release 1.1's.
-Of the figures that ``make view-figures`` and scripts/check_clocks.py print, those of rel11_le differ from rel11_eco's by 0.6 ps at most, except these; the other figures of these notes were not measured again on rel11_le:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (ps)
-     - rel11_eco (1.1)
-     - rel11_le (1.2)
-   * - AXI4 read, clock to output at SS, 4 fF
-     - 462.8
-     - 468.2
-   * - AXI4 read, hold at FF
-     - 143.9
-     - 146.3
-   * - ``core_clk`` registers (count)
-     - 13,930
-     - 13,935
-
-The five new registers hang on existing ``core_clk`` leaves, those of the nearest registers of ``csr_bank``.
-Three of them share a leaf with the ``axi_arvalid`` register, whose leaf went from 8 to 11 loads, so that output leaves 5.4 ps later at SS (a few ``axi_araddr`` and ``axi_arid`` bits moved by up to 3.3 ps either way).
-The tree's insertion stays at 332.3 ps and its skew at 69.1 ps at SS, and the hold-buffer share at 6.77%.
+The committed views in views/ are release 1.3's, built from rel13_eco, and eco/views/ keeps those of release 1.2.
 
 Clocks
 ------
