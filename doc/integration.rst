@@ -60,7 +60,7 @@ No clock is divided inside the block, and each interface is timed against the cl
 Neither ``core_clk`` nor ``lnk_clk`` may run more than about 2.5 times slower than the other, because the flush handshake of the link FIFOs relies on it (*Copy engine specification*, section Credits and retrain).
 
 Port budgets count from the mean clock arrival at the block's registers, so a chip register that talks to a port should be clocked that long after the block's clock pin.
-The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel11_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
+The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel13_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
 The script prints the latest arrival and the skew, and its timing sessions also log the mean, which the table takes from them.
 
 .. list-table::
@@ -70,42 +70,42 @@ The script prints the latest arrival and the skew, and its timing sessions also 
      - SS
      - TT
      - FF
-   * - ``core_clk`` mean arrival, 13,930 registers
-     - 293.9
-     - 225.2
-     - 189.3
-   * - ``core_clk`` latest arrival (insertion delay), 13,930 registers
-     - 332.2
-     - 254.1
-     - 213.4
+   * - ``core_clk`` mean arrival, 15,032 registers
+     - 294.2
+     - 225.3
+     - 189.1
+   * - ``core_clk`` latest arrival (insertion delay), 15,032 registers
+     - 331.1
+     - 253.4
+     - 212.7
    * - ``core_clk`` skew
-     - 69.1
-     - 55.3
-     - 49.8
-   * - ``lnk_clk`` mean arrival, 2,638 registers
-     - 306.4
-     - 237.9
-     - 202.5
-   * - ``lnk_clk`` latest arrival (insertion delay), 2,638 registers
-     - 317.1
-     - 248.6
-     - 213.9
-   * - ``lnk_clk`` skew
-     - 19.7
-     - 19.1
-     - 19.9
-   * - ``ring_clk`` mean arrival, 142 registers
-     - 306.9
-     - 238.0
-     - 202.6
-   * - ``ring_clk`` latest arrival (insertion delay), 142 registers
-     - 308.3
+     - 72.1
+     - 55.5
+     - 47.1
+   * - ``lnk_clk`` mean arrival, 2,642 registers
+     - 307.5
      - 239.3
-     - 204.1
+     - 204.3
+   * - ``lnk_clk`` latest arrival (insertion delay), 2,642 registers
+     - 327.6
+     - 259.8
+     - 226.2
+   * - ``lnk_clk`` skew
+     - 33.6
+     - 32.4
+     - 34.0
+   * - ``ring_clk`` mean arrival, 142 registers
+     - 304.7
+     - 236.2
+     - 201.0
+   * - ``ring_clk`` latest arrival (insertion delay), 142 registers
+     - 306.7
+     - 238.2
+     - 203.1
    * - ``ring_clk`` skew
-     - 3.5
-     - 3.5
-     - 3.7
+     - 4.2
+     - 4.3
+     - 4.5
 
 The Liberty views of rel11_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
 
