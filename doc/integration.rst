@@ -464,25 +464,25 @@ The hold buffers are cells of the one layout, so their count and area are the sa
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers on rel11_eco
+   * - Hold buffers on rel13_eco
      - SS
      - TT
      - FF
    * - cells
-     - 8,381
-     - 8,381
-     - 8,381
-   * - area (um²), of 12,085 um² of standard cells
-     - 818.3
-     - 818.3
-     - 818.3
+     - 9,048
+     - 9,048
+     - 9,048
+   * - area (um²), of 12,708 um² of standard cells
+     - 880.9
+     - 880.9
+     - 880.9
    * - share of standard-cell area (limit 8%)
-     - 6.77%
-     - 6.77%
-     - 6.77%
+     - 6.93%
+     - 6.93%
+     - 6.93%
    * - worst hold slack, ``func`` / ``shift`` (ps)
-     - 20.2 / 20.2
-     - 10.3 / 10.3
-     - 2.4 / 2.4
+     - 21.3 / 21.3
+     - 9.2 / 9.2
+     - 2.5 / 2.5
 
-By what they serve, the 8,381 cells are 5,516 on scan inputs (552.6 um²), 1,459 on port inputs (137.8 um²), 1,060 on other register inputs (103.6 um²) and 346 on macro inputs (24.3 um²) (``make check-hold-buffers``).
+By what they serve, the 9,048 cells are 6,087 on scan inputs (607.9 um²), 1,638 on port inputs (150.6 um²), 1,058 on other register inputs (103.3 um²) and 265 on macro inputs (19.1 um²) (``make check-hold-buffers``).
