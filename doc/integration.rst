@@ -366,10 +366,8 @@ The IR-drop figure assumes a chip M8 grid of 20 um pitch, centred on the block, 
 The top must place its M8 grid at that phase, or take the block's drop again from its own points.
 The static IR-drop limit of 3% per rail is shared between the chip grid and the block grid, because their drops add.
 The block takes 2% (12.6 mV at 0.63 V), measured from those points, so the chip grid must deliver the supply to them within 1%.
-On rel11_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share.
-
-The power at the workload (bench run test=workload, func, SS) is 106.4 mW on rel11_eco, 82.5 mW of it in the macros.
-It is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
+The block's own drop and its power at the workload (bench run test=workload, func, SS) were not measured on rel13_eco.
+A power figure of the block is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
 
 Scan
 ----
@@ -405,25 +403,25 @@ A chain that changes domain does so once, through a DLLx1 lockup latch clocked b
      - Flops per chain
      - Trees in shift order
    * - 0
-     - 1,044
-     - ``ring_clk`` (141), lockup latch ``scan_lockup_0``, ``core_clk`` (903)
-   * - 1, 2, 4 to 6, 8 to 10 and 12
-     - 1,044
+     - 1,113
+     - ``ring_clk`` (141), lockup latch ``scan_lockup_0``, ``core_clk`` (972)
+   * - 1, 3, 4, 6, 8, 9, 11 and 12
+     - 1,113
      - ``core_clk``
-   * - 3, 7 and 11
-     - 1,045
+   * - 2, 5, 7 and 10
+     - 1,114
      - ``core_clk``
    * - 13
-     - 1,044
-     - ``core_clk`` (495), lockup latch ``scan_lockup_13``, ``lnk_clk`` (549)
+     - 1,114
+     - ``core_clk`` (699), lockup latch ``scan_lockup_13``, ``lnk_clk`` (415)
    * - 14
-     - 1,044
+     - 1,113
      - ``lnk_clk``
    * - 15
-     - 1,045
+     - 1,114
      - ``lnk_clk``
 
-The chains of rel11 hold 16,708 flops and 2 lockup latches (the chain report of rel11's stitching), and the shift flush of rel11_eco's final netlist (``make scan-flush``) passes all 16.
+The chains of rel13 hold 17,814 flops and 2 lockup latches (the chain report of rel13's stitching), and the shift flush of rel13_eco's final netlist (``make scan-flush``) passes all 16.
 Only shift is timed, and capture timing is not part of the hand-off.
 
 Hand-off views
