@@ -23,7 +23,8 @@ The chip sees these changes at the ports:
 - Transmit and loopback throughput hold their rate when the memory returns reads of different IDs out of order.
 
 ``LINK_ENABLE`` is unchanged from release 1.2.
-It is read and written over the register ring like the other registers at ring address 0x0F, its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF after a core reset, and its other bits read 0 (*Copy engine interface*, sections Link enable and Software rules).
+It sits at ring address 0x0F and is read and written over the register ring like the other registers.
+Its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF after a core reset, and its other bits read 0 (*Copy engine interface*, sections Link enable and Software rules).
 On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
