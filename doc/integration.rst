@@ -108,7 +108,7 @@ The script prints the latest arrival and the skew, and its timing sessions also 
      - 4.3
      - 4.5
 
-The Liberty views of rel11_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
+The Liberty views of rel13_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -118,21 +118,21 @@ The Liberty views of rel11_eco carry the same trees as ``min_clock_tree_path`` a
      - TT
      - FF
    * - ``core_clk``
-     - 231.7 to 312.1
-     - 175.2 to 239.2
-     - 145.4 to 201.4
+     - 227.9 to 310.8
+     - 175.9 to 238.4
+     - 148.2 to 200.6
    * - ``lnk_clk``
-     - 264.6 to 298.0
-     - 206.3 to 233.9
-     - 175.9 to 201.7
+     - 261.9 to 307.8
+     - 204.7 to 244.7
+     - 174.7 to 213.5
    * - ``ring_clk``
-     - 273.0 to 289.3
-     - 213.0 to 225.1
-     - 182.5 to 192.4
+     - 270.9 to 287.8
+     - 211.4 to 224.0
+     - 181.0 to 191.5
    * - ``scan_clk`` (shift)
-     - 282.0 to 397.9
-     - 218.1 to 322.4
-     - 184.8 to 284.6
+     - 278.1 to 400.1
+     - 218.5 to 325.6
+     - 187.4 to 288.7
 
 In shift ``scan_clk`` reaches all three trees, which is why its spread is wider.
 
@@ -245,7 +245,7 @@ Spans run along the edge from the south-west corner, and the pins sit on the lay
 
 The Liberty views give the port timing that the chip sees at the block's pins.
 Setup and hold are relative to the clock edge at the block's clock pin, so the insertion delay inside shows as a long hold and a short setup.
-The worst figures of each interface in ``func`` in the views of rel11_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
+The worst figures of each interface in ``func`` in the views of rel13_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -256,35 +256,35 @@ The worst figures of each interface in ``func`` in the views of rel11_eco are th
      - Hold, FF
      - Shortest clock to output, FF
    * - links
-     - 149.6
-     - 432.0
-     - 74.7
-     - 242.8
+     - 195.5
+     - 424.3
+     - 61.5
+     - 242.9
    * - AXI4 read
-     - -15.8
-     - 462.8
-     - 143.9
-     - 225.3
+     - 94.7
+     - 530.2
+     - 126.7
+     - 255.7
    * - AXI4 write
-     - 48.8
-     - 462.6
-     - 133.9
-     - 216.5
+     - 37.1
+     - 483.5
+     - 124.4
+     - 215.9
    * - descriptor
-     - 15.0
-     - 438.3
-     - 120.6
-     - 249.7
+     - 8.2
+     - 461.4
+     - 115.2
+     - 250.7
    * - completion
-     - 29.4
-     - 428.3
-     - 101.2
-     - 226.1
+     - 23.5
+     - 468.9
+     - 93.4
+     - 241.1
    * - register ring
-     - -51.9
-     - 408.0
-     - 130.8
-     - 245.4
+     - -48.0
+     - 403.9
+     - 129.8
+     - 242.9
 
 A negative setup means that the data may reach the pin after the clock edge at the clock pin, because the first register sits behind the block's insertion delay.
 
