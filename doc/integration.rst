@@ -29,6 +29,8 @@ On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
 The committed views in views/ are release 1.3's, built from rel13_eco, and eco/views/ keeps those of release 1.2.
+The LEF built from rel13_eco is byte for byte that of release 1.2 (eco/views/copy_engine.lef), so no pin has moved against release 1.1 or 1.2, and the ports, pin order and outline are unchanged.
+The Liberty views are new, and the chip must take its port timing from them.
 
 Clocks
 ------
@@ -430,7 +432,7 @@ Hand-off views
 
 ``make views`` builds the views into build/views from the final database.
 The LEF and the Liberty views are also committed in views/, where sign-off checks that they equal a fresh build.
-The committed views are those of rel11_eco.
+The committed views are those of rel13_eco.
 The LEF is unchanged from release 1.0, and the Liberty views changed with the new database.
 
 .. list-table::
