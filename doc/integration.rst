@@ -6,7 +6,7 @@ Every interface is registered at the block's edge and belongs to one clock domai
 
 The measured figures in these notes are from the release run rel13_eco, the ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
 We took them from the views that ``make views`` built on rel13_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from the scan chain report of rel13's stitching.
-The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data and X propagation pass on rel13_eco.
+The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel13_eco.
 The README gives the block's sign-off status and what is still open.
 
 Release 1.3
@@ -355,7 +355,7 @@ Together they hold 896 of the block's 2,654 M7 tracks (33.8%).
 The chip router can therefore use the bands and nothing else on M7 over the block.
 A band takes a 64-bit bus at minimum width and spacing, or 32 wires at double spacing, and the chip reaches its wires from M8 through V7 anywhere along the band.
 A bus that needs more than one band is split over neighbouring bands, which keeps its bits within about 16 um of each other.
-scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel11_eco it finds no block shape on a reserved track (the block has 1,953 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
+scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel13_eco it finds no block shape on a reserved track (the block has 1,941 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
 
 Power
 -----
