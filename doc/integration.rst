@@ -4,43 +4,33 @@ Copy engine integration notes
 The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um square, with four clocks, three functional resets and sixteen scan chains.
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
-The measured figures in these notes are from the release run rel11_eco, the ECO variant of run rel11 of RTL 322be92 (run record *rel11*), unless they name another run.
-We took them from the views that ``make views`` built on rel11_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from its whole sign-off.
-The whole sign-off of rel11_eco gives SIGNOFF PASS, with 26 of 30 mutants caught, and the project's checks pass on the same database.
+The measured figures in these notes are from the release run rel13_eco, the ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
+We took them from the views that ``make views`` built on rel13_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from the scan chain report of rel13's stitching.
+The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel13_eco.
 The README gives the block's sign-off status and what is still open.
-Release 1.2 differs from release 1.1 only as the next section says.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1 with the ``LINK_ENABLE`` register at ring address 0x0F, brought into release 1.1's routed database by an ECO (run record *link_enable_eco*, ECO variant rel11_le of rel11_eco).
-``LINK_ENABLE`` is read and written over the register ring like the other registers; its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF after a core reset, and its other bits read 0 (*Copy engine interface*, sections Link enable and Software rules).
+Release 1.3 mends the defects of release 1.2 listed in *Design review*, rows P1 to P7.
+Its layout is a new run of the mended RTL, rel13 with its ECO variant rel13_eco, and not an ECO of release 1.2's database, so every cell and every clock tree was placed and built again.
+The chip sees these changes at the ports:
+
+- ``axi_rlast`` is now read, and the memory must assert it on the last beat of each burst and on no other beat.
+- At most nine read bursts are outstanding per link, 36 in all, also when chunks are read in one-beat bursts (*Copy engine interface*, section AXI4 read port).
+- A one-cycle ``rx_retrain`` holds back ``rx_credit`` in its cycle, and a one-cycle ``tx_retrain`` holds back ``tx_valid`` in its cycle.
+  A retrain of any length therefore leaves at most 64 credits with the far sender, and no flit leaves on a credit that the retrain took away.
+- Transmit and loopback throughput hold their rate when the memory returns reads of different IDs out of order.
+
+``LINK_ENABLE`` is unchanged from release 1.2.
+It sits at ring address 0x0F and is read and written over the register ring like the other registers.
+Its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF after a core reset, and its other bits read 0 (*Copy engine interface*, sections Link enable and Software rules).
 On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
-Ports, pins, pin order, outline and placement of the released cells are release 1.1's (sign-off's frozen check of rel11_le against rel11_eco), and the LEF of release 1.2 (eco/views/copy_engine.lef) is byte for byte that of release 1.1.
-Its Liberty views are in eco/views/, written from rel11_le by ``make link-enable-views`` in the same way as release 1.1's.
-Of the figures that ``make view-figures`` and scripts/check_clocks.py print, those of rel11_le differ from rel11_eco's by 0.6 ps at most, except these; the other figures of these notes were not measured again on rel11_le:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (ps)
-     - rel11_eco (1.1)
-     - rel11_le (1.2)
-   * - AXI4 read, clock to output at SS, 4 fF
-     - 462.8
-     - 468.2
-   * - AXI4 read, hold at FF
-     - 143.9
-     - 146.3
-   * - ``core_clk`` registers (count)
-     - 13,930
-     - 13,935
-
-The five new registers hang on existing ``core_clk`` leaves, those of the nearest registers of ``csr_bank``.
-Three of them share a leaf with the ``axi_arvalid`` register, whose leaf went from 8 to 11 loads, so that output leaves 5.4 ps later at SS (a few ``axi_araddr`` and ``axi_arid`` bits moved by up to 3.3 ps either way).
-The tree's insertion stays at 332.3 ps and its skew at 69.1 ps at SS, and the hold-buffer share at 6.77%.
+The committed views in views/ are release 1.3's, built from rel13_eco, and eco/views/ keeps those of release 1.2.
+The LEF built from rel13_eco is byte for byte that of release 1.2 (eco/views/copy_engine.lef), so no pin has moved against release 1.1 or 1.2, and the ports, pin order and outline are unchanged.
+The Liberty views are new, and the chip must take its port timing from them.
 
 Clocks
 ------
@@ -73,7 +63,7 @@ No clock is divided inside the block, and each interface is timed against the cl
 Neither ``core_clk`` nor ``lnk_clk`` may run more than about 2.5 times slower than the other, because the flush handshake of the link FIFOs relies on it (*Copy engine specification*, section Credits and retrain).
 
 Port budgets count from the mean clock arrival at the block's registers, so a chip register that talks to a port should be clocked that long after the block's clock pin.
-The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel11_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
+The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel13_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
 The script prints the latest arrival and the skew, and its timing sessions also log the mean, which the table takes from them.
 
 .. list-table::
@@ -83,44 +73,44 @@ The script prints the latest arrival and the skew, and its timing sessions also 
      - SS
      - TT
      - FF
-   * - ``core_clk`` mean arrival, 13,930 registers
-     - 293.9
-     - 225.2
-     - 189.3
-   * - ``core_clk`` latest arrival (insertion delay), 13,930 registers
-     - 332.2
-     - 254.1
-     - 213.4
+   * - ``core_clk`` mean arrival, 15,032 registers
+     - 294.2
+     - 225.3
+     - 189.1
+   * - ``core_clk`` latest arrival (insertion delay), 15,032 registers
+     - 331.1
+     - 253.4
+     - 212.7
    * - ``core_clk`` skew
-     - 69.1
-     - 55.3
-     - 49.8
-   * - ``lnk_clk`` mean arrival, 2,638 registers
-     - 306.4
-     - 237.9
-     - 202.5
-   * - ``lnk_clk`` latest arrival (insertion delay), 2,638 registers
-     - 317.1
-     - 248.6
-     - 213.9
-   * - ``lnk_clk`` skew
-     - 19.7
-     - 19.1
-     - 19.9
-   * - ``ring_clk`` mean arrival, 142 registers
-     - 306.9
-     - 238.0
-     - 202.6
-   * - ``ring_clk`` latest arrival (insertion delay), 142 registers
-     - 308.3
+     - 72.1
+     - 55.5
+     - 47.1
+   * - ``lnk_clk`` mean arrival, 2,642 registers
+     - 307.5
      - 239.3
-     - 204.1
+     - 204.3
+   * - ``lnk_clk`` latest arrival (insertion delay), 2,642 registers
+     - 327.6
+     - 259.8
+     - 226.2
+   * - ``lnk_clk`` skew
+     - 33.6
+     - 32.4
+     - 34.0
+   * - ``ring_clk`` mean arrival, 142 registers
+     - 304.7
+     - 236.2
+     - 201.0
+   * - ``ring_clk`` latest arrival (insertion delay), 142 registers
+     - 306.7
+     - 238.2
+     - 203.1
    * - ``ring_clk`` skew
-     - 3.5
-     - 3.5
-     - 3.7
+     - 4.2
+     - 4.3
+     - 4.5
 
-The Liberty views of rel11_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
+The Liberty views of rel13_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -130,21 +120,21 @@ The Liberty views of rel11_eco carry the same trees as ``min_clock_tree_path`` a
      - TT
      - FF
    * - ``core_clk``
-     - 231.7 to 312.1
-     - 175.2 to 239.2
-     - 145.4 to 201.4
+     - 227.9 to 310.8
+     - 175.9 to 238.4
+     - 148.2 to 200.6
    * - ``lnk_clk``
-     - 264.6 to 298.0
-     - 206.3 to 233.9
-     - 175.9 to 201.7
+     - 261.9 to 307.8
+     - 204.7 to 244.7
+     - 174.7 to 213.5
    * - ``ring_clk``
-     - 273.0 to 289.3
-     - 213.0 to 225.1
-     - 182.5 to 192.4
+     - 270.9 to 287.8
+     - 211.4 to 224.0
+     - 181.0 to 191.5
    * - ``scan_clk`` (shift)
-     - 282.0 to 397.9
-     - 218.1 to 322.4
-     - 184.8 to 284.6
+     - 278.1 to 400.1
+     - 218.5 to 325.6
+     - 187.4 to 288.7
 
 In shift ``scan_clk`` reaches all three trees, which is why its spread is wider.
 
@@ -257,7 +247,7 @@ Spans run along the edge from the south-west corner, and the pins sit on the lay
 
 The Liberty views give the port timing that the chip sees at the block's pins.
 Setup and hold are relative to the clock edge at the block's clock pin, so the insertion delay inside shows as a long hold and a short setup.
-The worst figures of each interface in ``func`` in the views of rel11_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
+The worst figures of each interface in ``func`` in the views of rel13_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -268,35 +258,35 @@ The worst figures of each interface in ``func`` in the views of rel11_eco are th
      - Hold, FF
      - Shortest clock to output, FF
    * - links
-     - 149.6
-     - 432.0
-     - 74.7
-     - 242.8
+     - 195.5
+     - 424.3
+     - 61.5
+     - 242.9
    * - AXI4 read
-     - -15.8
-     - 462.8
-     - 143.9
-     - 225.3
+     - 94.7
+     - 530.2
+     - 126.7
+     - 255.7
    * - AXI4 write
-     - 48.8
-     - 462.6
-     - 133.9
-     - 216.5
+     - 37.1
+     - 483.5
+     - 124.4
+     - 215.9
    * - descriptor
-     - 15.0
-     - 438.3
-     - 120.6
-     - 249.7
+     - 8.2
+     - 461.4
+     - 115.2
+     - 250.7
    * - completion
-     - 29.4
-     - 428.3
-     - 101.2
-     - 226.1
+     - 23.5
+     - 468.9
+     - 93.4
+     - 241.1
    * - register ring
-     - -51.9
-     - 408.0
-     - 130.8
-     - 245.4
+     - -48.0
+     - 403.9
+     - 129.8
+     - 242.9
 
 A negative setup means that the data may reach the pin after the clock edge at the clock pin, because the first register sits behind the block's insertion delay.
 
@@ -365,7 +355,7 @@ Together they hold 896 of the block's 2,654 M7 tracks (33.8%).
 The chip router can therefore use the bands and nothing else on M7 over the block.
 A band takes a 64-bit bus at minimum width and spacing, or 32 wires at double spacing, and the chip reaches its wires from M8 through V7 anywhere along the band.
 A bus that needs more than one band is split over neighbouring bands, which keeps its bits within about 16 um of each other.
-scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel11_eco it finds no block shape on a reserved track (the block has 1,953 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
+scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel13_eco it finds no block shape on a reserved track (the block has 1,941 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
 
 Power
 -----
@@ -379,10 +369,8 @@ The IR-drop figure assumes a chip M8 grid of 20 um pitch, centred on the block, 
 The top must place its M8 grid at that phase, or take the block's drop again from its own points.
 The static IR-drop limit of 3% per rail is shared between the chip grid and the block grid, because their drops add.
 The block takes 2% (12.6 mV at 0.63 V), measured from those points, so the chip grid must deliver the supply to them within 1%.
-On rel11_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share.
-
-The power at the workload (bench run test=workload, func, SS) is 106.4 mW on rel11_eco, 82.5 mW of it in the macros.
-It is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
+The block's own drop and its power at the workload (bench run test=workload, func, SS) were not measured on rel13_eco.
+A power figure of the block is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
 
 Scan
 ----
@@ -418,25 +406,25 @@ A chain that changes domain does so once, through a DLLx1 lockup latch clocked b
      - Flops per chain
      - Trees in shift order
    * - 0
-     - 1,044
-     - ``ring_clk`` (141), lockup latch ``scan_lockup_0``, ``core_clk`` (903)
-   * - 1, 2, 4 to 6, 8 to 10 and 12
-     - 1,044
+     - 1,113
+     - ``ring_clk`` (141), lockup latch ``scan_lockup_0``, ``core_clk`` (972)
+   * - 1, 3, 4, 6, 8, 9, 11 and 12
+     - 1,113
      - ``core_clk``
-   * - 3, 7 and 11
-     - 1,045
+   * - 2, 5, 7 and 10
+     - 1,114
      - ``core_clk``
    * - 13
-     - 1,044
-     - ``core_clk`` (495), lockup latch ``scan_lockup_13``, ``lnk_clk`` (549)
+     - 1,114
+     - ``core_clk`` (699), lockup latch ``scan_lockup_13``, ``lnk_clk`` (415)
    * - 14
-     - 1,044
+     - 1,113
      - ``lnk_clk``
    * - 15
-     - 1,045
+     - 1,114
      - ``lnk_clk``
 
-The chains of rel11 hold 16,708 flops and 2 lockup latches (the chain report of rel11's stitching), and the shift flush of rel11_eco's final netlist (``make scan-flush``) passes all 16.
+The chains of rel13 hold 17,814 flops and 2 lockup latches (the chain report of rel13's stitching), and the shift flush of rel13_eco's final netlist (``make scan-flush``) passes all 16.
 Only shift is timed, and capture timing is not part of the hand-off.
 
 Hand-off views
@@ -444,7 +432,7 @@ Hand-off views
 
 ``make views`` builds the views into build/views from the final database.
 The LEF and the Liberty views are also committed in views/, where sign-off checks that they equal a fresh build.
-The committed views are those of rel11_eco.
+The committed views are those of rel13_eco.
 The LEF is unchanged from release 1.0, and the Liberty views changed with the new database.
 
 .. list-table::
@@ -477,25 +465,25 @@ The hold buffers are cells of the one layout, so their count and area are the sa
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers on rel11_eco
+   * - Hold buffers on rel13_eco
      - SS
      - TT
      - FF
    * - cells
-     - 8,381
-     - 8,381
-     - 8,381
-   * - area (um²), of 12,085 um² of standard cells
-     - 818.3
-     - 818.3
-     - 818.3
+     - 9,048
+     - 9,048
+     - 9,048
+   * - area (um²), of 12,708 um² of standard cells
+     - 880.9
+     - 880.9
+     - 880.9
    * - share of standard-cell area (limit 8%)
-     - 6.77%
-     - 6.77%
-     - 6.77%
+     - 6.93%
+     - 6.93%
+     - 6.93%
    * - worst hold slack, ``func`` / ``shift`` (ps)
-     - 20.2 / 20.2
-     - 10.3 / 10.3
-     - 2.4 / 2.4
+     - 21.3 / 21.3
+     - 9.2 / 9.2
+     - 2.5 / 2.5
 
-By what they serve, the 8,381 cells are 5,516 on scan inputs (552.6 um²), 1,459 on port inputs (137.8 um²), 1,060 on other register inputs (103.6 um²) and 346 on macro inputs (24.3 um²) (``make check-hold-buffers``).
+By what they serve, the 9,048 cells are 6,087 on scan inputs (607.9 um²), 1,638 on port inputs (150.6 um²), 1,058 on other register inputs (103.3 um²) and 265 on macro inputs (19.1 um²) (``make check-hold-buffers``).
