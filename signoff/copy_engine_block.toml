@@ -89,8 +89,9 @@ reason = "four-phase flush and reset handshake of the FIFO wrappers, each a leve
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_link[*].u_link.u_lnk_tx.acked_gray", "g_link[*].u_link.u_lnk_tx.mark_gray", "g_link[*].u_link.u_lnk_tx.retrain_req"]
-reason = "Gray-coded credit and mark counts and the retrain level of each link into core_clk"
+from = ["g_link[*].u_link.u_lnk_tx.acked_gray", "g_link[*].u_link.u_lnk_tx.mark_gray", "g_link[*].u_link.u_lnk_tx.retrain_req",
+        "g_link[*].u_link.u_lnk_tx.retrain_toggle"]
+reason = "Gray-coded credit and mark counts, the retrain level and the toggle that flips once at each retrain request, of each link into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
