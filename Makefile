@@ -63,7 +63,7 @@ check-reservation:
 	DATABASE=$(ECO_RESULTS)/6_final.odb LEF=$(HANDOFF_LEF) $(OPENROAD) scripts/check_reservation.tcl
 
 scan-flush:
-	python3 -B scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(REPORTS)/scan_chains.tsv \
+	python3 -B scripts/scan_flush.py --netlist $(ECO_RESULTS)/6_final.v --chains $(ECO_REPORTS)/scan_chains.tsv \
 	  --work $(OWN_CHECKS)/scan_flush
 
 prove-shift-data:

@@ -68,6 +68,7 @@ ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/copy_engine/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/copy_engine/$(ECO_VARIANT)
 ECO_LISTS = $(WORK_HOME)/objects/asap7/copy_engine/$(ECO_VARIANT)/eco
+ECO_REPORTS = $(WORK_HOME)/reports/asap7/copy_engine/$(ECO_VARIANT)
 ECO_SCANS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_LISTS)/$(mode)_$(corner).txt))
 ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -76,9 +77,10 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco eco-scans
 eco-scans: $(ECO_SCANS)
 
-eco: $(ECO_SCANS) flow/scripts/eco.tcl
+eco: $(ECO_SCANS) $(REPORTS)/scan_chains.tsv flow/scripts/eco.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	ECO_LISTS=$(abspath $(ECO_LISTS)) $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_LISTS=$(abspath $(ECO_LISTS)) ECO_CHAINS=$(abspath $(REPORTS))/scan_chains.tsv \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q "^\[INFO FLW-1006\]" $(ECO_LOGS)/6_0_eco.log
 	! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/6_0_eco.log
 	test -s $(ECO_RESULTS)/6_1_fill.odb
@@ -129,8 +131,8 @@ $(VIEWS)/copy_engine.v: $(ECO_RESULTS)/6_final.v
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# The chains are stitched in the flow run, and the ECO keeps them
-$(VIEWS)/copy_engine_scan_chains.tsv: $(REPORTS)/scan_chains.tsv
+# The chains are stitched in the flow run, and the ECO writes their table again after its scan hops
+$(VIEWS)/copy_engine_scan_chains.tsv: $(ECO_REPORTS)/scan_chains.tsv
 	mkdir -p $(VIEWS)
 	cp $< $@
 

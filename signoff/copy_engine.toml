@@ -43,11 +43,11 @@ release = true
 
 [[fault]]
 name = "scan_flush_swapped_inputs"
-build = "python3 tests/cases/faults/swap_scan_inputs.py --netlist build/flow/results/asap7/copy_engine/$final/6_final.v --chains build/flow/reports/asap7/copy_engine/$variant/scan_chains.tsv"
+build = "python3 tests/cases/faults/swap_scan_inputs.py --netlist build/flow/results/asap7/copy_engine/$final/6_final.v --chains build/flow/reports/asap7/copy_engine/$final/scan_chains.tsv"
 command = "make scan-flush FLOW_VARIANT=$variant ECO_VARIANT=$final"
 says = "SCAN FLUSH FAIL: 2 of 16 chains broken"
 release = true
-needs = ["build/flow/results/asap7/copy_engine/$final/6_final.v", "build/flow/reports/asap7/copy_engine/$variant/scan_chains.tsv"]
+needs = ["build/flow/results/asap7/copy_engine/$final/6_final.v", "build/flow/reports/asap7/copy_engine/$final/scan_chains.tsv"]
 
 [[fault]]
 name = "xprop_queue_count_unreset"

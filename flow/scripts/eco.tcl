@@ -195,6 +195,63 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 1001 "eco: $ties tie cells taken off scan_out nets"
 
+# SCAN HOPS
+# Stitching keeps a synchronizer's first stage off the end of a chain but not off the end of a
+# domain's segment, where its output would also reach the lockup latch in func mode. On rel13 the
+# core reset synchronizer of ring_clk ended chain 0's first segment. Such a flop changes places
+# with the flop before it, which rewires three scan nets, and the chain table follows.
+set chains_file [open $::env(ECO_CHAINS)]
+set chains_header [gets $chains_file]
+set chain_rows [list]
+while {[gets $chains_file line] >= 0} {
+  lappend chain_rows [split $line "\t"]
+}
+close $chains_file
+set hops 0
+for {set index 2} {$index < [llength $chain_rows]} {incr index} {
+  lassign [lindex $chain_rows $index] chain position name
+  lassign [lindex $chain_rows [expr {$index - 1}]] last_chain last_position last_name
+  lassign [lindex $chain_rows [expr {$index - 2}]] other_chain other_position other_name
+  if {![string match scan_lockup_* $name] || ![string match *first_stage* $last_name]} {
+    continue
+  }
+  if {$other_chain ne $chain || [string match *first_stage* $other_name] || [string match scan_lockup_* $other_name]} {
+    utl::error FLW 1015 "eco: no flop of its own segment can change places with $last_name"
+  }
+  set latch [$block findInst $name]
+  set stage [$block findInst $last_name]
+  set other [$block findInst $other_name]
+  if {"NULL" in [list $latch $stage $other]} {
+    utl::error FLW 1017 "eco: chain $chain names a cell that the database does not hold, near $last_name"
+  }
+  set into_other [[$other findITerm SI] getNet]
+  set from_stage [[$stage findITerm QN] getNet]
+  set from_other [[$other findITerm QN] getNet]
+  # Only direct scan wires are rewired, since a hold buffer on one would be left behind
+  if {[[$latch findITerm D] getNet] ne $from_stage || [[$stage findITerm SI] getNet] ne $from_other} {
+    utl::error FLW 1018 "eco: the scan wires around $last_name are not direct"
+  }
+  [$stage findITerm SI] connect $into_other
+  [$other findITerm SI] connect $from_stage
+  [$latch findITerm D] connect $from_other
+  foreach net [list $into_other $from_stage $from_other] {
+    dict set rerouted [$net getName] 1
+  }
+  set moved [lrange [lindex $chain_rows [expr {$index - 1}]] 2 end]
+  set kept [lrange [lindex $chain_rows [expr {$index - 2}]] 2 end]
+  lset chain_rows [expr {$index - 2}] [concat $other_chain $other_position $moved]
+  lset chain_rows [expr {$index - 1}] [concat $last_chain $last_position $kept]
+  incr hops
+  utl::info FLW 1014 "eco: $last_name moved ahead of $other_name in chain $chain"
+}
+set chains_file [open $::env(REPORTS_DIR)/scan_chains.tsv w]
+puts $chains_file $chains_header
+foreach row $chain_rows {
+  puts $chains_file [join $row "\t"]
+}
+close $chains_file
+utl::info FLW 1016 "eco: $hops synchronizer first stages moved off a lockup latch"
+
 # PORT BUFFERS
 # The flow buffered its ports before stitching joined the scan ports, and buffer_ports leaves
 # out inputs held by case analysis. Every input that still meets logic gets a buffer beside its
