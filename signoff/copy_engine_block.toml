@@ -122,6 +122,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan cells after the floorplan and stitched after global placement"
 
+# RTL COMPARISON
+[[retimed]]
+registers = ["u_tx_path.u_rd_issue.entry_before*"]
+reason = "synthesis packs the six age rows of the read issue's R queue two to a word and drops their diagonal bits, which are zero in every reachable state, so the proof cannot pair them by name"
+
 # The block's share of the 3% rail budget, the rest is left to the chip grid that feeds it
 [[goal]]
 figure = "ir_drop_pct"
