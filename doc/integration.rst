@@ -4,8 +4,9 @@ Copy engine integration notes
 The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um square, with four clocks, three functional resets and sixteen scan chains.
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
-The measured figures in these notes are from the release run rel13_eco, the ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
-We took them from the views that ``make views`` built on rel13_eco's final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, and from the scan chain report of rel13's stitching.
+The measured figures in these notes are from run rel13_eco as the ECO stage of 12eb992 wrote it, the ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
+We took them from the views that ``make views`` built on that final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, from the scan chain report of rel13's stitching and from its whole sign-off.
+The ECO of d530fc9 moves one flop of scan chain 0 and rewires three scan nets, and these notes were not measured again on its result.
 The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel13_eco.
 The README gives the block's sign-off status and what is still open.
 
@@ -369,7 +370,8 @@ The IR-drop figure assumes a chip M8 grid of 20 um pitch, centred on the block, 
 The top must place its M8 grid at that phase, or take the block's drop again from its own points.
 The static IR-drop limit of 3% per rail is shared between the chip grid and the block grid, because their drops add.
 The block takes 2% (12.6 mV at 0.63 V), measured from those points, so the chip grid must deliver the supply to them within 1%.
-The block's own drop and its power at the workload (bench run test=workload, func, SS) were not measured on rel13_eco.
+On rel13_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share (its whole sign-off).
+The power at the workload (bench run test=workload, func, SS) is 110.3 mW on rel13_eco, 82.5 mW of it in the macros; the run's activity includes its loopback phase.
 A power figure of the block is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
 
 Scan

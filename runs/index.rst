@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel11_eco, the release 1.1 run (rows copy_engine), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel13_eco, the release 1.3 run (rows copy_engine), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
+The rows of release 1.1's rel11_eco are those of commit d340f0f.
 WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
 Hold, overflow and DRC are blank where the stage was not reached.
 
@@ -289,3 +290,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,085 (rel11_eco)
      - :doc:`rebuild`
+   * - rel13 and rel13_eco (release 1.3)
+     - d5b1db2; ECO stage of 12eb992, then d530fc9
+     - GDS of the ECO variant; whole sign-off of 12eb992's ECO FAIL on crossings and rtl; the ECO of d530fc9 not finished
+     - +19.3 (func SS, sign-off)
+     - 0
+     - +2.5 (func and shift FF)
+     - 0
+     - 0
+     - 12,708
+     - :doc:`rel13`

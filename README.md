@@ -10,8 +10,105 @@ The design is described in doc/ (reStructuredText): *Copy engine specification*,
 
 ![Routed layout of the copy engine](doc/images/layout.png)
 
-Routed layout of rel11_eco, the release 1.1 database, drawn by `make layout-image` at 1000 pixels: the cells' gate layer in grey, so the standard-cell area reads between the macros, the 12 macros outlined in red (eight link FIFOs along the north edge, the two descriptor SRAMs on the west side, the bitmap and transfer table on the east side), the M7 supply straps in purple and the 14 M7 bands left open for the top hatched in green.
+Routed layout of rel13_eco, the release 1.3 database, drawn by `make layout-image` at 1000 pixels: the cells' gate layer in grey, so the standard-cell area reads between the macros, the 12 macros outlined in red (eight link FIFOs along the north edge, the two descriptor SRAMs on the west side, the bitmap and transfer table on the east side), the M7 supply straps in purple and the 14 M7 bands left open for the top hatched in green.
 The floorplan after the clock tree of the same run, with pin sides, rows, M5 to M7 straps and port groups, is doc/images/floorplan.png (`make floorplan-image`), and the placement picture of run place_base, with the scan flops marked, is doc/images/placement.png (`make placement-image`).
+
+## Release 1.3
+
+Release 1.3 is not yet released or signed off: its RTL, bench and flow are on main, and its database is being finished by the ECO stage.
+It mends seven defects of release 1.2 that were found by driving its ports with legal input (*Design review*, P1 to P7), in the RTL with `LINK_ENABLE`, which rtl/ and tb/ now hold:
+
+- a chunk dropped right behind an accepted one no longer marks the end of that chunk in the gather ring, so no transfer completes early or reports the copy's poison (P1);
+- no read is issued for a link whose core side has stopped, and `lnk_tx` ends a retrain only on a flush seen during it, so a short retrain as a chunk starts sends no stale beats and cuts no chunk (P2);
+- neither retrain pin lets a credit or a flit through in the cycle it rises, so a one-cycle retrain leaves 64 credits (P3);
+- every read burst reserves 8 flits, so at most nine are outstanding a link and 36 in all, with one-beat bursts too (P4);
+- a six-beat R queue offers the oldest beat whose link has room, so the transmit rate holds with reads returned out of order (P5);
+- a gather slot takes flits again in the cycle its beat leaves for W, so loopback at a gather depth of two runs at the link rate (P6);
+- RTL assertions check the link choice and debit within two cycles, the C11 bound and the abort's extra slot, each seen to fail on a broken copy of the RTL (P7).
+
+Each mend has a bench case that failed on the RTL before it and passes now, listed with its failing lines in runs: rel13.
+The repaired RTL (commit d5b1db2) was laid out once, as the new run rel13: `make signoff FLOW_VARIANT=rel13` from a fresh clone of d5b1db2 with an empty build/, whose ECO stage stopped in its detailed route with DRT-1231 after adding one delay cell.
+The ECO stage now mends such a shortfall behind an SLVT driver with the driver's RVT twin (commit 12eb992), and `make eco views FLOW_VARIANT=rel13` was run again on the same routed database from that commit, mending both hold shortfalls (2.2 and 0.2 ps) by swaps with no net routed again.
+The whole sign-off of that database, `signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco -j 8 --record` from 002ea1e, gave SIGNOFF FAIL with 27 checks passing and two failing (runs: rel13, section Sign-off):
+
+- crossings: the ring_clk synchronizer of `core_rst_n` ended chain 0's ring_clk segment, so its first stage also fed the lockup latch `scan_lockup_0`. The retrain toggle of each link was also unlisted, and is now listed as a synchronizer crossing (commit c394690).
+- rtl: synthesis packs the R queue's age rows two to a word and drops their zero diagonal bits, so the proof paired the packed bits with the wrong RTL bits and dropped 155 registers in a cascade. With the rows listed under [[retimed]] with that reason (commit 34b22ed), `signoff run --only rtl` on the same netlist passes 7 of 7, with 74 of 55,526 compare points resting on random cycles.
+
+The ECO stage now moves a synchronizer first stage that ends a domain's segment one place up its chain, which rewires three scan nets (commit d530fc9).
+Its run on rel13's routed database, `make eco views FLOW_VARIANT=rel13` from d530fc9, was still in its detailed route at the end of this work, so no sign-off of the mended database has run.
+The figures below come from the failed sign-off, on the database of 12eb992's ECO, unless they name another run; the ECO of d530fc9 changes only the three scan nets.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS, routed (func / shift) | 0 | +19.3 ps / +4,513.0 ps | rel13_eco, sign-off |
+| hold at SS, TT and FF, routed (func and shift) | 0 | +21.3 ps, +9.2 ps, +2.5 ps | rel13_eco, sign-off |
+| static IR drop | 3% (block's 2% goal) | VDD 1.99% (12.5 mV), VSS 1.81% (11.4 mV) | rel13_eco, sign-off |
+| power at the workload | | 110.3 mW, 82.5 mW of it in the macros (estimate: macros by their Liberty only) | rel13_eco, sign-off |
+| equivalence, gate-level simulation, DRC, LVS, clocks, constraints, placement, grid, macros, routing, parasitics, corners, electrical, rebuilt views | pass | pass | rel13_eco, sign-off |
+| throughput, transmit and receive at once | 17 `lnk_clk` cycles per chunk or less | 16.50 / 16.50 | rel13_eco, sign-off bench |
+| loopback, and transmit with reordered reads | 17 or less | 16.50, 16.50 | rel13_eco, sign-off bench |
+| transmit with three links enabled | reported | 22.00 | rel13_eco, sign-off bench |
+| bench runs | all pass | 18 of 18 items | rel13_eco, sign-off bench |
+| line and branch coverage | 90% | 98.0% and 97.7% | rel13_eco, sign-off coverage |
+| mutants caught, all modules / control | 26 of 30 / 70% | 26 of 30 / 15 of 20 | rel13_eco, sign-off mutants |
+| synthesized cells | 100,000 ceiling, 50,000 planned | 68,487 | rel13, sign-off size |
+| utilization | starts at 52% | 61.0% routed | rel13_eco, sign-off |
+| router markers / global route overflow | 0 | 0 / 0 | rel13 |
+| setup after global route | 0 | +11.72 ps | rel13 |
+| SLVT share of cells, routed | 35% or less | 17.2% (13,798 of 80,304) | rel13_eco, scripts/check_vt.tcl |
+| hold-buffer area at SS, TT and FF | 8% of cell area or less | 6.93% at each (9,048 cells, 880.9 um2) | rel13_eco, scripts/check_hold_buffers.py |
+| core_clk / lnk_clk insertion delay at SS | 350 ps or less | 331.1 / 327.6 ps | rel13_eco, scripts/check_clocks.py |
+| core_clk / lnk_clk / ring_clk skew at SS | 80 ps or less | 72.1 / 33.6 / 4.2 ps | rel13_eco, scripts/check_clocks.py |
+| scan shift flush, final netlist | every chain | 16 of 16 chains, 17,814 flops, 2 lockup latches | rel13_eco, scripts/scan_flush.py |
+| M7 reservation, routed block and hand-off LEF | one third of the tracks | pass | rel13_eco, scripts/check_reservation.tcl |
+| Murphi models | pass | chunk_protocol 8.57 M states, rx_pipeline 1.40 M states, no error | `make model` on commit 34b22ed |
+| four-state reset check | no unknown control output | 21 outputs known | `make xprop` on commit 12eb992 |
+
+The hand-off views in views/ were written from the database of 12eb992's ECO; the LEF is byte for byte that of releases 1.1 and 1.2.
+
+### Release note, 1.3 (not released)
+
+- RTL: the seven repairs above (*Design review*, P1 to P7), with `LINK_ENABLE` folded into rtl/ and tb/; `axi_rlast` is now read.
+- Testbench: a case for each repair in test=errors, test=limits, test=retrain, test=backtoback and test=workload, each seen to fail on the RTL before its mend, and two better cases for new mutant survivors; still 12 runs, about 8 s of simulation in all.
+- Flow: a new run of the whole block; the ECO stage swaps an SLVT driver of a hold shortfall to RVT and moves a synchronizer first stage off a lockup latch.
+- Sign-off configuration: the retrain toggle is a listed crossing, the R queue's age rows are listed under [[retimed]], and four assertion faults join the release faults.
+
+## Release 1.2
+
+Release 1.2 adds the `LINK_ENABLE` register (ring address 0x0F), which takes a link out of the choice for new chunks while traffic runs (*Copy engine interface*, section Link enable).
+It was made the way a change to a handed-off block is made: at commit fc37938, rtl/, tb/ and the flow are release 1.1's, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database and `make link-enable-views FLOW_VARIANT=rel11` for its views.
+The patch has since been folded into rtl/ and tb/, and eco/ is kept outside the build, so release 1.1 is rebuilt with `make signoff FLOW_VARIANT=rel11` from d340f0f and release 1.2 with those ECO targets from fc37938.
+The text of the change was reviewed before its RTL (*Design review*, E1 to E8), and its testbench cases sit in test=select and test=ring of the patched bench, which keeps 12 runs.
+
+The ECO patches each changed register with one cell at a net of its old cone, proved with a SAT miter against the patched synthesis, copies in the cones of the five new flops, and routes only the changed nets and those whose wires cross a new cell, holding the rest as fixed metal; nets with spacing markers against the held metal are routed again in a second round (runs: link_enable_eco).
+Release 1.2 is **signed off**: `signoff run signoff/copy_engine_le.toml -j 8 --record` on the ECO variant rel11_le, from commit e5f5a5e, gives SIGNOFF PASS with 30 checks passing (antenna, levels, faults and record not applicable), and the project's checks pass on rel11_le.
+Release 1.2 is commit fc37938 on main: release 1.1's RTL, testbench and flow with eco/link_enable.patch, the ECO stage that wrote rel11_le (e5f5a5e, with the cone search's Liberty reading merged into one reader in bc142f9, which gives the same cone file), the views of rel11_le in eco/views/ and the record rows of copy_engine_le.
+`signoff run signoff/copy_engine_le.toml --release -j 8` from fc37938 gives SIGNOFF PASS with 31 checks passing (antenna, levels and faults not applicable: the project's [[fault]] entries are in signoff/copy_engine.toml) and the record check passing 18 of 18 items.
+
+| figure | target | rel11_le | run |
+|---|---|---|---|
+| frozen ports, pins, pin order, outline, placement, clock tree against rel11_eco | unchanged | pass, the five new flops excepted from the clock tree | rel11_le, sign-off |
+| cells added / removed | 120 at most | 42 / 0 | rel11_le, sign-off |
+| nets routed again | 400 at most | 125 | rel11_le, sign-off |
+| routing rules of the technology LEF | no marker | pass | rel11_le, sign-off |
+| equivalence, RTL comparison, gate-level simulation, DRC, LVS, clocks, rebuilt views | pass | pass | rel11_le, sign-off |
+| setup at SS / hold at SS, TT, FF | 0 | +32.8 ps / +20.2, +10.3, +2.4 ps | rel11_le, sign-off |
+| static IR drop / power | 3% (2% goal) | 1.99% VDD, 1.81% VSS / 106.4 mW | rel11_le, sign-off |
+| patched bench, coverage, mutants | all pass, 90%, 26 of 30 | 18 of 18 items, 97.9% / 97.6%, 26 of 30 | rel11_le, sign-off |
+| transmit rate with three links enabled | reported | 22.00 lnk_clk cycles per chunk | rel11_le, sign-off bench |
+| clock insertion and skew, hold-buffer area, SLVT share, M7 reservation, floorplan and scan | as release 1.1 | 332.3 ps and 69.1 ps (core_clk, SS), 6.77%, 19.6%, pass, pass | rel11_le, project checks |
+| scan flush | every chain | 16 of 16 chains, 16,713 flops | rel11_le, `make link-enable-eco` |
+| four-state reset check of the patched RTL | pass | pass | `make link-enable-xprop` |
+
+The hand-off views of release 1.2 are in eco/views/ (the LEF is release 1.1's, byte for byte), and the integration notes give the new register and the figures that moved (*Copy engine integration notes*, section Release 1.2).
+An earlier run of the stage, which copied whole cones, failed sign-off on 77 routing markers and both size targets (189 cells, 2,701 nets); it is kept in runs: link_enable_eco.
+
+### Release note, 1.2
+
+- Signed off: the LINK_ENABLE register as an ECO on release 1.1's routed database, with the frozen check against release 1.1 and the ECO's size targets (42 cells added, 125 nets routed again) passing.
+- ECO stage: each changed register gets one patch cell at a net of its old cone that only it reads, proved by a SAT miter against the patched synthesis; only the new registers' cones are copied in; the route holds unchanged nets as fixed metal and routes nets with markers against it again in a second round.
+- RTL and testbench: eco/link_enable.patch (register, link choice, bench cases in test=select and test=ring); rtl/ and tb/ stay release 1.1's.
+- Views: eco/views/, the LEF unchanged from release 1.1; `axi_arvalid` leaves 5.4 ps later at SS because three new flops share its clock leaf (*Copy engine integration notes*, section Release 1.2).
 
 ## Release 1.1
 
@@ -68,43 +165,6 @@ With one flat level, sign-off's own timing is the flat timing.
 - The layout picture shows the cell area, the macros, the M7 straps and the bands.
 - The hand-off views are rebuilt from rel11_eco; the LEF is unchanged from release 1.0, and the Liberty views follow the new timing.
 
-## Release 1.2
-
-Release 1.2 adds the `LINK_ENABLE` register (ring address 0x0F), which takes a link out of the choice for new chunks while traffic runs (*Copy engine interface*, section Link enable).
-It was made the way a change to a handed-off block is made: at commit fc37938, rtl/, tb/ and the flow are release 1.1's, and the change is eco/link_enable.patch, which `make link-enable-sources` applies to a copy, with the ECO stage `make link-enable-eco FLOW_VARIANT=rel11` on release 1.1's routed database and `make link-enable-views FLOW_VARIANT=rel11` for its views.
-The patch has since been folded into rtl/ and tb/, and eco/ is kept outside the build, so release 1.1 is rebuilt with `make signoff FLOW_VARIANT=rel11` from d340f0f and release 1.2 with those ECO targets from fc37938.
-The text of the change was reviewed before its RTL (*Design review*, E1 to E8), and its testbench cases sit in test=select and test=ring of the patched bench, which keeps 12 runs.
-
-The ECO patches each changed register with one cell at a net of its old cone, proved with a SAT miter against the patched synthesis, copies in the cones of the five new flops, and routes only the changed nets and those whose wires cross a new cell, holding the rest as fixed metal; nets with spacing markers against the held metal are routed again in a second round (runs: link_enable_eco).
-Release 1.2 is **signed off**: `signoff run signoff/copy_engine_le.toml -j 8 --record` on the ECO variant rel11_le, from commit e5f5a5e, gives SIGNOFF PASS with 30 checks passing (antenna, levels, faults and record not applicable), and the project's checks pass on rel11_le.
-Release 1.2 is commit fc37938 on main: release 1.1's RTL, testbench and flow with eco/link_enable.patch, the ECO stage that wrote rel11_le (e5f5a5e, with the cone search's Liberty reading merged into one reader in bc142f9, which gives the same cone file), the views of rel11_le in eco/views/ and the record rows of copy_engine_le.
-`signoff run signoff/copy_engine_le.toml --release -j 8` from fc37938 gives SIGNOFF PASS with 31 checks passing (antenna, levels and faults not applicable: the project's [[fault]] entries are in signoff/copy_engine.toml) and the record check passing 18 of 18 items.
-
-| figure | target | rel11_le | run |
-|---|---|---|---|
-| frozen ports, pins, pin order, outline, placement, clock tree against rel11_eco | unchanged | pass, the five new flops excepted from the clock tree | rel11_le, sign-off |
-| cells added / removed | 120 at most | 42 / 0 | rel11_le, sign-off |
-| nets routed again | 400 at most | 125 | rel11_le, sign-off |
-| routing rules of the technology LEF | no marker | pass | rel11_le, sign-off |
-| equivalence, RTL comparison, gate-level simulation, DRC, LVS, clocks, rebuilt views | pass | pass | rel11_le, sign-off |
-| setup at SS / hold at SS, TT, FF | 0 | +32.8 ps / +20.2, +10.3, +2.4 ps | rel11_le, sign-off |
-| static IR drop / power | 3% (2% goal) | 1.99% VDD, 1.81% VSS / 106.4 mW | rel11_le, sign-off |
-| patched bench, coverage, mutants | all pass, 90%, 26 of 30 | 18 of 18 items, 97.9% / 97.6%, 26 of 30 | rel11_le, sign-off |
-| transmit rate with three links enabled | reported | 22.00 lnk_clk cycles per chunk | rel11_le, sign-off bench |
-| clock insertion and skew, hold-buffer area, SLVT share, M7 reservation, floorplan and scan | as release 1.1 | 332.3 ps and 69.1 ps (core_clk, SS), 6.77%, 19.6%, pass, pass | rel11_le, project checks |
-| scan flush | every chain | 16 of 16 chains, 16,713 flops | rel11_le, `make link-enable-eco` |
-| four-state reset check of the patched RTL | pass | pass | `make link-enable-xprop` |
-
-The hand-off views of release 1.2 are in eco/views/ (the LEF is release 1.1's, byte for byte), and the integration notes give the new register and the figures that moved (*Copy engine integration notes*, section Release 1.2).
-An earlier run of the stage, which copied whole cones, failed sign-off on 77 routing markers and both size targets (189 cells, 2,701 nets); it is kept in runs: link_enable_eco.
-
-### Release note, 1.2
-
-- Signed off: the LINK_ENABLE register as an ECO on release 1.1's routed database, with the frozen check against release 1.1 and the ECO's size targets (42 cells added, 125 nets routed again) passing.
-- ECO stage: each changed register gets one patch cell at a net of its old cone that only it reads, proved by a SAT miter against the patched synthesis; only the new registers' cones are copied in; the route holds unchanged nets as fixed metal and routes nets with markers against it again in a second round.
-- RTL and testbench: eco/link_enable.patch (register, link choice, bench cases in test=select and test=ring); rtl/ and tb/ stay release 1.1's.
-- Views: eco/views/, the LEF unchanged from release 1.1; `axi_arvalid` leaves 5.4 ps later at SS because three new flops share its clock leaf (*Copy engine integration notes*, section Release 1.2).
-
 ## Release 1.0
 
 Release 1.0 is commit e99cf8e: run r6_eco of RTL 3c48fe4, handed off with SIGNOFF OPEN and **not signed off**, since mutants stood at 25 of 30 against 26 (runs: r6).
@@ -114,33 +174,33 @@ Release 1.1 replaces it.
 
 ### Closed
 
-- Signed off: the whole sign-off of rel11_eco gives SIGNOFF PASS, and the project's checks pass on it.
-- Release 1.2, the LINK_ENABLE ECO: the whole sign-off of rel11_le gives SIGNOFF PASS with its frozen check and size targets met, and the project's checks pass on it.
-- Both releases rebuild from committed files: on a new machine, `make signoff FLOW_VARIANT=rel11` from a fresh clone of eaaad3f with an empty build/ and HOME gave rel11_eco with the same figures and SIGNOFF PASS (30 checks) inside the one command, and `make link-enable-eco FLOW_VARIANT=rel11` on it gave rel11_le with the same figures; both sets of committed views equal the rebuilt ones byte for byte (runs: rebuild).
-- Mutants: 26 of 30 over all modules and 15 of 20 in control logic; the four survivors are listed with the specified cases tried in runs: rel11.
-- Specification, interface, integration notes and the design review table, with R29 and R30 from going over the surviving mutants settled in the RTL and the interface.
-- A core reset leaves every row of the transfer table done, so a sender that kept running cannot reopen a row; the bench drives a far sender through a receiver-only reset, and chunk_protocol models it and fails on the old behaviour.
-- Both Murphi models pass, and each counterexample they found is a bench case.
-- Every unit and all 12 macros are in the RTL at full size, and the bench runs pass with both throughput figures under 17.
-- Setup and hold in both modes at SS, TT and FF on the routed database, with the macros' checks derated by 10% and hold margins set by endpoint; the last hold shortfall (2.6 ps) mended by the ECO with the RVT twin of its driver.
-- Clock skew within 80 ps in each domain, with the ECO's RVT twin on the descriptor port branch.
-- Slew: the repair after global route holds pins to 280 ps, and sign-off finds no pin over the Liberty's 320 ps.
-- Static IR drop: two M7 strap pairs in each gap between bands bring VDD to 1.99% and VSS to 1.81%.
-- The hand-off views, built by `make views` and committed in views/, equal a fresh build under sign-off's rebuilt check.
-- Hold-buffer area 6.77%, reported at SS, TT and FF with what the buffers serve.
-- The hand-off LEF obstructs all of M7 outside the 14 bands except the supply pins, over the whole die.
-- Line and branch coverage, the four-state reset check, the early sign-off on the placed database, and the floorplan and scan check, with the stacked macros held to their 0.96 um gap.
+- The seven defects of release 1.2 found at its ports are mended, each with a bench case that failed before its mend and passes now (runs: rel13, section Repairs and their cases), and the specification, interface and integration notes state the mended behaviour.
+- Throughput in the sign-off bench: transmit and receive 16.50 `lnk_clk` cycles per chunk at once, loopback at link delays of 10 to 16 cycles 16.50, and transmit with reads returned out of order 16.50, each against 17.
+- The RTL assertions of the link choice and debit, the C11 bound and the abort's extra slot each fail on a broken copy of the RTL, kept as a `release = true` fault in signoff/copy_engine.toml.
+- CI's sign-off of the sources runs on rtl/ and tb/, which hold the delivered RTL with `LINK_ENABLE` and its bench cases.
+- Mutants: 26 of 30 over all modules and 15 of 20 in control logic, with two new survivors of release 1.3's draw caught by better cases (runs: rel13, section Mutants).
+- On rel13_eco of 12eb992's ECO, every sign-off check but crossings and rtl passes, with setup and hold met in both modes at SS, TT and FF; the two last hold shortfalls (2.2 and 0.2 ps) were mended by the ECO with RVT twins of their drivers, one of them SLVT.
+- Clock skew within 80 ps in each domain (72.1 ps for core_clk at SS, so the ECO's skew step did not act).
+- Every unit and all 12 macros are in the RTL at full size; a core reset leaves every row of the transfer table done; both Murphi models pass, and each counterexample they found is a bench case.
+- The hand-off views, built by `make views` from rel13_eco of 12eb992 and committed in views/, equal a fresh build under sign-off's rebuilt check; the LEF is byte for byte that of releases 1.1 and 1.2.
+- The hand-off LEF obstructs all of M7 outside the 14 bands except the supply pins, over the whole die; hold-buffer area 6.93% at SS, TT and FF; SLVT 17.2% of cells.
+- Release 1.1 rebuilds from its release commit: on an earlier machine, `make signoff FLOW_VARIANT=rel11` from a fresh clone of eaaad3f gave rel11_eco with the same figures and SIGNOFF PASS, and `make link-enable-eco FLOW_VARIANT=rel11` on it gave rel11_le with release 1.2's figures (runs: rebuild).
 
 ### Open
 
-- The rebuilt rel11_le was not signed off again; its views equal the released ones, and release 1.2's sign-off figures come from the release run (runs: rebuild).
-- The ECO stage of release 1.2 holds about 41 GB at its peak by the two sessions' figures added (32.3 GB in the marker check's session, 9.3 GB in the waiting route session), and a sign-off run beside it got it killed for want of memory once (runs: rebuild).
-- The ECO route's rule check leaves markers of one net alone to sign-off, since it marks such shapes on the released database too (runs: link_enable_eco); sign-off's routing check passes on rel11_le.
+- Release 1.3 is not signed off. The ECO of d530fc9, which moves the ring_clk synchronizer's first stage off `scan_lockup_0`, was still in its detailed route, and the whole sign-off of its result, the record rows and `signoff run --release` were not run (runs: rel13). Release 1.2 (fc37938) stays the signed-off release.
+- A single `make signoff` from 12eb992 or later was not run: the run of d5b1db2 stopped in its ECO stage, which was changed and then run again by hand with the views on the same routed database (runs: rel13).
+- The bench cases of the repairs rest on this RTL's timing in places: the dropped-copy case of test=errors fails on the old RTL only at one of its five starts, the one-cycle retrain case of test=limits shows the extra credit in five of its eight trials, the read issued in the first cycle of a stop shows at about one offset in 16, and the receive backlog case of test=backtoback passes at 198 core cycles against its bound of 200.
+- The link partner raises `tx_retrain` and `rx_retrain` together, so no case retrains one direction alone.
+- The bench cannot override parameters, so only a gather depth of two is simulated; depths of one and four were run once in scratch copies when the loopback repair was made, and not since.
+- The assertion of the abort's extra slot reads "uncontended" as no other header request from C1 to C4, which the specification does not define.
+- The retrain toggle that gives two close retrains a flush each, like the FIFO flush handshake, is designed for clock ratios up to about 2.5:1 and was tested by random and directed simulation only; there is no formal proof of either, and the Murphi model chunk_protocol leaves the toggle out.
+- The power figure of the workload run now includes its loopback phase, since sign-off's power takes the whole run's activity.
+- Four mutants survive (runs: rel11 and rel13, sections Mutants); for 27 the sweep of ring resets across an access, followed by a write in cycle 4, was run and did not catch it.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
-- Four mutants survive (runs: rel11, section Mutants). None was reached by the specified cases tried; for survivor 27 a sweep of ring resets across an access, followed by a write in the first served cycle, was not run.
+- Release 1.2's ECO stage (eco/, run at fc37938) holds about 41 GB at its peak, and its rebuilt rel11_le was not signed off again (runs: rebuild).
 - The base run's placement changed the logic of 35 registers, and the cause was not found (runs: equiv_base). Equivalence and gate-level simulation pass on every later run.
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
-- The FIFO flush handshake is designed for clock ratios up to about 2.5:1 and was tested by random simulation only; there is no formal proof of it.
 
 ### Own checks seen to fail
 
@@ -156,7 +216,7 @@ The project needs the tools installed on the machine: the `signoff` command (the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources in rtl/ and tb/, the delivered RTL with `LINK_ENABLE` (lock, design, bench, mutants, coverage), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command: sign-off of the sources in rtl/ and tb/, release 1.3's RTL and bench (lock, design, bench, mutants, coverage), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's own tests |
