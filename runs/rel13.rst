@@ -83,7 +83,7 @@ ECO of d530fc9
     [INFO FLW-1006] eco: 0 cells new, resized or moved, 0 cells near them, 3 nets to route again
 
 Its detailed route of the three nets checks the whole block in each pass: 605 markers after the first pass, which took 22 minutes.
-@ECO_END@
+The second pass was running at the end of this work.
 
 Not run
 -------
