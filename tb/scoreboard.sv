@@ -111,6 +111,21 @@ module scoreboard (
   logic         cpl_stalled = 0;
   logic [31:0]  cpl_stalled_data;
 
+  function automatic void count_descriptors(inout int header_index);
+    while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
+      first_header[descriptor_count] = header_index;
+      header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
+      descriptor_count++;
+    end
+  endfunction
+
+  function automatic void append_cases(string name, inout int header_index);
+    $readmemh($sformatf("tests/cases/%s_descriptors.hex", name), descriptor_file, descriptor_count);
+    $readmemh($sformatf("tests/cases/%s_headers.hex", name), header_file, header_index);
+    $readmemh($sformatf("tests/cases/%s_completions.hex", name), completion_file, descriptor_count);
+    count_descriptors(header_index);
+  endfunction
+
   function automatic logic [127:0] descriptor(int index);
     return descriptor_file[index][127:0];
   endfunction
@@ -204,35 +219,15 @@ module scoreboard (
     $readmemh($sformatf("tests/cases/%s_headers.hex", test), header_file);
     $readmemh($sformatf("tests/cases/%s_completions.hex", test), completion_file);
     header_index = 0;
-    while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
-      first_header[descriptor_count] = header_index;
-      header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
-      descriptor_count++;
-    end
+    count_descriptors(header_index);
 
-    // LINK_ENABLE cases, appended from their own files
+    // LINK_ENABLE cases and the loopback phase, appended from their own files
     link_enable_first = descriptor_count;
-    if (test == "select") begin
-      $readmemh("tests/cases/link_enable_descriptors.hex", descriptor_file, descriptor_count);
-      $readmemh("tests/cases/link_enable_headers.hex", header_file, header_index);
-      $readmemh("tests/cases/link_enable_completions.hex", completion_file, descriptor_count);
-      while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
-        first_header[descriptor_count] = header_index;
-        header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
-        descriptor_count++;
-      end
-    end
+    if (test == "select")
+      append_cases("link_enable", header_index);
     loopback_first = descriptor_count;
-    if (test == "workload") begin
-      $readmemh("tests/cases/loopback_descriptors.hex", descriptor_file, descriptor_count);
-      $readmemh("tests/cases/loopback_headers.hex", header_file, header_index);
-      $readmemh("tests/cases/loopback_completions.hex", completion_file, descriptor_count);
-      while (descriptor_count < MAX_DESCRIPTORS && descriptor_file[descriptor_count] != '1) begin
-        first_header[descriptor_count] = header_index;
-        header_index += chunk_total(descriptor_beats(descriptor(descriptor_count)));
-        descriptor_count++;
-      end
-    end
+    if (test == "workload")
+      append_cases("loopback", header_index);
     if (descriptor_count == 0)
       fail($sformatf("no descriptors in tests/cases/%s_descriptors.hex", test));
     for (int r = 0; r < 128; r++)
