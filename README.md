@@ -69,7 +69,7 @@ The hand-off views in views/ were written from the database of 12eb992's ECO; th
 ### Release note, 1.3 (not released)
 
 - RTL: the seven repairs above (*Design review*, P1 to P7), with `LINK_ENABLE` folded into rtl/ and tb/; `axi_rlast` is now read.
-- Testbench: a case for each repair in test=errors, test=limits, test=retrain, test=backtoback and test=workload, each seen to fail on the RTL before its mend, and two better cases for new mutant survivors; still 12 runs, about 8 s of simulation in all.
+- Testbench: a case for each repair in test=errors, test=limits, test=retrain, test=backtoback and test=workload, each seen to fail on the RTL before its mend, and two better cases for new mutant survivors; still 12 runs, 6.4 s of simulation in all in the sign-off bench.
 - Flow: a new run of the whole block; the ECO stage swaps an SLVT driver of a hold shortfall to RVT and moves a synchronizer first stage off a lockup latch.
 - Sign-off configuration: the retrain toggle is a listed crossing, the R queue's age rows are listed under [[retimed]], and four assertion faults join the release faults.
 
