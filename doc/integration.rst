@@ -32,7 +32,7 @@ Software that takes a link out of use must follow the rules of *Copy engine inte
 The committed views in views/ are release 1.3's, built from rel13_eco, and eco/views/ keeps those of release 1.2.
 The LEF built from rel13_eco is byte for byte that of release 1.2 (eco/views/copy_engine.lef), so no pin has moved against release 1.1 or 1.2, and the ports, pin order and outline are unchanged.
 The Liberty views are new, and the chip must take its port timing from them.
-The AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps in release 1.2, and the AXI4 write outputs 483.5 ps against 462.6 ps; both still meet the port budgets under Pins and port budgets, which the sign-off times.
+The AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps on rel11_le (release 1.2), and the AXI4 write outputs 483.5 ps, against 462.6 ps on rel11_eco (release 1.1); both still meet the port budgets under Pins and port budgets, which the sign-off times.
 
 Clocks
 ------
