@@ -292,7 +292,7 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - :doc:`rebuild`
    * - rel13 and rel13_eco (release 1.3)
      - d5b1db2; ECO stage of 12eb992, then d530fc9
-     - GDS of the ECO variant; whole sign-off of 12eb992's ECO FAIL on crossings and rtl; the ECO of d530fc9 not finished
+     - GDS of the ECO variant; whole sign-off of 12eb992's ECO FAIL on crossings and rtl; the ECO of d530fc9 stopped with DRT-1231
      - +19.3 (func SS, sign-off)
      - 0
      - +2.5 (func and shift FF)

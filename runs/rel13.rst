@@ -82,13 +82,20 @@ ECO of d530fc9
     [INFO FLW-1005] eco: 0 hold endpoints, 0 delay cells, 2 drivers made RVT, 0 setup endpoints listed
     [INFO FLW-1006] eco: 0 cells new, resized or moved, 0 cells near them, 3 nets to route again
 
-Its detailed route of the three nets checks the whole block in each pass: 605 markers after the first pass, which took 22 minutes.
-The second pass was running at the end of this work.
+Its detailed route of the three nets checks the whole block in each pass: 605 markers after the first pass (22 minutes) and 604 after the second (16 minutes).
+The third pass stopped after a minute and a half::
+
+    [ERROR DRT-1231] Pin u_rx_path/g_link\[0\].u_rx_gather/op_gen$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 533 DRT-1231
+
+No net of that flop was changed, and the first ECO of the run, which added a delay cell in ``u_chunker``, stopped at the same pin in the same pass.
+The router in an ECO finds no access point for a pin that the clean route reached, probably because the wires held around it block every access point; `signoff help closing` advises destroying the wires of such a net too and routing again.
+The ECO stage does not do that yet, so rel13_eco still holds the database of 12eb992's ECO, with the old chain order.
 
 Not run
 -------
 
-- The whole sign-off of the database of d530fc9's ECO, its record rows and ``signoff run --release``.
+- A mended database: the whole sign-off of it, its record rows and ``signoff run --release``.
 - A single ``make signoff`` from d530fc9 or later.
 Repairs and their cases
 -----------------------

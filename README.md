@@ -15,7 +15,7 @@ The floorplan after the clock tree of the same run, with pin sides, rows, M5 to 
 
 ## Release 1.3
 
-Release 1.3 is not yet released or signed off: its RTL, bench and flow are on main, and its database is being finished by the ECO stage.
+Release 1.3 is not yet released or signed off: its RTL, bench and flow are on main, and its database still needs one ECO to pass sign-off.
 It mends seven defects of release 1.2 that were found by driving its ports with legal input (*Design review*, P1 to P7), in the RTL with `LINK_ENABLE`, which rtl/ and tb/ now hold:
 
 - a chunk dropped right behind an accepted one no longer marks the end of that chunk in the gather ring, so no transfer completes early or reports the copy's poison (P1);
@@ -35,8 +35,8 @@ The whole sign-off of that database, `signoff run signoff/copy_engine.toml -D va
 - rtl: synthesis packs the R queue's age rows two to a word and drops their zero diagonal bits, so the proof paired the packed bits with the wrong RTL bits and dropped 155 registers in a cascade. With the rows listed under [[retimed]] with that reason (commit 34b22ed), `signoff run --only rtl` on the same netlist passes 7 of 7, with 74 of 55,526 compare points resting on random cycles.
 
 The ECO stage now moves a synchronizer first stage that ends a domain's segment one place up its chain, which rewires three scan nets (commit d530fc9).
-Its run on rel13's routed database, `make eco views FLOW_VARIANT=rel13` from d530fc9, was still in its detailed route at the end of this work, so no sign-off of the mended database has run.
-The figures below come from the failed sign-off, on the database of 12eb992's ECO, unless they name another run; the ECO of d530fc9 changes only the three scan nets.
+Its run on rel13's routed database, `make eco views FLOW_VARIANT=rel13` from d530fc9, moved the flop and rewired the three nets, but its detailed route stopped in the third pass with DRT-1231 at `u_rx_path/g_link[0].u_rx_gather/op_gen$_DFF_P_/SI`, a pin of no changed net, the same pin at which the first ECO of the run had stopped; so no sign-off of the mended database has run.
+The figures below come from the failed sign-off, on the database of 12eb992's ECO, unless they name another run; an ECO of d530fc9 that routes would change only three scan nets.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -188,7 +188,7 @@ Release 1.1 replaces it.
 
 ### Open
 
-- Release 1.3 is not signed off. The ECO of d530fc9, which moves the ring_clk synchronizer's first stage off `scan_lockup_0`, was still in its detailed route, and the whole sign-off of its result, the record rows and `signoff run --release` were not run (runs: rel13). Release 1.2 (fc37938) stays the signed-off release.
+- Release 1.3 is not signed off. The ECO of d530fc9, which moves the ring_clk synchronizer's first stage off `scan_lockup_0`, stopped in its detailed route with DRT-1231 at an SI pin of `rx_gather` that no change touched, and the whole sign-off of a mended database, the record rows and `signoff run --release` were not run (runs: rel13). The ECO stage does not yet destroy the wires of a net whose pin the router cannot reach, as `signoff help closing` advises for this error. Release 1.2 (fc37938) stays the signed-off release.
 - A single `make signoff` from 12eb992 or later was not run: the run of d5b1db2 stopped in its ECO stage, which was changed and then run again by hand with the views on the same routed database (runs: rel13).
 - The bench cases of the repairs rest on this RTL's timing in places: the dropped-copy case of test=errors fails on the old RTL only at one of its five starts, the one-cycle retrain case of test=limits shows the extra credit in five of its eight trials, the read issued in the first cycle of a stop shows at about one offset in 16, and the receive backlog case of test=backtoback passes at 198 core cycles against its bound of 200.
 - The link partner raises `tx_retrain` and `rx_retrain` together, so no case retrains one direction alone.
