@@ -188,7 +188,7 @@ Release 1.1 replaces it.
 
 ### Open
 
-- Release 1.3 is not signed off. The ECO of d530fc9, which moves the ring_clk synchronizer's first stage off `scan_lockup_0`, stopped in its detailed route with DRT-1231 at an SI pin of `rx_gather` that no change touched, and the whole sign-off of a mended database, the record rows and `signoff run --release` were not run (runs: rel13). The ECO stage does not yet destroy the wires of a net whose pin the router cannot reach, as `signoff help closing` advises for this error. Release 1.2 (fc37938) stays the signed-off release.
+- Release 1.3 is not signed off. The ECO of d530fc9, which moves the ring_clk synchronizer's first stage off `scan_lockup_0`, stopped in its detailed route with DRT-1231 at an SI pin of `rx_gather` that no change touched, and the whole sign-off of a mended database, the record rows and `signoff run --release` were not run (runs: rel13). The crossings miss is listed in signoff/pending. The ECO stage does not yet destroy the wires of a net whose pin the router cannot reach, as `signoff help closing` advises for this error. Release 1.2 (fc37938) stays the signed-off release.
 - A single `make signoff` from 12eb992 or later was not run: the run of d5b1db2 stopped in its ECO stage, which was changed and then run again by hand with the views on the same routed database (runs: rel13).
 - The bench cases of the repairs rest on this RTL's timing in places: the dropped-copy case of test=errors fails on the old RTL only at one of its five starts, the one-cycle retrain case of test=limits shows the extra credit in five of its eight trials, the read issued in the first cycle of a stop shows at about one offset in 16, and the receive backlog case of test=backtoback passes at 198 core cycles against its bound of 200.
 - The link partner raises `tx_retrain` and `rx_retrain` together, so no case retrains one direction alone.
