@@ -71,6 +71,7 @@ The RTL comparison failed on names, not on logic.
 Synthesis packs the six 6-bit age rows of the R queue (``entry_before``) two to a 12-bit word and drops the diagonal bits, which are zero in every reachable state, so the netlist's ``entry_before[0][1]`` is the RTL's ``entry_before[0][1]`` but its ``entry_before[0][8]`` is the RTL's ``entry_before[1][2]``.
 Pairing by name gave wrong pairs, and the pairs that depend on them fell away in a cascade through the read and link logic.
 With the rows listed under [[retimed]] (34b22ed), ``signoff run --only rtl`` on a copy of the same final netlist passes 7 of 7 in 316 s, with 74 of 55,526 compare points resting on 20,000 random cycles.
+From c8e48af, with the toggle listed and the synchronizer's row in signoff/pending, ``signoff run --only crossings`` on the same database reads OPEN with 13 of 14 items passing; the whole sign-off was not run again.
 
 ECO of d530fc9
 --------------
