@@ -5,6 +5,8 @@ Run rel13 (``FLOW_VARIANT=rel13``) is the only run of RTL d5b1db2, the RTL of re
 The flow scripts are those of release 1.2's commit fc37938.
 The run is one ``make signoff FLOW_VARIANT=rel13`` from a fresh clone of d5b1db2 with an empty build/, started at 04:14 UTC on 15 cores, with testbench work of two to five threads beside it.
 
+Before the repairs were merged, a trial of the folded release 1.2 RTL (174ba37, variant fold, 8 threads) reached global route at +1.71 ps with no overflow, and it was stopped in detailed route to leave the cores to rel13.
+
 Clean run
 ---------
 
