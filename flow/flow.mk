@@ -61,9 +61,9 @@ final:
 
 # ECO
 # The routed database is timed in each mode and corner alone, and the listed hold misses,
-# setup misses and leftover scan_out tie cells are mended in one session, which routes the
-# changed nets again and writes the ECO variant's 6_1_fill.odb. The stock final stages then
-# report, extract and stream it.
+# setup misses and leftover scan_out tie cells are mended in one session, a route session
+# routes the changed nets again and writes the ECO variant's 6_1_fill.odb, and the stock final
+# stages then report, extract and stream it.
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/copy_engine/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/copy_engine/$(ECO_VARIANT)
@@ -74,15 +74,34 @@ ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" ECO_SOURCE=$(abspath $(RESULTS))
 
+# The ECO session makes the changes and takes the wires off the nets to route; the route session
+# holds every net that keeps its wires as fixed metal and routes the rest. Where the router's
+# rule check then finds markers between a routed net and held metal, their nets are listed and
+# both sessions run again with them, at most three rounds.
+ECO_MARKER_NETS = $(ECO_LISTS)/marker_nets.txt
+ECO_SESSION = ECO_LISTS=$(abspath $(ECO_LISTS)) ECO_CHAINS=$(abspath $(REPORTS))/scan_chains.tsv \
+	  ECO_MARKER_NETS=$(abspath $(ECO_MARKER_NETS)) $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+ECO_ROUTE = ECO_MARKER_NETS=$(abspath $(ECO_MARKER_NETS)) \
+	  $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+
 .PHONY: eco eco-scans
 eco-scans: $(ECO_SCANS)
 
-eco: $(ECO_SCANS) $(REPORTS)/scan_chains.tsv flow/scripts/eco.tcl
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	ECO_LISTS=$(abspath $(ECO_LISTS)) ECO_CHAINS=$(abspath $(REPORTS))/scan_chains.tsv \
-	  $(ORFS_ECO) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	grep -q "^\[INFO FLW-1006\]" $(ECO_LOGS)/6_0_eco.log
-	! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/6_0_eco.log
+eco: $(ECO_SCANS) $(REPORTS)/scan_chains.tsv flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	rm -f $(ECO_MARKER_NETS) $(ECO_RESULTS)/6_1_fill.odb
+	for round in 1 2 3; do \
+	  $(ECO_SESSION) || exit 1; \
+	  grep -q "^\[INFO FLW-1006\]" $(ECO_LOGS)/6_0_eco.log || exit 1; \
+	  ! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/6_0_eco.log || exit 1; \
+	  cp $(ECO_LOGS)/6_0_eco.log $(ECO_LOGS)/6_0_eco_round$$round.log; \
+	  if $(ECO_ROUTE); then break; fi; \
+	  cp $(ECO_LOGS)/6_0_eco_route.log $(ECO_LOGS)/6_0_eco_route_round$$round.log; \
+	  grep -q "^\[ERROR FLW-1026\]" $(ECO_LOGS)/6_0_eco_route.log || exit 1; \
+	  if [ $$round = 3 ]; then echo "eco: spacing markers left after three rounds"; exit 1; fi; \
+	done
+	grep -q "^\[INFO FLW-1027\]" $(ECO_LOGS)/6_0_eco_route.log
+	! grep -H "^\[ERROR\|^Error" $(ECO_LOGS)/6_0_eco_route.log
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -242,7 +242,7 @@ for {set index 2} {$index < [llength $chain_rows]} {incr index} {
   lset chain_rows [expr {$index - 2}] [concat $other_chain $other_position $moved]
   lset chain_rows [expr {$index - 1}] [concat $last_chain $last_position $kept]
   incr hops
-  utl::info FLW 1014 "eco: $last_name moved ahead of $other_name in chain $chain"
+  utl::info FLW 1019 "eco: $last_name moved ahead of $other_name in chain $chain"
 }
 set chains_file [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $chains_file $chains_header
@@ -508,6 +508,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that an earlier round's route left with spacing markers against held metal are routed
+# again with the rest
+set marked 0
+if {[file exists $::env(ECO_MARKER_NETS)]} {
+  set file [open $::env(ECO_MARKER_NETS)]
+  while {[gets $file name] >= 0} {
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 1021 "eco: marked net $name is not in the database"
+    }
+    if {![dict exists $rerouted $name]} {
+      dict set rerouted $name 1
+      incr marked
+    }
+  }
+  close $file
+}
 foreach name [dict keys $rerouted] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -515,7 +531,7 @@ foreach name [dict keys $rerouted] {
   }
 }
 set changed [llength $changed_boxes]
-utl::info FLW 1006 "eco: $changed cells new, resized or moved, $neighbours cells near them, [dict size $rerouted] nets to route again"
+utl::info FLW 1006 "eco: $changed cells new, resized or moved, $neighbours cells near them, $marked nets of earlier markers, [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
 # The RVT twins go in only now: a master swapped while the incremental global route watched the
@@ -525,18 +541,7 @@ dict for {name twin} $swapped {
   [$block findInst $name] swapMaster $twin
 }
 
-# A routed database with nothing to mend keeps its wires, since a detailed-route pass over the
-# whole block takes most of an hour
-if {[dict size $rerouted]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1
-}
-if {![design_is_routed -verbose]} {
-  utl::error FLW 1007 "eco: the design has unrouted nets"
-}
+# The route session (eco_route.tcl) takes the access points written here
+pin_access
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
