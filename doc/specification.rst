@@ -334,7 +334,7 @@ A retrain of the transmit direction of link i runs as follows:
 4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and a flush asked for by the core side, and seen on the lnk side while the request is high, has ended, and then it may send.
    An earlier flush does not count, because writes that followed it may still be crossing the pointer synchronizer.
    After ``lnk_rst_n`` the reset's own flush counts.
-5. The core side sees ``retrain`` low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
+5. The core side sees ``retrain`` low, sets debited[i] to the flits of the records on its list, resends those records in order on link i, and then continues with new chunks.
 
 The core-side ``retrain`` is the synchronized retrain request ORed with the flush busy of the TX FIFO, and it is held for 6 core cycles after both have fallen.
 The acked and mark counts from the lnk side (``acked_gray``, ``mark_gray``) are not valid while it is high, and they are not used.
