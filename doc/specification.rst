@@ -422,6 +422,9 @@ The gather ring of ``GATHER_DEPTH`` beats per link is filled in groups of max(1,
   The block still works, but the RX FIFO backs up and the far sender is throttled by credits.
   The throughput target is therefore held only at a depth of two or more.
 
+Each link keeps at most 16 bursts waiting for their write responses, so the receive figure also depends on how fast they return.
+It holds with write responses within 50 core cycles of the last W beat at a depth of two, and within about 100 at four (run record *doc_figures*).
+
 ``GATHER_DEPTH`` (1 to 4, default 2) is the only sizing parameter.
 Each step adds about 1,000 flops and 2,500 cells.
 It is set after the first synthesis to come nearest 50,000 placed cells while staying at 2 or more.
