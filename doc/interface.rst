@@ -384,6 +384,8 @@ Transmit side:
 - Flits that the engine sends after ``tx_retrain`` rises are lost in the link layer and count as not credited.
   After the retrain the engine resends, on the same link and in their original order, every chunk whose last flit had not been credited, and then goes on with new chunks.
 - ``tx_mark`` may pulse in any cycle, and each pulse adds ``MARK_WEIGHT`` to the link's congestion weight.
+  The link choice reads the new weight at most 10 core cycles after the ``lnk_clk`` edge that samples the pulse.
+  A pulse that reaches the core side while the link retrains, from ``tx_retrain`` rising until the link may be chosen again, is not counted.
 
 Receive side:
 

@@ -245,7 +245,7 @@ For descriptors of three chunks this is at most 39, either with five descriptors
   Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
 - The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
   A choice debits the chunk's flits (4 × beats + 2).
-- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark and saturates at 255.
+- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark that arrives while the link is not retraining, and saturates at 255.
   It falls by 1 every 16 core cycles down to 0.
   At most one mark is counted per cycle, and a decay step that falls on a mark is skipped.
 - Reads are 64-byte bursts at even beat offsets of the chunk.
