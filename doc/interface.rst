@@ -381,7 +381,8 @@ Transmit side:
 - The engine sends a flit only while it holds a credit.
   It starts with none after a reset or a retrain, gains one for each ``tx_credit`` pulse received while ``tx_retrain`` is low and can hold 64.
 - ``tx_credit`` pulses while ``tx_retrain`` is high are ignored.
-- Flits that the engine sends after ``tx_retrain`` rises are lost in the link layer and count as not credited.
+- A flit can still leave in the ``lnk_clk`` cycle in which ``tx_retrain`` rises, and none leaves in the later cycles of the retrain.
+  The link layer drops that flit, and it counts as not credited.
   After the retrain the engine resends, on the same link and in their original order, every chunk whose last flit had not been credited, and then goes on with new chunks.
 - ``tx_mark`` may pulse in any cycle, and each pulse adds ``MARK_WEIGHT`` to the link's congestion weight.
   The link choice reads the new weight at most 10 core cycles after the ``lnk_clk`` edge that samples the pulse.
@@ -391,6 +392,8 @@ Receive side:
 
 - The engine returns one credit per ``rx_credit`` pulse, at most one per cycle.
   After a reset or a retrain it returns credits for its free RX FIFO entries, up to 64, once ``rx_retrain`` is low.
+- A credit can still leave in the ``lnk_clk`` cycle in which ``rx_retrain`` rises, and none leaves in the later cycles while it is high.
+  The link layer drops that credit.
 - Flits must arrive only against credits returned, and ``rx_valid`` must stay low while ``rx_retrain`` is high.
 - A header is accepted or dropped as set out in `Received chunks`_.
 - A head flit in mid-chunk, or a retrain in mid-chunk, aborts the open chunk.
