@@ -513,7 +513,7 @@ Word 0 is laid out as follows.
      - TX_CHUNKS0 to TX_CHUNKS3
      - RO
      - 0
-     - chunks first written to link 0 to 3
+     - chunks whose header was first written into the TX FIFO of link 0 to 3, before it leaves on the link
    * - 0x08 to 0x0B
      - RESENT0 to RESENT3
      - RO
@@ -533,7 +533,7 @@ Word 0 is laid out as follows.
      - COMPLETIONS
      - RO
      - 0
-     - completions sent
+     - completions taken at the port
    * - 0x0F
      - LINK_ENABLE
      - RW
