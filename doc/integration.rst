@@ -148,7 +148,7 @@ Each is sampled by a two-flop synchronizer in every domain that it reaches, whic
 Each may be asserted alone, and the chip must meet these conditions:
 
 - Each reset is held low for at least 40 ns with all clocks running, so each domain that samples it sees it.
-  For ``core_rst_n`` this covers the 3 ``ring_clk`` cycles (30 ns) that the ring node needs to see a core reset.
+  For ``core_rst_n`` this covers the time that the ring node needs to see a core reset (*Copy engine interface*, section Register ring).
 - The AXI4 interconnect port of the block is reset together with ``core_rst_n`` and discards all outstanding transactions (ARESETn behaviour).
   Otherwise a W beat or an R beat left over from before the reset is paired with a new transaction and corrupts memory.
 - ``lnk_rst_n`` always comes with a retrain of all four links at both ends.
