@@ -585,10 +585,10 @@ Each reset is held low as *Copy engine integration notes*, section Resets, requi
    * - ``core_rst_n``
      - ``dsc_ready``, ``cpl_valid``, the ``axi_*valid`` outputs, ``axi_rready`` and ``axi_bready`` are low.
        Ring requests get status 01.
-       Flits still arrive and are discarded, and no credit is returned.
+       Flits still arrive and are discarded, and no credit is returned from the sixth rising edge of ``lnk_clk`` after ``core_rst_n`` falls.
      - Queues, resend lists and open transfers in both directions are cleared, registers return to their reset values in the register map, and counters are cleared.
        A chunk in the TX FIFO is cut short.
-     - ``dsc_ready`` rises a few cycles after the release, and a descriptor offered from the first cycle is taken once it does.
+     - ``dsc_ready`` rises at the third rising edge of ``core_clk``, counting the first that samples ``core_rst_n`` high as one, and a descriptor offered from the first cycle is taken once it does.
        Each link runs its retrain sequence once before it carries a chunk.
        The credits of the discarded flits are returned once the RX FIFO flush ends.
        Headers wait 256 core cycles while the receive tables are cleared, and every row of the transfer table is then done until it is retired.
