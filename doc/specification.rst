@@ -245,9 +245,10 @@ For descriptors of three chunks this is at most 39, either with five descriptors
   Its rank is its credit view less its congestion weight, and the highest rank wins, with ties going to the lowest link number after the last winner.
 - The credit view of link i is 64 + acked[i] − debited[i], a signed value that may go negative.
   A choice debits the chunk's flits (4 × beats + 2).
-- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark that arrives while the link is not retraining, and saturates at 255.
+- The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark and saturates at 255.
   It falls by 1 every 16 core cycles down to 0.
   At most one mark is counted per cycle, and a decay step that falls on a mark is skipped.
+  From the start of a retrain until the link's debited count is rebased in step 5 under `Credits and retrain`_, the mark count from the lnk side is taken as a new baseline, so marks that reach it then are not counted.
 - Reads are 64-byte bursts at even beat offsets of the chunk.
   A final odd beat, and a pair of beats starting at byte offset 0xFE0 of a 4 KB page, are read as single beats.
 - A read is issued only into TX space (staging and FIFO) already reserved for its link, in round robin over the links.
