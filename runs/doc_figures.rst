@@ -10,7 +10,7 @@ What was run
 
 The bench's memory model already holds back the responses of writes in an address window by ``late_cycles`` core cycles after the last W beat of the burst.
 A throwaway copy of the bench, kept outside the repository, set that window over every address for the main phase of ``test=workload`` and passed ``GATHER_DEPTH`` to the engine from a define.
-Nothing else changed. Reads return after 32 core cycles as in the normal run, and the memory gives at most one B response per cycle, so responses can queue behind each other for a few cycles more.
+Its read latency and read order stayed at the bench's values, so reads return after 32 core cycles as in the normal run, and the memory gives at most one B response per cycle, so responses can queue behind each other for a few cycles more.
 
 .. code-block:: systemverilog
 
