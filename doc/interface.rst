@@ -381,14 +381,20 @@ Transmit side:
 - The engine sends a flit only while it holds a credit.
   It starts with none after a reset or a retrain, gains one for each ``tx_credit`` pulse received while ``tx_retrain`` is low and can hold 64.
 - ``tx_credit`` pulses while ``tx_retrain`` is high are ignored.
-- Flits that the engine sends after ``tx_retrain`` rises are lost in the link layer and count as not credited.
+- A flit can still leave in the ``lnk_clk`` cycle in which ``tx_retrain`` rises, and none leaves in the later cycles of the retrain.
+  The link layer drops that flit, and it counts as not credited.
   After the retrain the engine resends, on the same link and in their original order, every chunk whose last flit had not been credited, and then goes on with new chunks.
+  A chunk whose last flit was credited in the 5 ``lnk_clk`` cycles before ``tx_retrain`` rose may be resent as well.
 - ``tx_mark`` may pulse in any cycle, and each pulse adds ``MARK_WEIGHT`` to the link's congestion weight.
+  The link choice reads the new weight at most 10 core cycles after the ``lnk_clk`` edge that samples the pulse.
+  A pulse that reaches the core side while the link retrains, from ``tx_retrain`` rising until the link may be chosen again, is not counted.
 
 Receive side:
 
 - The engine returns one credit per ``rx_credit`` pulse, at most one per cycle.
   After a reset or a retrain it returns credits for its free RX FIFO entries, up to 64, once ``rx_retrain`` is low.
+- A credit can still leave in the ``lnk_clk`` cycle in which ``rx_retrain`` rises, and none leaves in the later cycles while it is high.
+  The link layer drops that credit.
 - Flits must arrive only against credits returned, and ``rx_valid`` must stay low while ``rx_retrain`` is high.
 - A header is accepted or dropped as set out in `Received chunks`_.
 - A head flit in mid-chunk, or a retrain in mid-chunk, aborts the open chunk.
@@ -471,9 +477,10 @@ Word 0 is laid out as follows.
   Once the register access is done, the response's first word takes the slot of the first cycle in which no word arrives, counting the words of a packet that is dropped, so a response waits while words pass through the node.
   Its other two words take the slots of the next two cycles, and a packet whose first word arrives in either of those cycles is dropped whole, without a response.
   With one request outstanding, as the ring master keeps it, this is never seen, but a top with a second ring master must allow for it.
-- While ``core_rst_n`` is low, a request for this node is answered at once with status 01 and has no register effect.
+- While ``core_rst_n`` is low, a request for this node is answered at once with status 01, in the slots of its own three words, and has no register effect.
   So is one that arrives while the node still sees the core reset through its synchronizer, after the pin has risen.
-  A request that was in progress when the core reset began is also answered with status 01, and the reset clears any effect it had.
+  A request that was in progress when the core reset began is also answered with status 01, unless its response starts within 3 ``ring_clk`` cycles of ``core_rst_n`` falling, and the reset clears any effect it had.
+  The read data of a response that starts in those 3 cycles has no meaning, whatever its status.
 
 .. list-table:: Register map (32-bit registers, word addresses)
    :header-rows: 1
@@ -507,7 +514,7 @@ Word 0 is laid out as follows.
      - TX_CHUNKS0 to TX_CHUNKS3
      - RO
      - 0
-     - chunks first written to link 0 to 3
+     - chunks whose header was first written into the TX FIFO of link 0 to 3, before it leaves on the link
    * - 0x08 to 0x0B
      - RESENT0 to RESENT3
      - RO
@@ -527,7 +534,7 @@ Word 0 is laid out as follows.
      - COMPLETIONS
      - RO
      - 0
-     - completions sent
+     - completions taken at the port
    * - 0x0F
      - LINK_ENABLE
      - RW
@@ -578,10 +585,10 @@ Each reset is held low as *Copy engine integration notes*, section Resets, requi
    * - ``core_rst_n``
      - ``dsc_ready``, ``cpl_valid``, the ``axi_*valid`` outputs, ``axi_rready`` and ``axi_bready`` are low.
        Ring requests get status 01.
-       Flits still arrive and are discarded, and no credit is returned.
+       Flits still arrive and are discarded, and no credit is returned from the sixth rising edge of ``lnk_clk`` after ``core_rst_n`` falls.
      - Queues, resend lists and open transfers in both directions are cleared, registers return to their reset values in the register map, and counters are cleared.
        A chunk in the TX FIFO is cut short.
-     - ``dsc_ready`` rises a few cycles after the release, and a descriptor offered from the first cycle is taken once it does.
+     - ``dsc_ready`` rises at the third rising edge of ``core_clk``, counting the first that samples ``core_rst_n`` high as one, and a descriptor offered from the first cycle is taken once it does.
        Each link runs its retrain sequence once before it carries a chunk.
        The credits of the discarded flits are returned once the RX FIFO flush ends.
        Headers wait 256 core cycles while the receive tables are cleared, and every row of the transfer table is then done until it is retired.
@@ -715,5 +722,5 @@ Software rules
 
 The 2 µs follow from the resend list.
 After the last retrain ends, a sending link holds at most four records of up to 66 flits.
-Re-reading and resending them takes about 4 × 68 ``lnk_clk`` cycles, one memory read of about 60 core cycles and one credit round trip of 64 cycles, about 0.4 µs.
+Re-reading and resending them takes about 4 × 68 ``lnk_clk`` cycles, one memory read of about 55 core cycles and one credit round trip of 64 cycles, about 0.4 µs.
 The window leaves room for a memory that is four times slower.

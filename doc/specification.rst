@@ -38,6 +38,7 @@ Clocks, resets and modes
 The three functional clocks are asynchronous to each other.
 A signal crosses between them only inside a wrapper, as a Gray-coded pointer, through a two-flop synchronizer (``sync_2ff``) or under a request and acknowledge handshake.
 In the SDC each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of the shorter of the launching and receiving periods together with ``set_false_path -hold``, so a Gray pointer's bits arrive within one period of the launching clock.
+The one exception is ``core_clk`` to ``ring_clk``, which is bounded by one ``ring_clk`` period (10 ns), because the acknowledge toggle and the read data stay stable until the next request.
 We use no clock groups, so the crossing paths stay timed.
 
 Each domain has an active-low reset pin (``core_rst_n``, ``lnk_rst_n``, ``ring_rst_n``).
@@ -247,6 +248,7 @@ For descriptors of three chunks this is at most 39, either with five descriptors
 - The weight of link i grows by ``MARK_WEIGHT`` for each new congestion mark and saturates at 255.
   It falls by 1 every 16 core cycles down to 0.
   At most one mark is counted per cycle, and a decay step that falls on a mark is skipped.
+  From the start of a retrain until the link's debited count is rebased in step 5 under `Credits and retrain`_, the mark count from the lnk side is taken as a new baseline, so marks that reach it then are not counted.
 - Reads are 64-byte bursts at even beat offsets of the chunk.
   A final odd beat, and a pair of beats starting at byte offset 0xFE0 of a 4 KB page, are read as single beats.
 - A read is issued only into TX space (staging and FIFO) already reserved for its link, in round robin over the links.
@@ -333,7 +335,7 @@ A retrain of the transmit direction of link i runs as follows:
 4. ``lnk_tx`` drops its request once ``tx_retrain`` is low and a flush asked for by the core side, and seen on the lnk side while the request is high, has ended, and then it may send.
    An earlier flush does not count, because writes that followed it may still be crossing the pointer synchronizer.
    After ``lnk_rst_n`` the reset's own flush counts.
-5. The core side sees ``retrain`` low, sets debited[i] to zero, resends the records of the list in order on link i, and then continues with new chunks.
+5. The core side sees ``retrain`` low, sets debited[i] to the flits of the records on its list, resends those records in order on link i, and then continues with new chunks.
 
 The core-side ``retrain`` is the synchronized retrain request ORed with the flush busy of the TX FIFO, and it is held for 6 core cycles after both have fallen.
 The acked and mark counts from the lnk side (``acked_gray``, ``mark_gray``) are not valid while it is high, and they are not used.
@@ -396,7 +398,10 @@ Reads are reserved into it 8 flits at a time, whether they read one beat or two,
 The first and last read of a chunk reserve one more flit each, for the header and the status flit.
 A one-beat read gives its unused 4 flits back once its beat has arrived, which ``rd_issue`` sees as a beat with ``axi_rlast`` set and no earlier beat of the burst.
 The link drains one flit per ``lnk_clk`` cycle, so the space covers a read loop of 72 ns, or 81 core cycles.
-The free-space synchronizer, read issue, port registers, staging and FIFO write take about 20 of these, which leaves about 60 core cycles of memory latency at the AXI4 pins.
+The loop inside the block takes about 26 of these.
+On the core side the free-space synchronizer and its two registers, read issue with up to three cycles of round robin, and the AR register take 9 cycles, and the R queue, staging and FIFO write take 6.
+On the link side the FIFO's read pointer, the write pointer synchronizer, the fetch into the show-ahead queue and the pin register take 9 ``lnk_clk`` cycles, or about 10 core cycles, and waiting for the edges of the two crossings adds about one more.
+This leaves about 55 core cycles of memory latency at the AXI4 pins.
 The testbench memory answers in 32 core cycles.
 
 A record enters the resend list when its chunk is chosen and leaves when its last flit is credited.
@@ -417,6 +422,9 @@ The gather ring of ``GATHER_DEPTH`` beats per link is filled in groups of max(1,
 - At a depth of one, the link's only beat must be written before the next flit is popped, which takes about 8 core cycles per beat, or 0.56 flits per ``lnk_clk`` cycle.
   The block still works, but the RX FIFO backs up and the far sender is throttled by credits.
   The throughput target is therefore held only at a depth of two or more.
+
+Each link keeps at most 16 bursts waiting for their write responses, so the receive figure also depends on how fast they return.
+It holds with write responses within 50 core cycles of the last W beat at a depth of two, and within about 100 at four (run record *doc_figures*).
 
 ``GATHER_DEPTH`` (1 to 4, default 2) is the only sizing parameter.
 Each step adds about 1,000 flops and 2,500 cells.
