@@ -4,7 +4,7 @@ Copy engine integration notes
 The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um square, with four clocks, three functional resets and sixteen scan chains.
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
-The measured figures in these notes are from run rel13_eco as the ECO stage of 12eb992 wrote it, the ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
+The measured figures in these notes are from run rel13_eco as the ECO stage of f6ac9c3 wrote it, the signed-off ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
 We took them from the views that ``make views`` built on that final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, from the scan chain report of rel13's stitching and from its whole sign-off.
 The ECO of d530fc9 moves one flop of scan chain 0 and rewires three scan nets, and these notes were not measured again on its result.
 The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel13_eco.
@@ -29,7 +29,7 @@ Its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF 
 On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
-The views in views/ are built from rel13_eco of 12eb992, which is not yet signed off (the README says what is open), and eco/views/ keeps the signed-off views of release 1.2.
+The views in views/ are built from that database, and eco/views/ keeps the views of release 1.2.
 The LEF built from rel13_eco is byte for byte that of release 1.2 (eco/views/copy_engine.lef), so no pin has moved against release 1.1 or 1.2, and the ports, pin order and outline are unchanged.
 The Liberty views are new, and the chip must take its port timing from them.
 The AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps on rel11_le (release 1.2), and the AXI4 write outputs 483.5 ps, against 462.6 ps on rel11_eco (release 1.1); both still meet the port budgets under Pins and port budgets, which the sign-off times.
@@ -285,7 +285,7 @@ The worst figures of each interface in ``func`` in the views of rel13_eco are th
      - 93.4
      - 241.1
    * - register ring
-     - -48.0
+     - -47.9
      - 403.9
      - 129.8
      - 242.9

@@ -291,8 +291,8 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 12,085 (rel11_eco)
      - :doc:`rebuild`
    * - rel13 and rel13_eco (release 1.3)
-     - d5b1db2; ECO stage of 12eb992, then d530fc9
-     - GDS of the ECO variant; whole sign-off of 12eb992's ECO FAIL on crossings and rtl; the ECO of d530fc9 stopped with DRT-1231
+     - d5b1db2; ECO stage of 12eb992, d530fc9, then f6ac9c3
+     - GDS of the ECO variant; whole sign-off of 12eb992's ECO FAIL on crossings and rtl; the ECO of d530fc9 stopped with DRT-1231; the ECO of f6ac9c3 routed its three nets with the rest held, whole sign-off PASS (29 checks) from 3889b94
      - +19.3 (func SS, sign-off)
      - 0
      - +2.5 (func and shift FF)
@@ -300,3 +300,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,708
      - :doc:`rel13`
+   * - doc_figures, write-response latency
+     - f6ac9c3
+     - bench only: test=workload with every write response held back 50 to 120 core cycles, at gather depths 2 and 4
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`doc_figures`

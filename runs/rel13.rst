@@ -92,14 +92,75 @@ The third pass stopped after a minute and a half::
     Error: eco.tcl, 533 DRT-1231
 
 No net of that flop was changed, and the first ECO of the run, which added a delay cell in ``u_chunker``, stopped at the same pin in the same pass.
-The router in an ECO finds no access point for a pin that the clean route reached, probably because the wires held around it block every access point; `signoff help closing` advises destroying the wires of such a net too and routing again.
-The ECO stage does not do that yet, so rel13_eco still holds the database of 12eb992's ECO, with the old chain order.
+Those passes reported 605 markers although the clean route had ended with none and only three nets lacked wires, so the router was ripping up and routing nets that no change touched when it stopped.
 
-Not run
--------
+ECO of f6ac9c3
+--------------
 
-- A mended database: the whole sign-off of it, its record rows and ``signoff run --release``.
-- A single ``make signoff`` from d530fc9 or later.
+The ECO stage now routes as release 1.2's ECO did (run record *link_enable_eco*).
+The ECO session ends with pin access and writes its database, and a route session of its own (``flow/scripts/eco_route.tcl``) holds every net that keeps its wires as fixed special metal and routes only the nets without wires.
+The router's rule check then runs on a box around those nets, and nets with markers against held metal go back for another round, at most three.
+``make eco views FLOW_VARIANT=rel13 NUM_CORES=8`` from f6ac9c3 on the same routed database took 10 minutes to GDS, and the views 12 more::
+
+    [INFO FLW-1019] eco: u_ring_node/u_core_reset_sync/first_stage$_SDFF_PN0_ moved ahead of u_ring_node/line_framed$_SDFFE_PN0N_ in chain 0
+    [INFO FLW-1005] eco: 0 hold endpoints, 0 delay cells, 2 drivers made RVT, 0 setup endpoints listed
+    [INFO FLW-1006] eco: 0 cells new, resized or moved, 0 cells near them, 0 nets of earlier markers, 3 nets to route again
+    [INFO FLW-1022] eco route: 80558 routed nets held as special nets, 3 nets to route
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-1025] eco route: round 0, 1 boxes checked, 0 markers on 0 nets, 0 markers of one net or of held nets alone left
+    [INFO ANT-0002] Found 0 net violations.
+
+The route itself took under a minute at 2.9 GB, and pin access in the ECO session 4 minutes.
+The LEF is byte for byte the one before, and the six timing views differ in a few pin loads and arcs (``cpl_data[1]`` 0.4691 to 0.4752 fF); they are committed (3889b94).
+The project's checks, ``make own-checks xprop FLOW_VARIANT=rel13 NUM_CORES=4`` from 9fc629d, pass on this database with the figures of 12eb992's ECO: core_clk skew 72.1 ps and lnk_clk 33.6 ps at SS, hold buffers 6.93% of cell area, SLVT 17.2%, the M7 reservation, and the scan flush of 16 chains and 17,814 flops with the reordered chain 0.
+
+Sign-off of f6ac9c3's ECO
+-------------------------
+
+A first whole sign-off from 9fc629d failed ``rebuilt`` on the six timing views, which were not yet committed (``copy_engine/bus/cpl_data[1]/capacitance (0.4691 against 0.4752)``), and it was stopped.
+With the views committed, ``signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco -j 8 --record`` from 3889b94 took 24 minutes::
+
+    PASS  crossings    14 of 14 items passed, 146 s
+    PASS  rtl          7 of 7 items passed, 1308 s
+    PASS  mutants      2 of 2 items passed, 1221 s
+    SIGNOFF PASS copy_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its record rows are committed in runs/signoff.csv (513c3c7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12eb992's ECO (from 002ea1e)
+     - f6ac9c3's ECO (from 3889b94)
+   * - verdict
+     - FAIL, crossings and rtl
+     - PASS, 29 checks
+   * - setup at SS, func / shift (ps)
+     - +19.3 / +4,513.0
+     - +19.3 / +4,513.0
+   * - hold at SS, TT, FF (ps)
+     - +21.3, +9.2, +2.5
+     - +21.3, +9.2, +2.5
+   * - IR drop VDD / VSS
+     - 1.99% / 1.81%
+     - 1.99% / 1.81%
+   * - power at the workload (mW)
+     - 110.3
+     - 110.3
+   * - wire length (um)
+     - 467,850 (printed as 4.6785e+05)
+     - 467,857
+   * - bench, tx / rx / loopback / reordered (lnk_clk cycles per chunk)
+     - 16.50 / 16.50 / 16.50 / 16.50
+     - 16.50 / 16.50 / 16.50 / 16.50
+   * - mutants, all / control
+     - 26 of 30 / 15 of 20
+     - 26 of 30 / 15 of 20
+   * - coverage, lines / branches
+     - 98.0% / 97.7%
+     - 98.0% / 97.7%
+
 Repairs and their cases
 -----------------------
 
