@@ -15,28 +15,28 @@ The floorplan after the clock tree of the same run, with pin sides, rows, M5 to 
 
 ## Release 1.3
 
-Release 1.3 is not yet released or signed off: its RTL, bench and flow are on main, and its database still needs one ECO to pass sign-off.
+Release 1.3 is **signed off**: `signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco -j 8 --record` on rel13_eco, from commit 3889b94, gives SIGNOFF PASS with 29 checks passing (frozen, antenna, levels, faults and record not applicable), and every project check passes on the same database (runs: rel13, section Sign-off of f6ac9c3's ECO).
+`signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco --release -j 8` from 513c3c7, the commit with the record rows, gives SIGNOFF PASS with 31 checks passing, all nine [[fault]] entries caught and the record check passing 20 of 20 items.
+
 It mends seven defects of release 1.2 that were found by driving its ports with legal input (*Design review*, P1 to P7), in the RTL with `LINK_ENABLE`, which rtl/ and tb/ now hold:
 
 - a chunk dropped right behind an accepted one no longer marks the end of that chunk in the gather ring, so no transfer completes early or reports the copy's poison (P1);
 - no read is issued for a link whose core side has stopped, and `lnk_tx` ends a retrain only on a flush seen during it, so a short retrain as a chunk starts sends no stale beats and cuts no chunk (P2);
-- neither retrain pin lets a credit or a flit through in the cycle it rises, so a one-cycle retrain leaves 64 credits (P3);
+- neither retrain pin lets a credit or a flit through after the cycle it rises, so a one-cycle retrain leaves 64 credits (P3);
 - every read burst reserves 8 flits, so at most nine are outstanding a link and 36 in all, with one-beat bursts too (P4);
 - a six-beat R queue offers the oldest beat whose link has room, so the transmit rate holds with reads returned out of order (P5);
 - a gather slot takes flits again in the cycle its beat leaves for W, so loopback at a gather depth of two runs at the link rate (P6);
 - RTL assertions check the link choice and debit within two cycles, the C11 bound and the abort's extra slot, each seen to fail on a broken copy of the RTL (P7).
 
 Each mend has a bench case that failed on the RTL before it and passes now, listed with its failing lines in runs: rel13.
-The repaired RTL (commit d5b1db2) was laid out once, as the new run rel13: `make signoff FLOW_VARIANT=rel13` from a fresh clone of d5b1db2 with an empty build/, whose ECO stage stopped in its detailed route with DRT-1231 after adding one delay cell.
-The ECO stage now mends such a shortfall behind an SLVT driver with the driver's RVT twin (commit 12eb992), and `make eco views FLOW_VARIANT=rel13` was run again on the same routed database from that commit, mending both hold shortfalls (2.2 and 0.2 ps) by swaps with no net routed again.
-The whole sign-off of that database, `signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco -j 8 --record` from 002ea1e, gave SIGNOFF FAIL with 27 checks passing and two failing (runs: rel13, section Sign-off):
+The repaired RTL (commit d5b1db2) was laid out once, as the new run rel13: `make signoff FLOW_VARIANT=rel13` from a fresh clone of d5b1db2 with an empty build/.
+Its ECO stage was then changed three times and run again by hand on the same routed database (runs: rel13):
 
-- crossings: the ring_clk synchronizer of `core_rst_n` ended chain 0's ring_clk segment, so its first stage also fed the lockup latch `scan_lockup_0`. The retrain toggle of each link was also unlisted, and is now listed as a synchronizer crossing (commit c394690).
-- rtl: synthesis packs the R queue's age rows two to a word and drops their zero diagonal bits, so the proof paired the packed bits with the wrong RTL bits and dropped 155 registers in a cascade. With the rows listed under [[retimed]] with that reason (commit 34b22ed), `signoff run --only rtl` on the same netlist passes 7 of 7, with 74 of 55,526 compare points resting on random cycles.
+- 12eb992: a hold shortfall behind an SLVT driver is mended with the driver's RVT twin, which mended both shortfalls (2.2 and 0.2 ps) with no net routed again. The whole sign-off of that database failed on crossings and rtl.
+- c394690, 34b22ed and d530fc9: the retrain toggle is a listed crossing, the R queue's age rows, which synthesis packs two to a word, are listed under [[retimed]], and the ring_clk core reset synchronizer's first stage, which ended chain 0's ring_clk segment and so also fed `scan_lockup_0`, is moved one place up its chain. Its whole-block detailed route stopped with DRT-1231 at a pin that no change touched.
+- f6ac9c3: the ECO's route holds every net that keeps its wires as fixed metal and routes only the changed ones, as release 1.2's ECO did. `make eco views FLOW_VARIANT=rel13 NUM_CORES=8` routed the three scan nets with no marker in under a minute, and the views were committed in 3889b94.
 
-The ECO stage now moves a synchronizer first stage that ends a domain's segment one place up its chain, which rewires three scan nets (commit d530fc9).
-Its run on rel13's routed database, `make eco views FLOW_VARIANT=rel13` from d530fc9, moved the flop and rewired the three nets, but its detailed route stopped in the third pass with DRT-1231 at `u_rx_path/g_link[0].u_rx_gather/op_gen$_DFF_P_/SI`, a pin of no changed net, the same pin at which the first ECO of the run had stopped; so no sign-off of the mended database has run.
-The figures below come from the failed sign-off, on the database of 12eb992's ECO, unless they name another run; an ECO of d530fc9 that routes would change only three scan nets.
+The figures below come from the record run on rel13_eco unless they name another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ The figures below come from the failed sign-off, on the database of 12eb992's EC
 | hold at SS, TT and FF, routed (func and shift) | 0 | +21.3 ps, +9.2 ps, +2.5 ps | rel13_eco, sign-off |
 | static IR drop | 3% (block's 2% goal) | VDD 1.99% (12.5 mV), VSS 1.81% (11.4 mV) | rel13_eco, sign-off |
 | power at the workload | | 110.3 mW, 82.5 mW of it in the macros (estimate: macros by their Liberty only) | rel13_eco, sign-off |
-| equivalence, gate-level simulation, DRC, LVS, clocks, constraints, placement, grid, macros, routing, parasitics, corners, electrical, rebuilt views | pass | pass | rel13_eco, sign-off |
+| comparison with the RTL, equivalence, gate-level simulation, DRC, LVS, clocks, crossings, constraints, placement, grid, macros, routing, parasitics, corners, electrical, rebuilt views | pass | pass | rel13_eco, sign-off |
 | throughput, transmit and receive at once | 17 `lnk_clk` cycles per chunk or less | 16.50 / 16.50 | rel13_eco, sign-off bench |
 | loopback, and transmit with reordered reads | 17 or less | 16.50, 16.50 | rel13_eco, sign-off bench |
 | transmit with three links enabled | reported | 22.00 | rel13_eco, sign-off bench |
@@ -53,25 +53,27 @@ The figures below come from the failed sign-off, on the database of 12eb992's EC
 | mutants caught, all modules / control | 26 of 30 / 70% | 26 of 30 / 15 of 20 | rel13_eco, sign-off mutants |
 | synthesized cells | 100,000 ceiling, 50,000 planned | 68,487 | rel13, sign-off size |
 | utilization | starts at 52% | 61.0% routed | rel13_eco, sign-off |
-| router markers / global route overflow | 0 | 0 / 0 | rel13 |
+| router markers / global route overflow | 0 | 0 / 0 | rel13, and the ECO route of rel13_eco |
 | setup after global route | 0 | +11.72 ps | rel13 |
 | SLVT share of cells, routed | 35% or less | 17.2% (13,798 of 80,304) | rel13_eco, scripts/check_vt.tcl |
-| hold-buffer area at SS, TT and FF | 8% of cell area or less | 6.93% at each (9,048 cells, 880.9 um2) | rel13_eco, scripts/check_hold_buffers.py |
+| hold-buffer area at SS, TT and FF | 8% of cell area or less | 6.93% at each (9,048 cells) | rel13_eco, scripts/check_hold_buffers.py |
 | core_clk / lnk_clk insertion delay at SS | 350 ps or less | 331.1 / 327.6 ps | rel13_eco, scripts/check_clocks.py |
 | core_clk / lnk_clk / ring_clk skew at SS | 80 ps or less | 72.1 / 33.6 / 4.2 ps | rel13_eco, scripts/check_clocks.py |
 | scan shift flush, final netlist | every chain | 16 of 16 chains, 17,814 flops, 2 lockup latches | rel13_eco, scripts/scan_flush.py |
-| M7 reservation, routed block and hand-off LEF | one third of the tracks | pass | rel13_eco, scripts/check_reservation.tcl |
+| M7 reservation, routed block and hand-off LEF | one third of the tracks | 33.8% of 2,654 tracks, no block M7 shape on them | rel13_eco, scripts/check_reservation.tcl |
 | Murphi models | pass | chunk_protocol 8.57 M states, rx_pipeline 1.40 M states, no error | `make model` on commit 34b22ed |
-| four-state reset check | no unknown control output | 21 outputs known | `make xprop` on commit 12eb992 |
+| four-state reset check | no unknown control output | 21 outputs known | rel13_eco, `make xprop` on commit 9fc629d |
 
-The hand-off views in views/ were written from the database of 12eb992's ECO; the LEF is byte for byte that of releases 1.1 and 1.2.
+The project checks are `make own-checks xprop FLOW_VARIANT=rel13 NUM_CORES=4` from 9fc629d, on the database of f6ac9c3's ECO.
+The hand-off views in views/ were written from that database; the LEF is byte for byte that of releases 1.1 and 1.2.
 
-### Release note, 1.3 (not released)
+### Release note, 1.3
 
-- RTL: the seven repairs above (*Design review*, P1 to P7), with `LINK_ENABLE` folded into rtl/ and tb/; `axi_rlast` is now read.
-- Testbench: a case for each repair in test=errors, test=limits, test=retrain, test=backtoback and test=workload, each seen to fail on the RTL before its mend, and two better cases for new mutant survivors; still 12 runs, 6.4 s of simulation in all in the sign-off bench.
-- Flow: a new run of the whole block; the ECO stage swaps an SLVT driver of a hold shortfall to RVT and moves a synchronizer first stage off a lockup latch.
+- Signed off: the seven repairs above (*Design review*, P1 to P7), laid out as a new run, with `LINK_ENABLE` folded into rtl/ and tb/; `axi_rlast` is now read.
+- Testbench: a case for each repair in test=errors, test=limits, test=retrain, test=backtoback and test=workload, each seen to fail on the RTL before its mend, and two better cases for new mutant survivors; still 12 runs, 7.0 s of simulation in all in the sign-off bench.
+- Flow: the ECO stage swaps an SLVT driver of a hold shortfall to RVT, moves a synchronizer first stage off a lockup latch, and routes its changed nets with every other net held as fixed metal.
 - Sign-off configuration: the retrain toggle is a listed crossing, the R queue's age rows are listed under [[retimed]], and four assertion faults join the release faults.
+- Documents: the interface and specification give the latencies and bounds that integration needs (mark weight, retrain, resend, reset release, credit stop after a core reset, the memory budgets of both directions; runs: doc_figures).
 
 ## Release 1.2
 
@@ -179,17 +181,24 @@ Release 1.1 replaces it.
 - The RTL assertions of the link choice and debit, the C11 bound and the abort's extra slot each fail on a broken copy of the RTL, kept as a `release = true` fault in signoff/copy_engine.toml.
 - CI's sign-off of the sources runs on rtl/ and tb/, which hold the delivered RTL with `LINK_ENABLE` and its bench cases.
 - Mutants: 26 of 30 over all modules and 15 of 20 in control logic, with two new survivors of release 1.3's draw caught by better cases (runs: rel13, section Mutants).
-- On rel13_eco of 12eb992's ECO, every sign-off check but crossings and rtl passes, with setup and hold met in both modes at SS, TT and FF; the two last hold shortfalls (2.2 and 0.2 ps) were mended by the ECO with RVT twins of their drivers, one of them SLVT.
+- Release 1.3 is signed off: the whole sign-off of rel13_eco from 3889b94 gives SIGNOFF PASS with 29 checks, with setup and hold met in both modes at SS, TT and FF, and the project's checks pass on it (runs: rel13).
+- The ECO stage no longer routes the whole block again: it holds every net that keeps its wires as fixed metal and routes the changed ones, with the router's rule check on them, so the DRT-1231 stops of r2, r6 and rel13's first two ECOs do not recur.
+- Each point of the receive rate's write-response budget in the specification (50 core cycles at a gather depth of two, 100 at four) was measured at 16.50 `lnk_clk` cycles per chunk in a scratch copy of the bench (runs: doc_figures).
 - Clock skew within 80 ps in each domain (72.1 ps for core_clk at SS, so the ECO's skew step did not act).
 - Every unit and all 12 macros are in the RTL at full size; a core reset leaves every row of the transfer table done; both Murphi models pass, and each counterexample they found is a bench case.
-- The hand-off views, built by `make views` from rel13_eco of 12eb992 and committed in views/, equal a fresh build under sign-off's rebuilt check; the LEF is byte for byte that of releases 1.1 and 1.2.
+- The hand-off views, built by `make views` from rel13_eco of f6ac9c3's ECO and committed in views/, equal a fresh build under sign-off's rebuilt check; the LEF is byte for byte that of releases 1.1 and 1.2.
 - The hand-off LEF obstructs all of M7 outside the 14 bands except the supply pins, over the whole die; hold-buffer area 6.93% at SS, TT and FF; SLVT 17.2% of cells.
 - Release 1.1 rebuilds from its release commit: on an earlier machine, `make signoff FLOW_VARIANT=rel11` from a fresh clone of eaaad3f gave rel11_eco with the same figures and SIGNOFF PASS, and `make link-enable-eco FLOW_VARIANT=rel11` on it gave rel11_le with release 1.2's figures (runs: rebuild).
 
 ### Open
 
-- Release 1.3 is not signed off. The ECO of d530fc9, which moves the ring_clk synchronizer's first stage off `scan_lockup_0`, stopped in its detailed route with DRT-1231 at an SI pin of `rx_gather` that no change touched, and the whole sign-off of a mended database, the record rows and `signoff run --release` were not run (runs: rel13). The crossings miss is listed in signoff/pending. The ECO stage does not yet destroy the wires of a net whose pin the router cannot reach, as `signoff help closing` advises for this error. Release 1.2 (fc37938) stays the signed-off release.
-- A single `make signoff` from 12eb992 or later was not run: the run of d5b1db2 stopped in its ECO stage, which was changed and then run again by hand with the views on the same routed database (runs: rel13).
+- A single `make signoff` from f6ac9c3 or later was not run: the run of d5b1db2 stopped in its ECO stage, which was changed and then run again by hand with the views on the same routed database (runs: rel13).
+- The scan stitch still lets a synchronizer first stage end a domain's segment within a chain; the ECO stage moves it afterwards.
+- A response of the register ring that starts within 3 `ring_clk` cycles of `core_rst_n` falling leaves with status 00, and its read data can be the register's reset value rather than its content, because `csr_bank` clears the read data while the ring node captures it without a synchronizer. The interface says that such read data has no meaning. The written reason of the `core_clk` to `ring_clk` exception (the read data stay stable until the next request) does not hold across a core reset. This was seen in a scratch probe of the RTL, and the RTL was not changed.
+- The transmit rate against read latency was measured only in a scratch probe of the bench, not in a committed run: 16.61 `lnk_clk` cycles per chunk at 50 core cycles, 16.70 at 52 and 17.16 at 55, so this bench meets 17 up to about 53 core cycles, where the specification derives about 55.
+- `run_workload` in the testbench ends its measuring loop on the receive side alone, so with reads of 50 core cycles or more in AR order the transmit figure is never taken and the run fails ("workload ended before its measurement window closed"). The sign-off's runs are not affected.
+- The software rule for retiring rows after a receiver reset takes TX_CHUNKS reaching the chunk total as the last chunk sent, but TX_CHUNKS counts a header when it enters the TX FIFO, where it may still wait for credits as the resend window starts.
+- The integration notes do not repeat the memory budgets (reads about 55 core cycles, write responses within 50 at a gather depth of two), which the specification gives.
 - The bench cases of the repairs rest on this RTL's timing in places: the dropped-copy case of test=errors fails on the old RTL only at one of its five starts, the one-cycle retrain case of test=limits shows the extra credit in five of its eight trials, the read issued in the first cycle of a stop shows at about one offset in 16, and the receive backlog case of test=backtoback passes at 198 core cycles against its bound of 200.
 - The link partner raises `tx_retrain` and `rx_retrain` together, so no case retrains one direction alone.
 - The bench cannot override parameters, so only a gather depth of two is simulated; depths of one and four were run once in scratch copies when the loopback repair was made, and not since.
@@ -198,6 +207,7 @@ Release 1.1 replaces it.
 - The power figure of the workload run now includes its loopback phase, since sign-off's power takes the whole run's activity.
 - Four mutants survive (runs: rel11 and rel13, sections Mutants); for 27 the sweep of ring resets across an access, followed by a write in cycle 4, was run and did not catch it.
 - The ECO stage's skew step acted once, on rel11 (83.0 to 69.1 ps); the cases in which it must refuse a swap were not exercised.
+- flow/scripts/eco_route.tcl and flow/scripts/route_markers.tcl repeat most of eco/link_enable_route.tcl and eco/route_markers.tcl, release 1.2's route scripts, which stay in eco/ as they ran at fc37938.
 - Release 1.2's ECO stage (eco/, run at fc37938) holds about 41 GB at its peak, and its rebuilt rel11_le was not signed off again (runs: rebuild).
 - The base run's placement changed the logic of 35 registers, and the cause was not found (runs: equiv_base). Equivalence and gate-level simulation pass on every later run.
 - The link logic sits north and south of the FIFO row rather than in the channel between the two FIFOs of a column (runs: place_trial).
