@@ -127,6 +127,7 @@ With the views committed, ``signoff run signoff/copy_engine.toml -D variant=rel1
 
 Its record rows are committed in runs/signoff.csv (513c3c7).
 ``signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco --release -j 8`` from 513c3c7 took 23 minutes and gives SIGNOFF PASS with 31 checks passing, all nine faults caught and the record check passing 20 of 20 items.
+The same run from 2fe4e86, the release commit, took 24 minutes with the same result.
 
 .. list-table::
    :header-rows: 1

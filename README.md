@@ -16,7 +16,8 @@ The floorplan after the clock tree of the same run, with pin sides, rows, M5 to 
 ## Release 1.3
 
 Release 1.3 is **signed off**: `signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco -j 8 --record` on rel13_eco, from commit 3889b94, gives SIGNOFF PASS with 29 checks passing (frozen, antenna, levels, faults and record not applicable), and every project check passes on the same database (runs: rel13, section Sign-off of f6ac9c3's ECO).
-`signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco --release -j 8` from 513c3c7, the commit with the record rows, gives SIGNOFF PASS with 31 checks passing, all nine [[fault]] entries caught and the record check passing 20 of 20 items.
+Release 1.3 is commit 2fe4e86 on main: the RTL and testbench of d5b1db2, the ECO stage of f6ac9c3, the views of rel13_eco committed in 3889b94, the record rows in 513c3c7 and the corrected documents.
+`signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco --release -j 8` from 2fe4e86 gives SIGNOFF PASS with 31 checks passing, all nine [[fault]] entries caught and the record check passing 20 of 20 items (also from 513c3c7), and `.ci/run` on a fresh clone of 2fe4e86 with an empty HOME passes (ci: 4 passed, 0 failed).
 
 It mends seven defects of release 1.2 that were found by driving its ports with legal input (*Design review*, P1 to P7), in the RTL with `LINK_ENABLE`, which rtl/ and tb/ now hold:
 
