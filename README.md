@@ -183,7 +183,7 @@ Release 1.1 replaces it.
 - CI's sign-off of the sources runs on rtl/ and tb/, which hold the delivered RTL with `LINK_ENABLE` and its bench cases.
 - Mutants: 26 of 30 over all modules and 15 of 20 in control logic, with two new survivors of release 1.3's draw caught by better cases (runs: rel13, section Mutants).
 - Release 1.3 is signed off: the whole sign-off of rel13_eco from 3889b94 gives SIGNOFF PASS with 29 checks, with setup and hold met in both modes at SS, TT and FF, and the project's checks pass on it (runs: rel13).
-- The ECO stage no longer routes the whole block again: it holds every net that keeps its wires as fixed metal and routes the changed ones, with the router's rule check on them, so the DRT-1231 stops of r2, r6 and rel13's first two ECOs do not recur.
+- The ECO stage no longer routes the whole block again: it holds every net that keeps its wires as fixed metal and routes the changed ones, with the router's rule check on them; its run on rel13 routed the three changed nets with no marker in under a minute, where the whole-block route had stopped with DRT-1231 on r2, r6 and rel13's first two ECOs.
 - Each point of the receive rate's write-response budget in the specification (50 core cycles at a gather depth of two, 100 at four) was measured at 16.50 `lnk_clk` cycles per chunk in a scratch copy of the bench (runs: doc_figures).
 - Clock skew within 80 ps in each domain (72.1 ps for core_clk at SS, so the ECO's skew step did not act).
 - Every unit and all 12 macros are in the RTL at full size; a core reset leaves every row of the transfer table done; both Murphi models pass, and each counterexample they found is a bench case.
