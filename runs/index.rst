@@ -300,6 +300,16 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,708
      - :doc:`rel13`
+   * - rel13 rebuilt from a clean checkout of beec4f1
+     - d5b1db2, ECO stage of f6ac9c3
+     - GDS and views; whole sign-off FAIL only on rebuilt (views differ from those committed), record 20 of 20; every project check passes
+     - +20.2 (func SS, sign-off)
+     - 0
+     - +2.1 (func and shift FF)
+     - 0
+     - 0
+     - 12,708
+     - :doc:`rel13`
    * - doc_figures, write-response latency
      - f6ac9c3
      - bench only: test=workload with every write response held back 50 to 120 core cycles, at gather depths 2 and 4

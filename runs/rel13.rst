@@ -163,6 +163,43 @@ The same run from 2fe4e86, the release commit, took 24 minutes with the same res
      - 98.0% / 97.7%
      - 98.0% / 97.7%
 
+Rebuild from beec4f1
+--------------------
+
+``make signoff FLOW_VARIANT=rel13`` ran once from a fresh clone of beec4f1 (the release commit's RTL, flow and views, with later README and run record changes) with an empty build/, alone on the machine, from 10:52 to 13:05 UTC.
+Its databases are byte for byte rel13's up to the clock tree (``4_cts.odb``), and its global route log reads the same line for line, but its ``5_1_grt.odb`` differs, and the detailed route took another path (22,976 markers after the first pass against 22,996, and 0 after the seventh).
+The ECO made the same three changes (the scan hop, and RVT twins for shortfalls of 3.5 and 0.4 ps) and routed its three nets with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel13_eco (release)
+     - rebuilt rel13_eco
+   * - setup at SS, func (ps)
+     - +19.3
+     - +20.2
+   * - hold at SS, TT, FF (ps)
+     - +21.3, +9.2, +2.5
+     - +21.9, +9.5, +2.1
+   * - IR drop VDD / power (mW)
+     - 1.99% / 110.3
+     - 1.99% / 110.3
+   * - core_clk / lnk_clk skew at SS (ps)
+     - 72.1 / 33.6
+     - 72.3 / 33.6
+   * - hold buffers, SLVT share
+     - 6.93%, 17.2%
+     - 6.93%, 17.2%
+
+Its sign-off gave SIGNOFF FAIL with 29 checks passing and the record check passing 20 of 20 items; only ``rebuilt`` failed, since the views built from the rebuilt database differ from the committed ones::
+
+    fail views/copy_engine_func_slow.lib: 264 entries differ from build/views/copy_engine_func_slow.lib: copy_engine/axi_awready/timing/rise_constraint/values (17.28901 against 16.19888), ...
+
+Every project check passed on it.
+Why the global route stage wrote a different database from the same input and thread count was not found.
+So ``make signoff`` rebuilds a design that passes every other check with figures within the record's 2%, but not the release's database and views exactly.
+
 Repairs and their cases
 -----------------------
 

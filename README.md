@@ -193,7 +193,7 @@ Release 1.1 replaces it.
 
 ### Open
 
-- A single `make signoff` from f6ac9c3 or later was not run: the run of d5b1db2 stopped in its ECO stage, which was changed and then run again by hand with the views on the same routed database (runs: rel13).
+- `make signoff FLOW_VARIANT=rel13` from a fresh clone of beec4f1 does not rebuild the release's database exactly: its databases equal rel13's up to the clock tree, but its global route stage wrote a different database from the same input and thread count, for a cause not found, and the routes went apart from there. Its sign-off passed every check but `rebuilt` (84 to 264 entries of each timing view differ from those committed), with the record's figures within 2% (setup +20.2 ps, hold +2.1 ps at FF), and every project check passed (runs: rel13, section Rebuild from beec4f1). The release database itself comes from the run of d5b1db2, whose ECO stage was changed and run again by hand on its routed database.
 - The scan stitch still lets a synchronizer first stage end a domain's segment within a chain; the ECO stage moves it afterwards.
 - A response of the register ring that starts within 3 `ring_clk` cycles of `core_rst_n` falling leaves with status 00, and its read data can be the register's reset value rather than its content, because `csr_bank` clears the read data while the ring node captures it without a synchronizer. The interface says that such read data has no meaning. The written reason of the `core_clk` to `ring_clk` exception (the read data stay stable until the next request) does not hold across a core reset. This was seen in a scratch probe of the RTL, and the RTL was not changed.
 - The transmit rate against read latency was measured only in a scratch probe of the bench, not in a committed run: 16.61 `lnk_clk` cycles per chunk at 50 core cycles, 16.70 at 52 and 17.16 at 55, so this bench meets 17 up to about 53 core cycles, where the specification derives about 55.
