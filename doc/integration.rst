@@ -19,7 +19,7 @@ The chip sees these changes at the ports:
 
 - ``axi_rlast`` is now read, and the memory must assert it on the last beat of each burst and on no other beat.
 - At most nine read bursts are outstanding per link, 36 in all, also when chunks are read in one-beat bursts (*Copy engine interface*, section AXI4 read port).
-- A one-cycle ``rx_retrain`` holds back ``rx_credit`` in its cycle, and a one-cycle ``tx_retrain`` holds back ``tx_valid`` in its cycle.
+- A credit or flit decided in the cycle in which ``rx_retrain`` or ``tx_retrain`` rises does not leave, also when the pin is high for that cycle alone (*Copy engine interface*, section Link channels).
   A retrain of any length therefore leaves at most 64 credits with the far sender, and no flit leaves on a credit that the retrain took away.
 - Transmit and loopback throughput hold their rate when the memory returns reads of different IDs out of order.
 

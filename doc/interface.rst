@@ -384,7 +384,7 @@ Transmit side:
 - A flit can still leave in the ``lnk_clk`` cycle in which ``tx_retrain`` rises, and none leaves in the later cycles of the retrain.
   The link layer drops that flit, and it counts as not credited.
   After the retrain the engine resends, on the same link and in their original order, every chunk whose last flit had not been credited, and then goes on with new chunks.
-  A chunk whose last flit was credited in the 5 ``lnk_clk`` cycles before ``tx_retrain`` rose may be resent as well.
+  A chunk whose last flit's credit was sampled less than one ``lnk_clk`` period and 6 ``core_clk`` periods before ``tx_retrain`` was sampled high may be resent as well.
 - ``tx_mark`` may pulse in any cycle, and each pulse adds ``MARK_WEIGHT`` to the link's congestion weight.
   The link choice reads the new weight at most 10 core cycles after the ``lnk_clk`` edge that samples the pulse.
   A pulse that reaches the core side while the link retrains, from ``tx_retrain`` rising until the link may be chosen again, is not counted.
