@@ -480,7 +480,6 @@ Word 0 is laid out as follows.
 - While ``core_rst_n`` is low, a request for this node is answered at once with status 01, in the slots of its own three words, and has no register effect.
   So is one that arrives while the node still sees the core reset through its synchronizer, after the pin has risen.
   A request that was in progress when the core reset began is also answered with status 01, unless its response starts within 3 ``ring_clk`` cycles of ``core_rst_n`` falling, and the reset clears any effect it had.
-  The read data of a response that starts in those 3 cycles has no meaning, whatever its status.
 
 .. list-table:: Register map (32-bit registers, word addresses)
    :header-rows: 1
