@@ -1172,6 +1172,7 @@ module copy_engine_tb;
     ring_expect(REG_COMPLETIONS, sb.completed_count - completions_before, "COMPLETIONS after a retire");
 
     run_receiver_reset(24, 25);
+    run_reads_cut_by_core_reset();
   endtask
 
   // A far engine keeps sending {5, 0} through a core reset of this engine alone. Chunks after the reset meet a done
@@ -1248,6 +1249,92 @@ module copy_engine_tb;
                      row[6]));
     ring_expect(REG_RX_ACCEPTED, total, "RX_ACCEPTED after the new use");
     ring_expect(REG_RX_DROPPED, dropped, "RX_DROPPED after the new use");
+  endtask
+
+  // CORE RESET ACROSS A RING READ
+  // A read for this node with core_rst_n falling at a position given in ring cycles after the edge that takes its
+  // first word. A response with status 00 was served, so it carries the register's content before the reset or its
+  // reset value, and one with status 01 may carry any data. The node sees the release through a two-flop
+  // synchronizer, so the next request goes four ring edges after it.
+  task automatic read_cut_by_core_reset(logic [7:0] address, logic [31:0] content, logic [31:0] reset_value,
+                                        real position, real hold, inout int refused, inout int served_after_fall);
+    int          sent_cycle;
+    realtime     first_edge;
+    real         fall;
+    string       timing;
+    logic [47:0] packet;
+    logic [31:0] value;
+    int          latency;
+
+    if (address != REG_ID)
+      ring_write(address, content);
+    ring_packets.delete();
+    ring_packet_cycle.delete();
+    fork
+      ring_send({RING_READ, 2'b00, 4'd0, address}, '0, sent_cycle);
+      begin
+        @(negedge ring_clk);
+        @(posedge ring_clk);
+        first_edge = $realtime;
+        #(10.0 * position);
+        @(negedge core_clk);
+        core_rst_n <= 0;
+        fall = ($realtime - first_edge) / 10.0;
+        #(hold);
+        @(negedge core_clk);
+        core_rst_n <= 1;
+        repeat (4) @(posedge ring_clk);
+      end
+    join
+    for (int n = 0; n < 100 && ring_packets.size() == 0; n++)
+      @(posedge ring_clk);
+
+    timing = $sformatf("core_rst_n falling %0.2f ring cycles after its first word and held %0.0f ns", fall, hold);
+    if (ring_packets.size() == 0) begin
+      fail($sformatf("no response to a read of register %h with %s", address, timing));
+      return;
+    end
+    ring_accesses++;
+    packet = ring_packets[0];
+    latency = ring_packet_cycle[0] - sent_cycle;
+    value = {packet[15:0], packet[31:16]};
+    if (ring_packets.size() != 1)
+      fail($sformatf("%0d packets left for one read of register %h with %s", ring_packets.size(), address, timing));
+    if (packet[47:32] == {RING_RESPONSE, RING_CORE_RESET, 4'd0, address})
+      refused++;
+    else if (packet[47:32] != {RING_RESPONSE, RING_OK, 4'd0, address})
+      fail($sformatf("response word %h at ring edge %0d to a read of register %h with %s", packet[47:32], latency,
+                     address, timing));
+    else if (value != content && value != reset_value)
+      fail($sformatf("read of register %h answered with status 00 and %h at ring edge %0d, with %s, expected %s",
+                     address, value, latency, timing, content == reset_value ? $sformatf("%h", content) :
+                     $sformatf("%h or %h", content, reset_value)));
+    else if (latency - 1 > fall)
+      served_after_fall++;
+  endtask
+
+  // Falls from 5.1 to 10.05 ring cycles into the read, each at its own sub-cycle offset, around a lone read's
+  // response at ring edge 10. Both statuses must be seen, and a status 00 response whose first word left after the
+  // fall. The last reset leaves both written registers at their reset values.
+  task automatic run_reads_cut_by_core_reset();
+    logic [7:0]  addresses [3] = '{REG_ID, REG_MARK_WEIGHT, REG_LINK_ENABLE};
+    logic [31:0] contents [3] = '{32'hCE00_0002, 32'hDD, 32'h3};
+    logic [31:0] reset_values [3] = '{32'hCE00_0002, 32'h8, 32'hF};
+    real         holds [12] = '{40.0, 110.0, 60.0, 130.0, 80.0, 150.0, 100.0, 50.0, 120.0, 70.0, 140.0, 90.0};
+    int          refused = 0;
+    int          served_after_fall = 0;
+    realtime     start = $realtime;
+
+    for (int k = 0; k < 12; k++)
+      read_cut_by_core_reset(addresses[k % 3], contents[k % 3], reset_values[k % 3], 5.1 + 0.45 * k, holds[k],
+                             refused, served_after_fall);
+    ring_expect(REG_MARK_WEIGHT, 8, "MARK_WEIGHT after core resets across ring reads");
+    ring_expect(REG_LINK_ENABLE, 32'hF, "LINK_ENABLE after core resets across ring reads");
+    if (refused == 0 || served_after_fall == 0)
+      fail($sformatf("sweep of core resets across ring reads missed a case: %0d answered 01, %0d answered 00 %s",
+                     refused, served_after_fall, "after the fall"));
+    $display("core reset across 12 ring reads: %0d answered 01, %0d answered 00 after the fall, %0.0f ns", refused,
+             served_after_fall, $realtime - start);
   endtask
 
   task automatic run_lnk_reset();
