@@ -117,8 +117,6 @@ module csr_bank #(
       access_wdata <= '0;
       register_select <= '0;
       ring_ack <= 1'b0;
-      ring_rdata <= '0;
-      ring_error <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
@@ -135,8 +133,6 @@ module csr_bank #(
         end
         ACCESS_READ: begin
           if (!retire_blocked) begin
-            ring_rdata <= access_write ? access_wdata : read_value;
-            ring_error <= (register_select == '0);
             access_state <= ACCESS_RESPOND;
           end else if (request_withdrawn) begin
             access_state <= ACCESS_IDLE;
@@ -150,6 +146,16 @@ module csr_bank #(
           access_state <= ACCESS_IDLE;
         end
       endcase
+    end
+  end
+
+  // RESPONSE DATA
+  // No reset, so that a core reset cannot change the data of an acknowledge already given. The
+  // ring node takes these without a synchronizer and sees the core reset only cycles later.
+  always_ff @(posedge clk) begin
+    if (rst_n && (access_state == ACCESS_READ) && !retire_blocked) begin
+      ring_rdata <= access_write ? access_wdata : read_value;
+      ring_error <= (register_select == '0);
     end
   end
 

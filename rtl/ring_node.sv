@@ -192,6 +192,8 @@ module ring_node (
   assign handshake_idle = (ack_sync == ring_req);
 
   // REQUEST SEQUENCE
+  // A core reset clears ring_ack at the third core_clk edge after core_rst_n falls, so core_ready
+  // falls no later than that acknowledge is seen, and the abort wins over the wait below.
   assign core_abort = !core_ready && ((node_state == NODE_ISSUE) || (node_state == NODE_LAUNCH) || (node_state == NODE_WAIT));
 
   always_ff @(posedge clk) begin
