@@ -6,7 +6,7 @@ Findings R1 to R19 come from that review, and S1 to S5 from a second review of t
 R20 to R28 come from a review of the first routed run (r2) and its run records, in which nothing was run.
 R29 and R30 come from going over the surviving mutants of the sign-off's draw against the specification and the interface.
 E1 to E8 come from a review of the ``LINK_ENABLE`` change of release 1.2, as written into the specification and the interface before its RTL.
-P1 to P7 are defects of release 1.2 found by driving its ports with legal input, each mended in release 1.3.
+P1 to P7 are defects of release 1.2 found by driving its ports with legal input, each mended in release 1.3, and P8 is one of release 1.3, mended in release 1.4.
 CE-1 to CE-5 are counterexamples found by the Murphi models ``chunk_protocol`` and ``rx_pipeline``.
 Each fix is part of the specification, and the last column names the testbench run, model or check that covers it.
 
@@ -289,6 +289,11 @@ Each fix is part of the specification, and the last column names the testbench r
      - minor
      - Assertions of each bound, each seen to fail on a broken copy of the RTL kept as a release fault.
      - ``test=select``, ``test=limits``, ``test=reset_cases``
+   * - P8
+     - A register read whose response leaves 3 or 4 ``ring_clk`` edges after ``core_rst_n`` falls is answered with status 00 and data 0, because ``csr_bank`` clears its read data on the core reset while the ring node, which sees the reset only through its synchronizer, captures them.
+     - serious
+     - The read data and error flag of ``csr_bank`` have no reset and change only when an access is served. A cleared acknowledge is seen no earlier than the node's synchronized core reset, whose abort takes priority.
+     - ``test=core_reset``
    * - CE-1
      - A credit that reaches a sender while its ``tx_retrain`` is high is dropped with the pool.
        If the far end releases ``rx_retrain`` and advertises its credits before that, they are lost for good and the link runs short of credit.

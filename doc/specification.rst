@@ -673,7 +673,7 @@ It also checks that on each link the chunks of one queue are first sent in the o
        Last, a far engine sends six chunks on each link in turn while the write responses of the first chunk come 300 core cycles late, which stalls the link with its RX FIFO full.
        Once they have returned, the next three full chunks must be written within 200 core cycles, which is one flit per core cycle with a cycle at each end for the header decision
    * - ``test=core_reset``
-     - core reset alone in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it (a descriptor whose chunks all meet the done row), retire of the abandoned transfers, and a core reset of the receiver alone at chunk 60 of a 256-chunk transfer that a far engine keeps sending, retired after its last chunk and the resend window and then used again (R21)
+     - core reset alone in mid-traffic and in mid-chunk, a ring access during the reset, an access in the first cycle after it (a descriptor whose chunks all meet the done row), retire of the abandoned transfers, and a core reset of the receiver alone at chunk 60 of a 256-chunk transfer that a far engine keeps sending, retired after its last chunk and the resend window and then used again (R21), and twelve reads of ID, ``MARK_WEIGHT`` and ``LINK_ENABLE`` with ``core_rst_n`` falling 5.1 to 10.05 ``ring_clk`` cycles into each, whose status 00 responses must carry the register's content or reset value (P8)
    * - ``test=lnk_reset``
      - lnk reset alone with a retrain of all four links at both ends, in mid-traffic
    * - ``test=ring_reset``
