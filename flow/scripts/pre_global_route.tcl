@@ -33,3 +33,14 @@ detailed_placement
 # flow saw one pin over 320 and sign-off, on extracted wires, saw 15 at SS and 26 at FF (worst
 # 335.7 ps, most of them SE pins of receive gather flops).
 set_max_transition 280 [current_design]
+
+# ONE THREAD AFTER PIN ACCESS
+# Pin access of the cells that repair adds in this stage numbers their access patterns in an
+# order that varies with the threads, so two runs from one database wrote different results and
+# their detailed routes went apart. The full pin access keeps its threads, and the rest of the
+# stage runs on one.
+rename ::pin_access ::pin_access_threaded
+proc ::pin_access {args} {
+  pin_access_threaded {*}$args
+  set_thread_count 1
+}
