@@ -1,0 +1,57 @@
+rel14: the release 1.4 run
+==========================
+
+Run rel14 (``FLOW_VARIANT=rel14``) lays out RTL c4f823b, release 1.3's RTL with the mend of *Design review*, P8: ``csr_bank`` no longer clears the read data and error flag of a register access on the core reset.
+The testbench case of the mend is at the end of test=core_reset (5c5c891, merged in the merge after it).
+On the RTL before the mend it fails with::
+
+    26665.000 ns ERROR read of register 0f answered with status 00 and 00000000 at ring edge 10, with core_rst_n falling 6.04 ring cycles after its first word and held 60 ns, expected 00000003 or 0000000f
+
+On c4f823b the run passes and prints ``core reset across 12 ring reads: 2 answered 01, 7 answered 00 after the fall, 4010 ns``.
+Of the 12 reads, 4 failed on the old RTL, all with status 00 and data 0, for falls 6.0 to 7.4 ``ring_clk`` cycles after the first word.
+
+Repeatable global route
+-----------------------
+
+The rebuild of rel13 from beec4f1 (run record *rel13*, section Rebuild from beec4f1) wrote a different global route database from the same clock tree database.
+We ran the global route stage twice from rel14's ``4_cts.odb``, at 8 threads each, side by side.
+The two ``5_1_grt.odb`` differed, while ``route.guide``, ``5_1_grt.sdc``, the endpoint slacks and the log were the same.
+A dump of every instance and its preferred access points showed 186 instances with another pin access pattern number, 184 of them hold buffers (``hold17270`` and on) that the stage's own repair had added after the full pin access.
+The pin access of those cells ran on the stage's 8 threads and numbered the new patterns in an order that changed from run to run.
+
+The stage now keeps its threads for the full pin access and runs the rest on one (fdd1917, ``flow/scripts/pre_global_route.tcl``).
+Two runs of the changed stage side by side gave the same pattern numbers and access points on every instance, and it took 11 minutes, as before.
+Their databases still differed in about 1 MB of the access point records, and after a fresh ``pin_access`` on each, which detailed routing also runs first, the two databases were byte for byte the same.
+Whether detailed routing read the old pattern numbers, and so whether they caused the rebuild's other route, was not tested.
+The proof that the flow now repeats is the clean ``make signoff`` below.
+
+Run
+---
+
+Run A is the stages of ``make signoff FLOW_VARIANT=rel14`` with their thread counts, from a fresh clone of c4f823b with an empty build/, started at 16:18 UTC.
+It was stopped in detailed route when the global route stage was changed, and that stage and all after it ran again with fdd1917's script, which is the only flow change between the two commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Figure
+   * - synthesis to clock tree
+     - 16:36
+     - synthesized cell area 14,096.0 um2 (rel13: 14,094.5)
+   * - global route (fdd1917)
+     - 17:13
+     - setup +0.29 ps, TNS 0; overflow 0; 609,747 um of global wire
+   * - detailed route
+     - 18:18
+     - 23,256 markers after the first pass, 2,328, 1,437, 26, 9, 9 and 0 after the seventh; 469,073 um of wire, 778,692 vias; 12 threads, 59 minutes, peak 31.1 GB
+   * - final report
+     - 18:24
+     - setup +32.07 ps (func, SS)
+   * - ECO
+     - 18:40
+     - core_clk skew 69.7 ps and lnk_clk 21.2 ps at SS, so no skew swap; no synchronizer first stage ends a segment; seven hold shortfalls at SI pins, 3.6 ps and less, mended by RVT twins of their drivers; no net routed again
+   * - views
+     - 18:57
+     - LEF byte for byte release 1.3's; the six Liberty views committed in 66ad630
