@@ -39,6 +39,7 @@ The three functional clocks are asynchronous to each other.
 A signal crosses between them only inside a wrapper, as a Gray-coded pointer, through a two-flop synchronizer (``sync_2ff``) or under a request and acknowledge handshake.
 In the SDC each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of the shorter of the launching and receiving periods together with ``set_false_path -hold``, so a Gray pointer's bits arrive within one period of the launching clock.
 The one exception is ``core_clk`` to ``ring_clk``, which is bounded by one ``ring_clk`` period (10 ns), because the acknowledge toggle and the read data stay stable until the next request.
+A core reset clears the acknowledge toggle at the third ``core_clk`` edge after ``core_rst_n`` falls and leaves the read data as they are, so the ring node, which samples the pin through its own synchronizer, sees the reset no later than the cleared toggle and answers the request with status 01.
 We use no clock groups, so the crossing paths stay timed.
 
 Each domain has an active-low reset pin (``core_rst_n``, ``lnk_rst_n``, ``ring_rst_n``).

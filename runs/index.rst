@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel13_eco, the release 1.3 run (rows copy_engine), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel13_eco, the release 1.3 run (rows copy_engine, which rel14_eco meets within 2%), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
 The rows of release 1.1's rel11_eco are those of commit d340f0f.
 WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
 Hold, overflow and DRC are blank where the stage was not reached.
@@ -310,6 +310,26 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - 0
      - 12,708
      - :doc:`rel13`
+   * - rel14 and rel14_eco, run A (release 1.4)
+     - c4f823b, flow fdd1917
+     - GDS and views (committed in 66ad630); whole sign-off from 66ad630 PASS (30 checks), record 20 of 20; every project check passes
+     - +32.1 (func SS, sign-off)
+     - 0
+     - +2.1 (func and shift FF)
+     - 0
+     - 0
+     - 12,768
+     - :doc:`rel14`
+   * - rel14 and rel14_eco, run B, ``make signoff`` from a clean checkout of 66ad630
+     - c4f823b, flow fdd1917
+     - RUN_B_STAGE
+     - RUN_B_WNS
+     - 0
+     - RUN_B_HOLD
+     - 0
+     - 0
+     - RUN_B_AREA
+     - :doc:`rel14`
    * - doc_figures, write-response latency
      - f6ac9c3
      - bench only: test=workload with every write response held back 50 to 120 core cycles, at gather depths 2 and 4

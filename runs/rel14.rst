@@ -55,3 +55,54 @@ It was stopped in detailed route when the global route stage was changed, and th
    * - views
      - 18:57
      - LEF byte for byte release 1.3's; the six Liberty views committed in 66ad630
+
+Sign-off of run A
+-----------------
+
+With the views committed, ``signoff run signoff/copy_engine.toml -D variant=rel14 -D final=rel14_eco -j 6`` from 66ad630 on run A's database took 30 minutes, beside run B's first stages::
+
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  crossings    14 of 14 items passed, 197 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS copy_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compares with the rows of rel13_eco, which were not written again (setup 32.1 ps against 19.3, within the 17.8 ps that 2% of the period allows).
+``make own-checks xprop FLOW_VARIANT=rel14 NUM_CORES=4`` from 66ad630 passes on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel13_eco (release 1.3)
+     - rel14_eco, run A
+   * - setup at SS, func / shift (ps)
+     - +19.3 / +4,513.0
+     - +32.1 / +4,502.2
+   * - hold at SS, TT, FF (ps)
+     - +21.3, +9.2, +2.5
+     - +18.3, +7.3, +2.1
+   * - IR drop VDD / VSS, power
+     - 1.99% / 1.81%, 110.3 mW
+     - 1.99% / 1.81%, 110.3 mW
+   * - synthesized cells, placed cell area (um2)
+     - 68,487, 12,708
+     - 67,711, 12,768
+   * - wire length (um)
+     - 467,857
+     - 469,074
+   * - core_clk / lnk_clk skew at SS (ps)
+     - 72.1 / 33.6
+     - 69.7 / 21.2
+   * - hold buffers, SLVT share
+     - 6.93%, 17.2%
+     - 7.25%, 17.7%
+   * - bench, tx / rx / loopback / reordered
+     - 16.50 each
+     - 16.50 each
+   * - mutants, coverage
+     - 26 of 30, 15 of 20; 98.0% / 97.7%
+     - 26 of 30, 15 of 20; 98.0% / 97.7%
+
+In the func views the register ring's worst setup at SS is -28.8 ps, against -47.9 on rel13_eco (``make view-figures``); a negative setup means that data may reach the pin after the clock edge there, because the first register sits behind the insertion delay.
+
+RUN_B_SECTION

@@ -10,71 +10,64 @@ The design is described in doc/ (reStructuredText): *Copy engine specification*,
 
 ![Routed layout of the copy engine](doc/images/layout.png)
 
-Routed layout of rel13_eco, the release 1.3 database, drawn by `make layout-image` at 1000 pixels: the cells' gate layer in grey, so the standard-cell area reads between the macros, the 12 macros outlined in red (eight link FIFOs along the north edge, the two descriptor SRAMs on the west side, the bitmap and transfer table on the east side), the M7 supply straps in purple and the 14 M7 bands left open for the top hatched in green.
-The floorplan after the clock tree of the same run, with pin sides, rows, M5 to M7 straps and port groups, is doc/images/floorplan.png (`make floorplan-image`), and the placement picture of run place_base, with the scan flops marked, is doc/images/placement.png (`make placement-image`).
+Routed layout of rel14_eco, the release 1.4 database, drawn by `make layout-image` at 1000 pixels: the cells' gate layer in grey, so the standard-cell area reads between the macros, the 12 macros outlined in red (eight link FIFOs along the north edge, the two descriptor SRAMs on the west side, the bitmap and transfer table on the east side), the M7 supply straps in purple and the 14 M7 bands left open for the top hatched in green.
+The floorplan after the clock tree of run rel13, with pin sides, rows, M5 to M7 straps and port groups, is doc/images/floorplan.png (`make floorplan-image`), and the placement picture of run place_base, with the scan flops marked, is doc/images/placement.png (`make placement-image`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is **signed off**: `signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco -j 8 --record` on rel13_eco, from commit 3889b94, gives SIGNOFF PASS with 29 checks passing (frozen, antenna, levels, faults and record not applicable), and every project check passes on the same database (runs: rel13, section Sign-off of f6ac9c3's ECO).
-Release 1.3 is commit 2fe4e86 on main: the RTL and testbench of d5b1db2, the ECO stage of f6ac9c3, the views of rel13_eco committed in 3889b94, the record rows in 513c3c7 and the corrected documents.
-`signoff run signoff/copy_engine.toml -D variant=rel13 -D final=rel13_eco --release -j 8` from 2fe4e86 gives SIGNOFF PASS with 31 checks passing, all nine [[fault]] entries caught and the record check passing 20 of 20 items (also from 513c3c7), and `.ci/run` on a fresh clone of 2fe4e86 with an empty HOME passes (ci: 4 passed, 0 failed).
+STATUS_PARAGRAPH
 
-It mends seven defects of release 1.2 that were found by driving its ports with legal input (*Design review*, P1 to P7), in the RTL with `LINK_ENABLE`, which rtl/ and tb/ now hold:
+Release 1.4 mends one defect of release 1.3 (*Design review*, P8).
+A register read whose response left the ring node in the few `ring_clk` cycles before the node saw a core reset was answered with status 00 and data 0, because `csr_bank` cleared its read data on the reset while the node captured them.
+The read data and error flag of `csr_bank` now have no reset and change only when an access is served, so a response with status 00 always carries the register's content.
+The case at the end of test=core_reset, twelve reads of ID, `MARK_WEIGHT` and `LINK_ENABLE` with the reset falling across each, failed on release 1.3's RTL and passes now (runs: rel14).
+The global route stage now runs on one thread after its pin access, because the pin access of the buffers that its repair adds numbered their patterns differently on each run, and so two runs of `make signoff` gave different layouts (runs: rel14, section Repeatable global route).
 
-- a chunk dropped right behind an accepted one no longer marks the end of that chunk in the gather ring, so no transfer completes early or reports the copy's poison (P1);
-- no read is issued for a link whose core side has stopped, and `lnk_tx` ends a retrain only on a flush seen during it, so a short retrain as a chunk starts sends no stale beats and cuts no chunk (P2);
-- neither retrain pin lets a credit or a flit through after the cycle it rises, so a one-cycle retrain leaves 64 credits (P3);
-- every read burst reserves 8 flits, so at most nine are outstanding a link and 36 in all, with one-beat bursts too (P4);
-- a six-beat R queue offers the oldest beat whose link has room, so the transmit rate holds with reads returned out of order (P5);
-- a gather slot takes flits again in the cycle its beat leaves for W, so loopback at a gather depth of two runs at the link rate (P6);
-- RTL assertions check the link choice and debit within two cycles, the C11 bound and the abort's extra slot, each seen to fail on a broken copy of the RTL (P7).
-
-Each mend has a bench case that failed on the RTL before it and passes now, listed with its failing lines in runs: rel13.
-The repaired RTL (commit d5b1db2) was laid out once, as the new run rel13: `make signoff FLOW_VARIANT=rel13` from a fresh clone of d5b1db2 with an empty build/.
-Its ECO stage was then changed three times and run again by hand on the same routed database (runs: rel13):
-
-- 12eb992: a hold shortfall behind an SLVT driver is mended with the driver's RVT twin, which mended both shortfalls (2.2 and 0.2 ps) with no net routed again. The whole sign-off of that database failed on crossings and rtl.
-- c394690, 34b22ed and d530fc9: the retrain toggle is a listed crossing, the R queue's age rows, which synthesis packs two to a word, are listed under [[retimed]], and the ring_clk core reset synchronizer's first stage, which ended chain 0's ring_clk segment and so also fed `scan_lockup_0`, is moved one place up its chain. Its whole-block detailed route stopped with DRT-1231 at a pin that no change touched.
-- f6ac9c3: the ECO's route holds every net that keeps its wires as fixed metal and routes only the changed ones, as release 1.2's ECO did. `make eco views FLOW_VARIANT=rel13 NUM_CORES=8` routed the three scan nets with no marker in under a minute, and the views were committed in 3889b94.
-
-The figures below come from the record run on rel13_eco unless they name another run.
+The figures below are those of rel14_eco in the whole sign-off of `make signoff` from 66ad630 (RUN_B_NOTE), unless they name another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, routed (func / shift) | 0 | +19.3 ps / +4,513.0 ps | rel13_eco, sign-off |
-| hold at SS, TT and FF, routed (func and shift) | 0 | +21.3 ps, +9.2 ps, +2.5 ps | rel13_eco, sign-off |
-| static IR drop | 3% (block's 2% goal) | VDD 1.99% (12.5 mV), VSS 1.81% (11.4 mV) | rel13_eco, sign-off |
-| power at the workload | | 110.3 mW, 82.5 mW of it in the macros (estimate: macros by their Liberty only) | rel13_eco, sign-off |
-| comparison with the RTL, equivalence, gate-level simulation, DRC, LVS, clocks, crossings, constraints, placement, grid, macros, routing, parasitics, corners, electrical, rebuilt views | pass | pass | rel13_eco, sign-off |
-| throughput, transmit and receive at once | 17 `lnk_clk` cycles per chunk or less | 16.50 / 16.50 | rel13_eco, sign-off bench |
-| loopback, and transmit with reordered reads | 17 or less | 16.50, 16.50 | rel13_eco, sign-off bench |
-| transmit with three links enabled | reported | 22.00 | rel13_eco, sign-off bench |
-| bench runs | all pass | 18 of 18 items | rel13_eco, sign-off bench |
-| line and branch coverage | 90% | 98.0% and 97.7% | rel13_eco, sign-off coverage |
-| mutants caught, all modules / control | 26 of 30 / 70% | 26 of 30 / 15 of 20 | rel13_eco, sign-off mutants |
-| synthesized cells | 100,000 ceiling, 50,000 planned | 68,487 | rel13, sign-off size |
-| utilization | starts at 52% | 61.0% routed | rel13_eco, sign-off |
-| router markers / global route overflow | 0 | 0 / 0 | rel13, and the ECO route of rel13_eco |
-| setup after global route | 0 | +11.72 ps | rel13 |
-| SLVT share of cells, routed | 35% or less | 17.2% (13,798 of 80,304) | rel13_eco, scripts/check_vt.tcl |
-| hold-buffer area at SS, TT and FF | 8% of cell area or less | 6.93% at each (9,048 cells) | rel13_eco, scripts/check_hold_buffers.py |
-| core_clk / lnk_clk insertion delay at SS | 350 ps or less | 331.1 / 327.6 ps | rel13_eco, scripts/check_clocks.py |
-| core_clk / lnk_clk / ring_clk skew at SS | 80 ps or less | 72.1 / 33.6 / 4.2 ps | rel13_eco, scripts/check_clocks.py |
-| scan shift flush, final netlist | every chain | 16 of 16 chains, 17,814 flops, 2 lockup latches | rel13_eco, scripts/scan_flush.py |
-| M7 reservation, routed block and hand-off LEF | one third of the tracks | 33.8% of 2,654 tracks, no block M7 shape on them | rel13_eco, scripts/check_reservation.tcl |
-| Murphi models | pass | chunk_protocol 8.57 M states, rx_pipeline 1.40 M states, no error | `make model` on commit 34b22ed |
-| four-state reset check | no unknown control output | 21 outputs known | rel13_eco, `make xprop` on commit 9fc629d |
+| setup at SS, routed (func / shift) | 0 | +32.1 ps / +4,502.2 ps | rel14_eco, sign-off |
+| hold at SS, TT and FF, routed (func and shift) | 0 | +18.3 ps, +7.3 ps, +2.1 ps | rel14_eco, sign-off |
+| static IR drop | 3% (block's 2% goal) | VDD 1.99% (12.6 mV), VSS 1.81% (11.4 mV) | rel14_eco, sign-off |
+| power at the workload | | 110.3 mW, 82.5 mW of it in the macros (estimate: macros by their Liberty only) | rel14_eco, sign-off |
+| comparison with the RTL, equivalence, gate-level simulation, DRC, LVS, clocks, crossings, constraints, placement, grid, macros, routing, parasitics, corners, electrical, rebuilt views, record | pass | pass | rel14_eco, sign-off |
+| throughput, transmit and receive at once | 17 `lnk_clk` cycles per chunk or less | 16.50 / 16.50 | rel14_eco, sign-off bench |
+| loopback, and transmit with reordered reads | 17 or less | 16.50, 16.50 | rel14_eco, sign-off bench |
+| transmit with three links enabled | reported | 22.00 | rel14_eco, sign-off bench |
+| bench runs | all pass | 18 of 18 items | rel14_eco, sign-off bench |
+| line and branch coverage | 90% | 98.0% and 97.7% | rel14_eco, sign-off coverage |
+| mutants caught, all modules / control | 26 of 30 / 70% | 26 of 30 / 15 of 20 | rel14_eco, sign-off mutants |
+| synthesized cells | 100,000 ceiling, 50,000 planned | 67,711 | rel14, sign-off size |
+| utilization | starts at 52% | 61.3% routed | rel14_eco, sign-off |
+| router markers / global route overflow | 0 | 0 / 0 | rel14 |
+| setup after global route | 0 | +0.29 ps | rel14 |
+| SLVT share of cells, routed | 35% or less | 17.7% (14,185 of 80,340) | rel14_eco, scripts/check_vt.tcl |
+| hold-buffer area at SS, TT and FF | 8% of cell area or less | 7.25% at each (9,560 cells) | rel14_eco, scripts/check_hold_buffers.py |
+| core_clk / lnk_clk insertion delay at SS | 350 ps or less | 315.6 / 301.5 ps | rel14_eco, scripts/check_clocks.py |
+| core_clk / lnk_clk / ring_clk skew at SS | 80 ps or less | 69.7 / 21.2 / 4.2 ps | rel14_eco, scripts/check_clocks.py |
+| scan shift flush, final netlist | every chain | 16 of 16 chains, 17,814 flops, 2 lockup latches | rel14_eco, scripts/scan_flush.py |
+| M7 reservation, routed block and hand-off LEF | one third of the tracks | 33.8% of 2,654 tracks, no block M7 shape on them | rel14_eco, scripts/check_reservation.tcl |
+| Murphi models | pass | chunk_protocol 8.57 M states, rx_pipeline 1.40 M states, no error | `make model` on commit 34b22ed, not run again, since the mend is outside both models |
+| four-state reset check | no unknown control output | 21 outputs known | `make xprop` from 66ad630 |
 
-The project checks are `make own-checks xprop FLOW_VARIANT=rel13 NUM_CORES=4` from 9fc629d, on the database of f6ac9c3's ECO.
-The hand-off views in views/ were written from that database; the LEF is byte for byte that of releases 1.1 and 1.2.
+OWN_CHECKS_NOTE
+The hand-off views in views/ are those of rel14_eco (66ad630); the LEF is byte for byte that of releases 1.1 to 1.3.
 
-### Release note, 1.3
+### Release note, 1.4
 
-- Signed off: the seven repairs above (*Design review*, P1 to P7), laid out as a new run, with `LINK_ENABLE` folded into rtl/ and tb/; `axi_rlast` is now read.
-- Testbench: a case for each repair in test=errors, test=limits, test=retrain, test=backtoback and test=workload, each seen to fail on the RTL before its mend, and two better cases for new mutant survivors; still 12 runs, 7.0 s of simulation in all in the sign-off bench.
-- Flow: the ECO stage swaps an SLVT driver of a hold shortfall to RVT, moves a synchronizer first stage off a lockup latch, and routes its changed nets with every other net held as fixed metal.
-- Sign-off configuration: the retrain toggle is a listed crossing, the R queue's age rows are listed under [[retimed]], and four assertion faults join the release faults.
-- Documents: the interface and specification give the latencies and bounds that integration needs (mark weight, retrain, resend, reset release, credit stop after a core reset, the memory budgets of both directions; runs: doc_figures).
+- RTL: `csr_bank` keeps the read data and error flag of the last access through a core reset (P8). No port, pin or register changes, and the LEF is byte for byte that of releases 1.1 to 1.3.
+- Testbench: twelve ring reads cut by a core reset at the end of test=core_reset, seen to fail on release 1.3's RTL; still 12 runs.
+- Flow: the global route stage runs on one thread after its pin access, so that a clean `make signoff` rebuilds the committed views.
+- Documents: the interface no longer gives such read data no meaning, the resend window after `tx_retrain` is given in `lnk_clk` and `core_clk` periods, so that it holds at every allowed clock ratio, and the integration notes say of a one-cycle retrain what the interface says.
+
+## Release 1.3
+
+Release 1.3 (commit 2fe4e86) mends seven defects of release 1.2 that were found by driving its ports with legal input (*Design review*, P1 to P7), with `LINK_ENABLE` folded into rtl/ and tb/, and each mend has a bench case that failed before it (runs: rel13).
+Its RTL (d5b1db2) was laid out once, as run rel13 from a fresh clone, and the ECO stage was then changed three times and run again by hand on that routed database, the last time from f6ac9c3 (3889b94, views).
+The whole sign-off of that database from 3889b94 and its `--release` run from 2fe4e86 give SIGNOFF PASS (29 and 31 checks), and the project's checks pass on it.
+Release 1.3 is **not signed off** as the requirements define it, because no single `make signoff` from a clean checkout gave SIGNOFF PASS: the one that ran, from beec4f1, rebuilt a layout whose global route differed from rel13's and failed the rebuilt check alone (runs: rel13, section Rebuild from beec4f1).
+It also answers a register read cut by a core reset with wrong data (P8), which release 1.4 mends.
 
 ## Release 1.2
 
@@ -177,25 +170,27 @@ Release 1.1 replaces it.
 
 ### Closed
 
+- The register read cut by a core reset (*Design review*, P8) is mended in release 1.4, with a bench case at the end of test=core_reset that failed on release 1.3's RTL and passes now (runs: rel14).
 - The seven defects of release 1.2 found at its ports are mended, each with a bench case that failed before its mend and passes now (runs: rel13, section Repairs and their cases), and the specification, interface and integration notes state the mended behaviour.
 - Throughput in the sign-off bench: transmit and receive 16.50 `lnk_clk` cycles per chunk at once, loopback at link delays of 10 to 16 cycles 16.50, and transmit with reads returned out of order 16.50, each against 17.
 - The RTL assertions of the link choice and debit, the C11 bound and the abort's extra slot each fail on a broken copy of the RTL, kept as a `release = true` fault in signoff/copy_engine.toml.
 - CI's sign-off of the sources runs on rtl/ and tb/, which hold the delivered RTL with `LINK_ENABLE` and its bench cases.
 - Mutants: 26 of 30 over all modules and 15 of 20 in control logic, with two new survivors of release 1.3's draw caught by better cases (runs: rel13, section Mutants).
-- Release 1.3 is signed off: the whole sign-off of rel13_eco from 3889b94 gives SIGNOFF PASS with 29 checks, with setup and hold met in both modes at SS, TT and FF, and the project's checks pass on it (runs: rel13).
+CLOSED_SIGNOFF
 - The ECO stage no longer routes the whole block again: it holds every net that keeps its wires as fixed metal and routes the changed ones, with the router's rule check on them; its run on rel13 routed the three changed nets with no marker in under a minute, where the whole-block route had stopped with DRT-1231 on r2, r6 and rel13's first two ECOs.
 - Each point of the receive rate's write-response budget in the specification (50 core cycles at a gather depth of two, 100 at four) was measured at 16.50 `lnk_clk` cycles per chunk in a scratch copy of the bench (runs: doc_figures).
-- Clock skew within 80 ps in each domain (72.1 ps for core_clk at SS, so the ECO's skew step did not act).
+- Clock skew within 80 ps in each domain (69.7 ps for core_clk at SS on rel14_eco, so the ECO's skew step did not act).
 - Every unit and all 12 macros are in the RTL at full size; a core reset leaves every row of the transfer table done; both Murphi models pass, and each counterexample they found is a bench case.
-- The hand-off views, built by `make views` from rel13_eco of f6ac9c3's ECO and committed in views/, equal a fresh build under sign-off's rebuilt check; the LEF is byte for byte that of releases 1.1 and 1.2.
-- The hand-off LEF obstructs all of M7 outside the 14 bands except the supply pins, over the whole die; hold-buffer area 6.93% at SS, TT and FF; SLVT 17.2% of cells.
+- The hand-off views, built by `make views` from rel14_eco and committed in views/ (66ad630), equal a fresh build under sign-off's rebuilt check; the LEF is byte for byte that of releases 1.1 to 1.3.
+- The hand-off LEF obstructs all of M7 outside the 14 bands except the supply pins, over the whole die; hold-buffer area 7.25% at SS, TT and FF; SLVT 17.7% of cells (rel14_eco).
 - Release 1.1 rebuilds from its release commit: on an earlier machine, `make signoff FLOW_VARIANT=rel11` from a fresh clone of eaaad3f gave rel11_eco with the same figures and SIGNOFF PASS, and `make link-enable-eco FLOW_VARIANT=rel11` on it gave rel11_le with release 1.2's figures (runs: rebuild).
 
 ### Open
 
-- `make signoff FLOW_VARIANT=rel13` from a fresh clone of beec4f1 does not rebuild the release's database exactly: its databases equal rel13's up to the clock tree, but its global route stage wrote a different database from the same input and thread count, for a cause not found, and the routes went apart from there. Its sign-off passed every check but `rebuilt` (84 to 264 entries of each timing view differ from those committed), with the record's figures within 2% (setup +20.2 ps, hold +2.1 ps at FF), and every project check passed (runs: rel13, section Rebuild from beec4f1). The release database itself comes from the run of d5b1db2, whose ECO stage was changed and run again by hand on its routed database.
-- The scan stitch still lets a synchronizer first stage end a domain's segment within a chain; the ECO stage moves it afterwards.
-- A response of the register ring that starts within 3 `ring_clk` cycles of `core_rst_n` falling leaves with status 00, and its read data can be the register's reset value rather than its content, because `csr_bank` clears the read data while the ring node captures it without a synchronizer. The interface says that such read data has no meaning. The written reason of the `core_clk` to `ring_clk` exception (the read data stay stable until the next request) does not hold across a core reset. This was seen in a scratch probe of the RTL, and the RTL was not changed.
+OPEN_REBUILD
+- The scan stitch still lets a synchronizer first stage end a domain's segment within a chain, and the ECO stage moves it afterwards; on rel14 no chain needed it.
+- The case of P8 covers reads only, on an idle engine, at 12 fall points with the bench's fixed clock phases (4 of them in the window that failed), and it does not check that a response starting later than 3 `ring_clk` cycles after the fall has status 01. A simulation cannot show synchronizer metastability, so the order of the node's reset synchronizer and the cleared acknowledge rests on the reasoning in the specification and the RTL comment.
+- The ring reset still clears the address, write flag and write data that `csr_bank` captures without a synchronizer, the pattern of P8 in the other direction. It was left alone because the bank takes them within three `core_clk` cycles of the request toggle, well inside one `ring_clk` period at the allowed clock ratios, and because the cleared bus makes the access that the bank can still make after a ring reset a harmless read of ID. This rests on reasoning and was not tested.
 - The transmit rate against read latency was measured only in a scratch probe of the bench, not in a committed run: 16.61 `lnk_clk` cycles per chunk at 50 core cycles, 16.70 at 52 and 17.16 at 55, so this bench meets 17 up to about 53 core cycles, where the specification derives about 55.
 - `run_workload` in the testbench ends its measuring loop on the receive side alone, so with reads of 50 core cycles or more in AR order the transmit figure is never taken and the run fails ("workload ended before its measurement window closed"). The sign-off's runs are not affected.
 - The software rule for retiring rows after a receiver reset takes TX_CHUNKS reaching the chunk total as the last chunk sent, but TX_CHUNKS counts a header when it enters the TX FIFO, where it may still wait for credits as the resend window starts.
