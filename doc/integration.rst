@@ -65,7 +65,7 @@ No clock is divided inside the block, and each interface is timed against the cl
 Neither ``core_clk`` nor ``lnk_clk`` may run more than about 2.5 times slower than the other, because the flush handshake of the link FIFOs relies on it (*Copy engine specification*, section Credits and retrain).
 
 Port budgets count from the mean clock arrival at the block's registers, so a chip register that talks to a port should be clocked that long after the block's clock pin.
-The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel13_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
+The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel14_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
 The script prints the latest arrival and the skew, and its timing sessions also log the mean, which the table takes from them.
 
 .. list-table::
@@ -76,43 +76,43 @@ The script prints the latest arrival and the skew, and its timing sessions also 
      - TT
      - FF
    * - ``core_clk`` mean arrival, 15,032 registers
-     - 294.2
-     - 225.3
-     - 189.1
+     - 278.3
+     - 213.8
+     - 180.3
    * - ``core_clk`` latest arrival (insertion delay), 15,032 registers
-     - 331.1
-     - 253.4
-     - 212.7
+     - 315.6
+     - 241.8
+     - 204.2
    * - ``core_clk`` skew
-     - 72.1
-     - 55.5
-     - 47.1
+     - 69.7
+     - 51.3
+     - 42.7
    * - ``lnk_clk`` mean arrival, 2,642 registers
-     - 307.5
-     - 239.3
-     - 204.3
-   * - ``lnk_clk`` latest arrival (insertion delay), 2,642 registers
-     - 327.6
-     - 259.8
+     - 291.4
      - 226.2
+     - 192.7
+   * - ``lnk_clk`` latest arrival (insertion delay), 2,642 registers
+     - 301.5
+     - 235.6
+     - 201.9
    * - ``lnk_clk`` skew
-     - 33.6
-     - 32.4
-     - 34.0
+     - 21.2
+     - 19.2
+     - 18.9
    * - ``ring_clk`` mean arrival, 142 registers
-     - 304.7
-     - 236.2
-     - 201.0
+     - 292.5
+     - 226.7
+     - 192.9
    * - ``ring_clk`` latest arrival (insertion delay), 142 registers
-     - 306.7
-     - 238.2
-     - 203.1
+     - 294.7
+     - 228.8
+     - 195.0
    * - ``ring_clk`` skew
      - 4.2
+     - 4.1
      - 4.3
-     - 4.5
 
-The Liberty views of rel13_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
+The Liberty views of rel14_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -122,21 +122,21 @@ The Liberty views of rel13_eco carry the same trees as ``min_clock_tree_path`` a
      - TT
      - FF
    * - ``core_clk``
-     - 227.9 to 310.8
-     - 175.9 to 238.4
-     - 148.2 to 200.6
+     - 215.0 to 296.2
+     - 168.3 to 227.5
+     - 143.4 to 192.6
    * - ``lnk_clk``
-     - 261.9 to 307.8
-     - 204.7 to 244.7
-     - 174.7 to 213.5
+     - 249.4 to 282.8
+     - 194.5 to 221.5
+     - 165.9 to 190.4
    * - ``ring_clk``
-     - 270.9 to 287.8
-     - 211.4 to 224.0
-     - 181.0 to 191.5
+     - 259.8 to 276.3
+     - 202.6 to 215.1
+     - 173.6 to 183.8
    * - ``scan_clk`` (shift)
-     - 278.1 to 400.1
-     - 218.5 to 325.6
-     - 187.4 to 288.7
+     - 264.7 to 393.7
+     - 210.4 to 320.3
+     - 182.0 to 283.1
 
 In shift ``scan_clk`` reaches all three trees, which is why its spread is wider.
 
