@@ -249,7 +249,7 @@ Spans run along the edge from the south-west corner, and the pins sit on the lay
 
 The Liberty views give the port timing that the chip sees at the block's pins.
 Setup and hold are relative to the clock edge at the block's clock pin, so the insertion delay inside shows as a long hold and a short setup.
-The worst figures of each interface in ``func`` in the views of rel13_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
+The worst figures of each interface in ``func`` in the views of rel14_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -260,35 +260,35 @@ The worst figures of each interface in ``func`` in the views of rel13_eco are th
      - Hold, FF
      - Shortest clock to output, FF
    * - links
-     - 195.5
-     - 424.3
-     - 61.5
-     - 242.9
+     - 196.4
+     - 405.9
+     - 53.4
+     - 232.5
    * - AXI4 read
-     - 94.7
-     - 530.2
-     - 126.7
-     - 255.7
-   * - AXI4 write
-     - 37.1
-     - 483.5
-     - 124.4
-     - 215.9
-   * - descriptor
-     - 8.2
-     - 461.4
-     - 115.2
-     - 250.7
-   * - completion
-     - 23.5
-     - 468.9
-     - 93.4
+     - 111.9
+     - 490.9
+     - 114.9
      - 241.1
+   * - AXI4 write
+     - 99.6
+     - 504.6
+     - 117.0
+     - 219.1
+   * - descriptor
+     - 19.7
+     - 426.7
+     - 108.3
+     - 240.8
+   * - completion
+     - 32.7
+     - 482.3
+     - 91.4
+     - 257.9
    * - register ring
-     - -47.9
-     - 403.9
-     - 129.8
-     - 242.9
+     - -28.8
+     - 393.4
+     - 121.6
+     - 235.1
 
 A negative setup means that the data may reach the pin after the clock edge at the clock pin, because the first register sits behind the block's insertion delay.
 
