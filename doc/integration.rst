@@ -357,7 +357,7 @@ Together they hold 896 of the block's 2,654 M7 tracks (33.8%).
 The chip router can therefore use the bands and nothing else on M7 over the block.
 A band takes a 64-bit bus at minimum width and spacing, or 32 wires at double spacing, and the chip reaches its wires from M8 through V7 anywhere along the band.
 A bus that needs more than one band is split over neighbouring bands, which keeps its bits within about 16 um of each other.
-scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel13_eco it finds no block shape on a reserved track (the block has 1,941 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
+scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel14_eco it finds no block shape on a reserved track (the block has 1,980 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
 
 Power
 -----
@@ -371,8 +371,8 @@ The IR-drop figure assumes a chip M8 grid of 20 um pitch, centred on the block, 
 The top must place its M8 grid at that phase, or take the block's drop again from its own points.
 The static IR-drop limit of 3% per rail is shared between the chip grid and the block grid, because their drops add.
 The block takes 2% (12.6 mV at 0.63 V), measured from those points, so the chip grid must deliver the supply to them within 1%.
-On rel13_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share (its whole sign-off).
-The power at the workload (bench run test=workload, func, SS) is 110.3 mW on rel13_eco, 82.5 mW of it in the macros; the run's activity includes its loopback phase.
+On rel14_eco the block's own drop is 1.99% on VDD (12.55 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share (its whole sign-off).
+The power at the workload (bench run test=workload, func, SS) is 110.3 mW on rel14_eco, 82.5 mW of it in the macros; the run's activity includes its loopback phase.
 A power figure of the block is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
 
 Scan
@@ -427,7 +427,7 @@ A chain that changes domain does so once, through a DLLx1 lockup latch clocked b
      - 1,114
      - ``lnk_clk``
 
-The chains of rel13 hold 17,814 flops and 2 lockup latches (the chain report of rel13's stitching), and the shift flush of rel13_eco's final netlist (``make scan-flush``) passes all 16.
+The chains of rel14 hold 17,814 flops and 2 lockup latches (the chain report of rel14's stitching), and the shift flush of rel14_eco's final netlist (``make scan-flush``) passes all 16.
 Only shift is timed, and capture timing is not part of the hand-off.
 
 Hand-off views
