@@ -435,7 +435,7 @@ Hand-off views
 
 ``make views`` builds the views into build/views from the final database.
 The LEF and the Liberty views are also committed in views/, where sign-off checks that they equal a fresh build.
-The committed views are those of rel13_eco.
+The committed views are those of rel14_eco.
 The LEF is unchanged from release 1.0, and the Liberty views changed with the new database.
 
 .. list-table::
@@ -468,25 +468,25 @@ The hold buffers are cells of the one layout, so their count and area are the sa
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers on rel13_eco
+   * - Hold buffers on rel14_eco
      - SS
      - TT
      - FF
    * - cells
-     - 9,048
-     - 9,048
-     - 9,048
-   * - area (um²), of 12,708 um² of standard cells
-     - 880.9
-     - 880.9
-     - 880.9
+     - 9,560
+     - 9,560
+     - 9,560
+   * - area (um²), of 12,768 um² of standard cells
+     - 925.2
+     - 925.2
+     - 925.2
    * - share of standard-cell area (limit 8%)
-     - 6.93%
-     - 6.93%
-     - 6.93%
+     - 7.25%
+     - 7.25%
+     - 7.25%
    * - worst hold slack, ``func`` / ``shift`` (ps)
-     - 21.3 / 21.3
-     - 9.2 / 9.2
-     - 2.5 / 2.5
+     - 18.3 / 18.3
+     - 7.3 / 7.3
+     - 2.1 / 2.1
 
-By what they serve, the 9,048 cells are 6,087 on scan inputs (607.9 um²), 1,638 on port inputs (150.6 um²), 1,058 on other register inputs (103.3 um²) and 265 on macro inputs (19.1 um²) (``make check-hold-buffers``).
+By what they serve, the 9,560 cells are 6,360 on scan inputs (636.9 um²), 1,628 on port inputs (148.2 um²), 1,214 on other register inputs (115.3 um²) and 358 on macro inputs (24.9 um²) (``make check-hold-buffers``).
