@@ -29,10 +29,10 @@ Its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF 
 On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
-The views in views/ are built from that database, and eco/views/ keeps the views of release 1.2.
+The views of release 1.3 were built from rel13_eco, and eco/views/ keeps the views of release 1.2.
 The LEF built from rel13_eco is byte for byte that of release 1.2 (eco/views/copy_engine.lef), so no pin has moved against release 1.1 or 1.2, and the ports, pin order and outline are unchanged.
 The Liberty views are new, and the chip must take its port timing from them.
-The AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps on rel11_le (release 1.2), and the AXI4 write outputs 483.5 ps, against 462.6 ps on rel11_eco (release 1.1); both still meet the port budgets under Pins and port budgets, which the sign-off times.
+On rel13_eco the AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps on rel11_le (release 1.2), and the AXI4 write outputs 483.5 ps, against 462.6 ps on rel11_eco (release 1.1); both still meet the port budgets under Pins and port budgets, which the sign-off of rel13_eco times.
 
 Clocks
 ------
