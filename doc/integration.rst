@@ -10,6 +10,21 @@ The ECO stage of rel14 gave seven drivers their RVT twins and routed no net agai
 The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel14_eco.
 The README of release 1.4 gives the block's sign-off status and what is still open.
 
+Release 1.4
+-----------
+
+Release 1.4 mends one defect of release 1.3 (*Design review*, P8).
+On release 1.3 a register read whose response left the ring node in the few ``ring_clk`` cycles after ``core_rst_n`` fell, before the node saw the reset, could be answered with status 00 and data 0.
+``csr_bank`` now keeps its read data and error flag through a core reset, so a read answered with status 00 always carries the register's content, which is its value before the reset (*Copy engine interface*, section Register ring).
+No port, pin, register or timing rule changes at the chip.
+
+The layout is a new run of the mended RTL, rel14 with its ECO variant rel14_eco, and not an ECO of release 1.3's database, so every cell was placed and every clock tree built again.
+The LEF built from rel14_eco is byte for byte that of releases 1.1 to 1.3, so no pin has moved.
+The Liberty views in views/ are new, and the figures of these notes moved slightly with the new layout.
+The mean ``core_clk`` arrival at SS, from which the port budgets count, is 278.3 ps against 294.2 ps on rel13_eco.
+In the views the register ring's setup is -28.8 ps against -47.9 ps, still negative for the reason given under Pins and port budgets, and the AXI4 read and write outputs leave 490.9 ps and 504.6 ps after the clock pin at SS and 4 fF, against 530.2 ps and 483.5 ps.
+The sign-off of rel14_eco times every port against its budget and passes, and the block's IR drop stays at 1.99% on VDD and 1.81% on VSS.
+
 Release 1.3
 -----------
 
