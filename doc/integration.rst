@@ -5,7 +5,7 @@ The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um squar
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
 The measured figures in these notes are from run rel14_eco, the ECO variant of run rel14 of RTL c4f823b with flow fdd1917 (run record *rel14*), unless they name another run.
-We took them from the views that ``make views`` built on that final database (``make view-figures``), from the project's checks on the same database (``make own-checks``, which runs scripts/check_clocks.py, scripts/check_hold_buffers.py, scripts/check_vt.tcl and scripts/check_reservation.tcl), from the scan chain report of rel14's stitching and from the whole sign-off of rel14_eco from commit 66ad630.
+We took them from the views that ``make views`` built on that final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database (``make own-checks``), from the scan chain report of rel14's stitching and from the whole sign-off of rel14_eco from commit 66ad630.
 The ECO stage of rel14 gave seven drivers their RVT twins and routed no net again, so it left the scan chains as stitched.
 The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel14_eco.
 The README of release 1.4 gives the block's sign-off status and what is still open.
