@@ -4,11 +4,26 @@ Copy engine integration notes
 The copy engine is delivered as one hard block, ``copy_engine``, 169.83 um square, with four clocks, three functional resets and sixteen scan chains.
 Every interface is registered at the block's edge and belongs to one clock domain, so the chip needs no synchronizers around it.
 
-The measured figures in these notes are from run rel13_eco as the ECO stage of f6ac9c3 wrote it, the signed-off ECO variant of run rel13 of RTL d5b1db2 (run record *rel13*), unless they name another run.
-We took them from the views that ``make views`` built on that final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database, from the scan chain report of rel13's stitching and from its whole sign-off.
-The ECO of d530fc9 moves one flop of scan chain 0 and rewires three scan nets, and these notes were not measured again on its result.
-The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel13_eco.
-The README gives the block's sign-off status and what is still open.
+The measured figures in these notes are from run rel14_eco, the ECO variant of run rel14 of RTL c4f823b with flow fdd1917 (run record *rel14*), unless they name another run.
+We took them from the views that ``make views`` built on that final database (``make view-figures``), from scripts/check_clocks.py, scripts/check_hold_buffers.py and scripts/check_reservation.tcl on the same database (``make own-checks``), from the scan chain report of rel14's stitching and from the whole sign-off of rel14_eco from commit 66ad630.
+The ECO stage of rel14 gave seven drivers their RVT twins and routed no net again, so it left the scan chains as stitched.
+The project's checks of clocks, hold buffers, threshold voltages, scan flush, shift data, X propagation and the M7 reservation pass on rel14_eco.
+The README of release 1.4 gives the block's sign-off status and what is still open.
+
+Release 1.4
+-----------
+
+Release 1.4 mends one defect of release 1.3 (*Design review*, P8).
+On release 1.3 a register read whose response left the ring node in the few ``ring_clk`` cycles after ``core_rst_n`` fell, before the node saw the reset, could be answered with status 00 and data 0.
+``csr_bank`` now keeps its read data and error flag through a core reset, so a read answered with status 00 always carries the register's content, which is its value before the reset (*Copy engine interface*, section Register ring).
+No port, pin, register or timing rule changes at the chip.
+
+The layout is a new run of the mended RTL, rel14 with its ECO variant rel14_eco, and not an ECO of release 1.3's database, so every cell was placed and every clock tree built again.
+The LEF built from rel14_eco is byte for byte that of releases 1.1 to 1.3, so no pin has moved.
+The Liberty views in views/ are new, and the figures of these notes moved slightly with the new layout.
+The mean ``core_clk`` arrival at SS, from which the port budgets count, is 278.3 ps against 294.2 ps on rel13_eco.
+In the views the register ring's setup is -28.8 ps against -47.9 ps, still negative for the reason given under Pins and port budgets, and the AXI4 read and write outputs leave 490.9 ps and 504.6 ps after the clock pin at SS and 4 fF, against 530.2 ps and 483.5 ps.
+The sign-off of rel14_eco times every port against its budget and passes, and the block's IR drop stays at 1.99% on VDD and 1.81% on VSS.
 
 Release 1.3
 -----------
@@ -29,10 +44,10 @@ Its bits [3:0] take links 0 to 3 out of the choice for new chunks, it reads 0xF 
 On release 1.1 the address reads as an unknown one.
 Software that takes a link out of use must follow the rules of *Copy engine interface*, section Software rules: the resend window of the pair of engines, the read after a ring reset that may have met a write, and the write again after a core reset before any descriptor.
 
-The views in views/ are built from that database, and eco/views/ keeps the views of release 1.2.
+The views of release 1.3 were built from rel13_eco, and eco/views/ keeps the views of release 1.2.
 The LEF built from rel13_eco is byte for byte that of release 1.2 (eco/views/copy_engine.lef), so no pin has moved against release 1.1 or 1.2, and the ports, pin order and outline are unchanged.
 The Liberty views are new, and the chip must take its port timing from them.
-The AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps on rel11_le (release 1.2), and the AXI4 write outputs 483.5 ps, against 462.6 ps on rel11_eco (release 1.1); both still meet the port budgets under Pins and port budgets, which the sign-off times.
+On rel13_eco the AXI4 read outputs leave 530.2 ps after the clock pin at SS and 4 fF, against 468.2 ps on rel11_le (release 1.2), and the AXI4 write outputs 483.5 ps, against 462.6 ps on rel11_eco (release 1.1); both still meet the port budgets under Pins and port budgets, which the sign-off of rel13_eco times.
 
 Clocks
 ------
@@ -65,7 +80,7 @@ No clock is divided inside the block, and each interface is timed against the cl
 Neither ``core_clk`` nor ``lnk_clk`` may run more than about 2.5 times slower than the other, because the flush handshake of the link FIFOs relies on it (*Copy engine specification*, section Credits and retrain).
 
 Port budgets count from the mean clock arrival at the block's registers, so a chip register that talks to a port should be clocked that long after the block's clock pin.
-The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel13_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
+The table gives the arrivals at the register clock pins as scripts/check_clocks.py measures them on rel14_eco (``make check-clocks``), late and with the 5% derate, counted from the BUFx2 that drives the clock port.
 The script prints the latest arrival and the skew, and its timing sessions also log the mean, which the table takes from them.
 
 .. list-table::
@@ -76,43 +91,43 @@ The script prints the latest arrival and the skew, and its timing sessions also 
      - TT
      - FF
    * - ``core_clk`` mean arrival, 15,032 registers
-     - 294.2
-     - 225.3
-     - 189.1
+     - 278.3
+     - 213.8
+     - 180.3
    * - ``core_clk`` latest arrival (insertion delay), 15,032 registers
-     - 331.1
-     - 253.4
-     - 212.7
+     - 315.6
+     - 241.8
+     - 204.2
    * - ``core_clk`` skew
-     - 72.1
-     - 55.5
-     - 47.1
+     - 69.7
+     - 51.3
+     - 42.7
    * - ``lnk_clk`` mean arrival, 2,642 registers
-     - 307.5
-     - 239.3
-     - 204.3
-   * - ``lnk_clk`` latest arrival (insertion delay), 2,642 registers
-     - 327.6
-     - 259.8
+     - 291.4
      - 226.2
+     - 192.7
+   * - ``lnk_clk`` latest arrival (insertion delay), 2,642 registers
+     - 301.5
+     - 235.6
+     - 201.9
    * - ``lnk_clk`` skew
-     - 33.6
-     - 32.4
-     - 34.0
+     - 21.2
+     - 19.2
+     - 18.9
    * - ``ring_clk`` mean arrival, 142 registers
-     - 304.7
-     - 236.2
-     - 201.0
+     - 292.5
+     - 226.7
+     - 192.9
    * - ``ring_clk`` latest arrival (insertion delay), 142 registers
-     - 306.7
-     - 238.2
-     - 203.1
+     - 294.7
+     - 228.8
+     - 195.0
    * - ``ring_clk`` skew
      - 4.2
+     - 4.1
      - 4.3
-     - 4.5
 
-The Liberty views of rel13_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
+The Liberty views of rel14_eco carry the same trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, counted from the clock pin without driver or derate (``make view-figures``, rising edge).
 
 .. list-table::
    :header-rows: 1
@@ -122,21 +137,21 @@ The Liberty views of rel13_eco carry the same trees as ``min_clock_tree_path`` a
      - TT
      - FF
    * - ``core_clk``
-     - 227.9 to 310.8
-     - 175.9 to 238.4
-     - 148.2 to 200.6
+     - 215.0 to 296.2
+     - 168.3 to 227.5
+     - 143.4 to 192.6
    * - ``lnk_clk``
-     - 261.9 to 307.8
-     - 204.7 to 244.7
-     - 174.7 to 213.5
+     - 249.4 to 282.8
+     - 194.5 to 221.5
+     - 165.9 to 190.4
    * - ``ring_clk``
-     - 270.9 to 287.8
-     - 211.4 to 224.0
-     - 181.0 to 191.5
+     - 259.8 to 276.3
+     - 202.6 to 215.1
+     - 173.6 to 183.8
    * - ``scan_clk`` (shift)
-     - 278.1 to 400.1
-     - 218.5 to 325.6
-     - 187.4 to 288.7
+     - 264.7 to 393.7
+     - 210.4 to 320.3
+     - 182.0 to 283.1
 
 In shift ``scan_clk`` reaches all three trees, which is why its spread is wider.
 
@@ -249,7 +264,7 @@ Spans run along the edge from the south-west corner, and the pins sit on the lay
 
 The Liberty views give the port timing that the chip sees at the block's pins.
 Setup and hold are relative to the clock edge at the block's clock pin, so the insertion delay inside shows as a long hold and a short setup.
-The worst figures of each interface in ``func`` in the views of rel13_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
+The worst figures of each interface in ``func`` in the views of rel14_eco are these, with the clock-to-output read at 4 fF by linear interpolation in the view's load table (``make view-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -260,35 +275,35 @@ The worst figures of each interface in ``func`` in the views of rel13_eco are th
      - Hold, FF
      - Shortest clock to output, FF
    * - links
-     - 195.5
-     - 424.3
-     - 61.5
-     - 242.9
+     - 196.4
+     - 405.9
+     - 53.4
+     - 232.5
    * - AXI4 read
-     - 94.7
-     - 530.2
-     - 126.7
-     - 255.7
-   * - AXI4 write
-     - 37.1
-     - 483.5
-     - 124.4
-     - 215.9
-   * - descriptor
-     - 8.2
-     - 461.4
-     - 115.2
-     - 250.7
-   * - completion
-     - 23.5
-     - 468.9
-     - 93.4
+     - 111.9
+     - 490.9
+     - 114.9
      - 241.1
+   * - AXI4 write
+     - 99.6
+     - 504.6
+     - 117.0
+     - 219.1
+   * - descriptor
+     - 19.7
+     - 426.7
+     - 108.3
+     - 240.8
+   * - completion
+     - 32.7
+     - 482.3
+     - 91.4
+     - 257.9
    * - register ring
-     - -47.9
-     - 403.9
-     - 129.8
-     - 242.9
+     - -28.8
+     - 393.4
+     - 121.6
+     - 235.1
 
 A negative setup means that the data may reach the pin after the clock edge at the clock pin, because the first register sits behind the block's insertion delay.
 
@@ -357,7 +372,7 @@ Together they hold 896 of the block's 2,654 M7 tracks (33.8%).
 The chip router can therefore use the bands and nothing else on M7 over the block.
 A band takes a 64-bit bus at minimum width and spacing, or 32 wires at double spacing, and the chip reaches its wires from M8 through V7 anywhere along the band.
 A bus that needs more than one band is split over neighbouring bands, which keeps its bits within about 16 um of each other.
-scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel13_eco it finds no block shape on a reserved track (the block has 1,941 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
+scripts/check_reservation.tcl reads the routed block and the hand-off LEF together, and on rel14_eco it finds no block shape on a reserved track (the block has 1,980 M7 shapes elsewhere) and every other M7 track obstructed or covered by a supply pin (101 M7 obstructions in the LEF).
 
 Power
 -----
@@ -371,8 +386,8 @@ The IR-drop figure assumes a chip M8 grid of 20 um pitch, centred on the block, 
 The top must place its M8 grid at that phase, or take the block's drop again from its own points.
 The static IR-drop limit of 3% per rail is shared between the chip grid and the block grid, because their drops add.
 The block takes 2% (12.6 mV at 0.63 V), measured from those points, so the chip grid must deliver the supply to them within 1%.
-On rel13_eco the block's own drop is 1.99% on VDD (12.5 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share (its whole sign-off).
-The power at the workload (bench run test=workload, func, SS) is 110.3 mW on rel13_eco, 82.5 mW of it in the macros; the run's activity includes its loopback phase.
+On rel14_eco the block's own drop is 1.99% on VDD (12.55 mV), worst at link 1's transmit FIFO, and 1.81% on VSS (11.4 mV), worst at link 2's transmit FIFO, within the block's share (its whole sign-off).
+The power at the workload (bench run test=workload, func, SS) is 110.3 mW on rel14_eco, 82.5 mW of it in the macros; the run's activity includes its loopback phase.
 A power figure of the block is an estimate, because the activity comes from the workload run without cell delays and the macros' power is only what their Liberty states.
 
 Scan
@@ -427,7 +442,7 @@ A chain that changes domain does so once, through a DLLx1 lockup latch clocked b
      - 1,114
      - ``lnk_clk``
 
-The chains of rel13 hold 17,814 flops and 2 lockup latches (the chain report of rel13's stitching), and the shift flush of rel13_eco's final netlist (``make scan-flush``) passes all 16.
+The chains of rel14 hold 17,814 flops and 2 lockup latches (the chain report of rel14's stitching), and the shift flush of rel14_eco's final netlist (``make scan-flush``) passes all 16.
 Only shift is timed, and capture timing is not part of the hand-off.
 
 Hand-off views
@@ -435,7 +450,7 @@ Hand-off views
 
 ``make views`` builds the views into build/views from the final database.
 The LEF and the Liberty views are also committed in views/, where sign-off checks that they equal a fresh build.
-The committed views are those of rel13_eco.
+The committed views are those of rel14_eco.
 The LEF is unchanged from release 1.0, and the Liberty views changed with the new database.
 
 .. list-table::
@@ -468,25 +483,25 @@ The hold buffers are cells of the one layout, so their count and area are the sa
 .. list-table::
    :header-rows: 1
 
-   * - Hold buffers on rel13_eco
+   * - Hold buffers on rel14_eco
      - SS
      - TT
      - FF
    * - cells
-     - 9,048
-     - 9,048
-     - 9,048
-   * - area (um²), of 12,708 um² of standard cells
-     - 880.9
-     - 880.9
-     - 880.9
+     - 9,560
+     - 9,560
+     - 9,560
+   * - area (um²), of 12,768 um² of standard cells
+     - 925.2
+     - 925.2
+     - 925.2
    * - share of standard-cell area (limit 8%)
-     - 6.93%
-     - 6.93%
-     - 6.93%
+     - 7.25%
+     - 7.25%
+     - 7.25%
    * - worst hold slack, ``func`` / ``shift`` (ps)
-     - 21.3 / 21.3
-     - 9.2 / 9.2
-     - 2.5 / 2.5
+     - 18.3 / 18.3
+     - 7.3 / 7.3
+     - 2.1 / 2.1
 
-By what they serve, the 9,048 cells are 6,087 on scan inputs (607.9 um²), 1,638 on port inputs (150.6 um²), 1,058 on other register inputs (103.3 um²) and 265 on macro inputs (19.1 um²) (``make check-hold-buffers``).
+By what they serve, the 9,560 cells are 6,360 on scan inputs (636.9 um²), 1,628 on port inputs (148.2 um²), 1,214 on other register inputs (115.3 um²) and 358 on macro inputs (24.9 um²) (``make check-hold-buffers``).
