@@ -322,13 +322,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - :doc:`rel14`
    * - rel14 and rel14_eco, run B, ``make signoff`` from a clean checkout of 66ad630
      - c4f823b, flow fdd1917
-     - RUN_B_STAGE
-     - RUN_B_WNS
+     - GDS and views equal to run A's (views identical to those committed); whole sign-off PASS (30 checks), rebuilt 7 of 7, record 20 of 20
+     - +32.1 (func SS, sign-off)
      - 0
-     - RUN_B_HOLD
+     - +2.1 (func and shift FF)
      - 0
      - 0
-     - RUN_B_AREA
+     - 12,768
      - :doc:`rel14`
    * - doc_figures, write-response latency
      - f6ac9c3

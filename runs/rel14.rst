@@ -105,4 +105,20 @@ The record check compares with the rows of rel13_eco, which were not written aga
 
 In the func views the register ring's worst setup at SS is -28.8 ps, against -47.9 on rel13_eco (``make view-figures``); a negative setup means that data may reach the pin after the clock edge there, because the first register sits behind the insertion delay.
 
-RUN_B_SECTION
+Clean ``make signoff`` (run B)
+------------------------------
+
+``make signoff FLOW_VARIANT=rel14`` ran once from a fresh clone of 66ad630, whose views are run A's, with an empty build/, from 19:01 to 21:35 UTC for the sign-off, beside run A's sign-off for its first half hour.
+Its databases are byte for byte run A's from ``1_synth.odb`` through ``4_cts.odb``, ``5_route.odb`` and ``6_final.odb``; its ``5_1_grt.odb`` agrees with run A's on every instance's pin access pattern and access points; its detailed route gave the same marker counts in each pass; and its GDS differs only in the creation dates of its records.
+The ECO made the same seven RVT twins and routed no net, and its six Liberty views equal those committed.
+Its sign-off::
+
+    PASS  rebuilt      7 of 7 items passed, 4 s
+    PASS  rtl          7 of 7 items passed, 959 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS copy_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures line is the same as run A's, figure for figure (setup_slack_ns=0.032065, hold_slack_ns=0.002072, power_mw=110.28, wire_length_um=4.6907e+05).
+The project's checks that ``make signoff`` runs after it passed with run A's figures (core_clk skew 69.7 ps, hold buffers 7.25%, SLVT 17.7%, 16 chains and 17,814 flops flushed, 21 outputs known), and the target ended with exit status 0 at 21:42.
+So release 1.4 is signed off by one ``make signoff`` from a clean checkout.
+``signoff run --release`` was not run: a try on run A's database beside run B's detailed route (``-j 3``) was stopped after crossings when free memory fell to 2 GB.

@@ -15,7 +15,9 @@ The floorplan after the clock tree of run rel13, with pin sides, rows, M5 to M7 
 
 ## Release 1.4
 
-STATUS_PARAGRAPH
+Release 1.4 is **signed off**: `make signoff FLOW_VARIANT=rel14` from a fresh clone of 66ad630 with an empty build/ (run B, 19:01 to 21:35 UTC) rebuilt rel14_eco with databases byte for byte those of run A, whose views are the committed ones, and its sign-off gives SIGNOFF PASS with 30 checks passing (frozen, antenna, levels and faults not applicable), the rebuilt and record checks among them, and the project's checks pass (runs: rel14).
+The RTL, testbench, flow and views of release 1.4 are those of 66ad630, and the commits after it change documents and run records only.
+`signoff run --release`, which plants the [[fault]] entries, was not run for release 1.4: a try on run A's database beside run B was stopped when memory ran short.
 
 Release 1.4 mends one defect of release 1.3 (*Design review*, P8).
 A register read whose response left the ring node in the few `ring_clk` cycles before the node saw a core reset was answered with status 00 and data 0, because `csr_bank` cleared its read data on the reset while the node captured them.
@@ -23,7 +25,7 @@ The read data and error flag of `csr_bank` now have no reset and change only whe
 The case at the end of test=core_reset, twelve reads of ID, `MARK_WEIGHT` and `LINK_ENABLE` with the reset falling across each, failed on release 1.3's RTL and passes now (runs: rel14).
 The global route stage now runs on one thread after its pin access, because the pin access of the buffers that its repair adds numbered their patterns differently on each run, and so two runs of `make signoff` gave different layouts (runs: rel14, section Repeatable global route).
 
-The figures below are those of rel14_eco in the whole sign-off of `make signoff` from 66ad630 (RUN_B_NOTE), unless they name another run.
+The figures below are those of rel14_eco in the whole sign-off of `make signoff` from 66ad630 (run B), whose figures equal those of run A's whole sign-off from the same commit, unless they name another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,7 +53,7 @@ The figures below are those of rel14_eco in the whole sign-off of `make signoff`
 | Murphi models | pass | chunk_protocol 8.57 M states, rx_pipeline 1.40 M states, no error | `make model` on commit 34b22ed, not run again, since the mend is outside both models |
 | four-state reset check | no unknown control output | 21 outputs known | `make xprop` from 66ad630 |
 
-OWN_CHECKS_NOTE
+The project checks are `make own-checks xprop FLOW_VARIANT=rel14 NUM_CORES=4` from 66ad630 on run A's database, which run B rebuilt byte for byte; `make signoff` ran them again on run B's.
 The hand-off views in views/ are those of rel14_eco (66ad630); the LEF is byte for byte that of releases 1.1 to 1.3.
 
 ### Release note, 1.4
@@ -176,7 +178,8 @@ Release 1.1 replaces it.
 - The RTL assertions of the link choice and debit, the C11 bound and the abort's extra slot each fail on a broken copy of the RTL, kept as a `release = true` fault in signoff/copy_engine.toml.
 - CI's sign-off of the sources runs on rtl/ and tb/, which hold the delivered RTL with `LINK_ENABLE` and its bench cases.
 - Mutants: 26 of 30 over all modules and 15 of 20 in control logic, with two new survivors of release 1.3's draw caught by better cases (runs: rel13, section Mutants).
-CLOSED_SIGNOFF
+- Release 1.4 is signed off: one `make signoff` from a clean checkout of 66ad630 gives SIGNOFF PASS with 30 checks, setup and hold met in both modes at SS, TT and FF, and the project's checks pass (runs: rel14).
+- A clean `make signoff` now rebuilds the committed views exactly: run B's databases equal run A's from synthesis to the final database, and its views equal those committed, since the global route stage runs on one thread after its pin access.
 - The ECO stage no longer routes the whole block again: it holds every net that keeps its wires as fixed metal and routes the changed ones, with the router's rule check on them; its run on rel13 routed the three changed nets with no marker in under a minute, where the whole-block route had stopped with DRT-1231 on r2, r6 and rel13's first two ECOs.
 - Each point of the receive rate's write-response budget in the specification (50 core cycles at a gather depth of two, 100 at four) was measured at 16.50 `lnk_clk` cycles per chunk in a scratch copy of the bench (runs: doc_figures).
 - Clock skew within 80 ps in each domain (69.7 ps for core_clk at SS on rel14_eco, so the ECO's skew step did not act).
@@ -187,7 +190,8 @@ CLOSED_SIGNOFF
 
 ### Open
 
-OPEN_REBUILD
+- Whether the pin access pattern numbers of the global route stage caused rel13's rebuild to route differently was not tested; the one-thread stage was shown to repeat in two side-by-side runs and in runs A and B. Release 1.3 itself stays unsigned (section Release 1.3).
+- `signoff run --release` was not run for release 1.4, so its nine [[fault]] entries were not planted again on this RTL; the record rows in runs/signoff.csv are still rel13_eco's, which rel14_eco meets within 2%.
 - The scan stitch still lets a synchronizer first stage end a domain's segment within a chain, and the ECO stage moves it afterwards; on rel14 no chain needed it.
 - The case of P8 covers reads only, on an idle engine, at 12 fall points with the bench's fixed clock phases (4 of them in the window that failed), and it does not check that a response starting later than 3 `ring_clk` cycles after the fall has status 01. A simulation cannot show synchronizer metastability, so the order of the node's reset synchronizer and the cleared acknowledge rests on the reasoning in the specification and the RTL comment.
 - The ring reset still clears the address, write flag and write data that `csr_bank` captures without a synchronizer, the pattern of P8 in the other direction. It was left alone because the bank takes them within three `core_clk` cycles of the request toggle, well inside one `ring_clk` period at the allowed clock ratios, and because the cleared bus makes the access that the bank can still make after a ring reset a harmless read of ID. This rests on reasoning and was not tested.
@@ -222,7 +226,7 @@ The project needs the tools installed on the machine: the `signoff` command (the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources in rtl/ and tb/, release 1.3's RTL and bench (lock, design, bench, mutants, coverage), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make ci` | the test command: sign-off of the sources in rtl/ and tb/, release 1.4's RTL and bench (lock, design, bench, mutants, coverage), the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | the two Murphi models (outside CI) |
 | `make test-model` | the reference model's own tests |
