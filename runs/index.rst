@@ -322,7 +322,7 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - :doc:`rel14`
    * - rel14 and rel14_eco, run B, ``make signoff`` from a clean checkout of 66ad630
      - c4f823b, flow fdd1917
-     - GDS and views equal to run A's (views identical to those committed); whole sign-off PASS (30 checks), rebuilt 7 of 7, record 20 of 20
+     - databases equal to run A's, GDS apart from its record dates, views identical to those committed; whole sign-off PASS (30 checks), rebuilt 7 of 7, record 20 of 20
      - +32.1 (func SS, sign-off)
      - 0
      - +2.1 (func and shift FF)

@@ -8,7 +8,7 @@ On the RTL before the mend it fails with::
     26665.000 ns ERROR read of register 0f answered with status 00 and 00000000 at ring edge 10, with core_rst_n falling 6.04 ring cycles after its first word and held 60 ns, expected 00000003 or 0000000f
 
 On c4f823b the run passes and prints ``core reset across 12 ring reads: 2 answered 01, 7 answered 00 after the fall, 4010 ns``.
-Of the 12 reads, 4 failed on the old RTL, all with status 00 and data 0, for falls 6.0 to 7.4 ``ring_clk`` cycles after the first word.
+The committed bench stops at the first failure; in a scratch copy that goes on after one, 4 of the 12 reads failed on the old RTL, all with status 00 and data 0, for falls 6.0 to 7.4 ``ring_clk`` cycles after the first word.
 
 Repeatable global route
 -----------------------
@@ -108,7 +108,7 @@ In the func views the register ring's worst setup at SS is -28.8 ps, against -47
 Clean ``make signoff`` (run B)
 ------------------------------
 
-``make signoff FLOW_VARIANT=rel14`` ran once from a fresh clone of 66ad630, whose views are run A's, with an empty build/, from 19:01 to 21:35 UTC for the sign-off, beside run A's sign-off for its first half hour.
+``make signoff FLOW_VARIANT=rel14`` ran once from a fresh clone of 66ad630, whose views are run A's, with an empty build/, from 19:01 UTC, its sign-off ending at 21:35 and the target at 21:42, beside run A's sign-off for its first half hour.
 Its databases are byte for byte run A's from ``1_synth.odb`` through ``4_cts.odb``, ``5_route.odb`` and ``6_final.odb``; its ``5_1_grt.odb`` agrees with run A's on every instance's pin access pattern and access points; its detailed route gave the same marker counts in each pass; and its GDS differs only in the creation dates of its records.
 The ECO made the same seven RVT twins and routed no net, and its six Liberty views equal those committed.
 Its sign-off::

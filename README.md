@@ -15,7 +15,7 @@ The floorplan after the clock tree of run rel13, with pin sides, rows, M5 to M7 
 
 ## Release 1.4
 
-Release 1.4 is **signed off**: `make signoff FLOW_VARIANT=rel14` from a fresh clone of 66ad630 with an empty build/ (run B, 19:01 to 21:35 UTC) rebuilt rel14_eco with databases byte for byte those of run A, whose views are the committed ones, and its sign-off gives SIGNOFF PASS with 30 checks passing (frozen, antenna, levels and faults not applicable), the rebuilt and record checks among them, and the project's checks pass (runs: rel14).
+Release 1.4 is **signed off**: `make signoff FLOW_VARIANT=rel14` from a fresh clone of 66ad630 with an empty build/ (run B, 19:01 to 21:42 UTC) rebuilt rel14_eco with databases byte for byte those of run A, whose views are the committed ones, and its sign-off gives SIGNOFF PASS with 30 checks passing (frozen, antenna, levels and faults not applicable), the rebuilt and record checks among them, and the project's checks pass (runs: rel14).
 The RTL, testbench, flow and views of release 1.4 are those of 66ad630, and the commits after it change documents and run records only.
 `signoff run --release`, which plants the [[fault]] entries, was not run for release 1.4: a try on run A's database beside run B was stopped when memory ran short.
 
