@@ -721,5 +721,5 @@ Software rules
 
 The 2 µs follow from the resend list.
 After the last retrain ends, a sending link holds at most four records of up to 66 flits.
-Re-reading and resending them takes about 4 × 68 ``lnk_clk`` cycles, one memory read of about 55 core cycles and one credit round trip of 64 cycles, about 0.4 µs.
+Re-reading and resending them takes about 4 × 68 ``lnk_clk`` cycles, one memory read of up to 53 core cycles and one credit round trip of 64 cycles, about 0.4 µs.
 The window leaves room for a memory that is four times slower.

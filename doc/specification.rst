@@ -399,10 +399,11 @@ Reads are reserved into it 8 flits at a time, whether they read one beat or two,
 The first and last read of a chunk reserve one more flit each, for the header and the status flit.
 A one-beat read gives its unused 4 flits back once its beat has arrived, which ``rd_issue`` sees as a beat with ``axi_rlast`` set and no earlier beat of the burst.
 The link drains one flit per ``lnk_clk`` cycle, so the space covers a read loop of 72 ns, or 81 core cycles.
-The loop inside the block takes about 26 of these.
+The loop inside the block takes about 28 of these.
 On the core side the free-space synchronizer and its two registers, read issue with up to three cycles of round robin, and the AR register take 9 cycles, and the R queue, staging and FIFO write take 6.
 On the link side the FIFO's read pointer, the write pointer synchronizer, the fetch into the show-ahead queue and the pin register take 9 ``lnk_clk`` cycles, or about 10 core cycles, and waiting for the edges of the two crossings adds about one more.
-This leaves about 55 core cycles of memory latency at the AXI4 pins.
+The stages named here come to about 26 cycles, and the other 2 are measured, not traced to a stage.
+This leaves 53 core cycles of memory latency at the AXI4 pins, the most at which the bench's loopback meets 17 ``lnk_clk`` cycles per chunk at each of 48 clock phases (run record *read_latency*).
 The testbench memory answers in 32 core cycles.
 
 A record enters the resend list when its chunk is chosen and leaves when its last flit is credited.

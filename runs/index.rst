@@ -340,3 +340,13 @@ Hold, overflow and DRC are blank where the stage was not reached.
      -
      -
      - :doc:`doc_figures`
+   * - read_latency, transmit rate against read latency
+     - c4f823b (f656428)
+     - bench only: loopback of test=workload at a link delay of 12 with reads of 50 to 56 core cycles, at 48 clock phases
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`read_latency`

@@ -182,6 +182,7 @@ Release 1.1 replaces it.
 - A clean `make signoff` now rebuilds the committed views exactly: run B's databases equal run A's from synthesis to the final database, and its views equal those committed, since the global route stage runs on one thread after its pin access.
 - The ECO stage no longer routes the whole block again: it holds every net that keeps its wires as fixed metal and routes the changed ones, with the router's rule check on them; its run on rel13 routed the three changed nets with no marker in under a minute, where the whole-block route had stopped with DRT-1231 on r2, r6 and rel13's first two ECOs.
 - Each point of the receive rate's write-response budget in the specification (50 core cycles at a gather depth of two, 100 at four) was measured at 16.50 `lnk_clk` cycles per chunk in a scratch copy of the bench (runs: doc_figures).
+- The read-latency budget in the specification, 53 core cycles, is the most at which loopback in a scratch copy of the bench sent a chunk within 17 `lnk_clk` cycles at each of 48 clock phases (16.87 at worst; 17.07 at 54) (runs: read_latency).
 - Clock skew within 80 ps in each domain (69.7 ps for core_clk at SS on rel14_eco, so the ECO's skew step did not act).
 - Every unit and all 12 macros are in the RTL at full size; a core reset leaves every row of the transfer table done; both Murphi models pass, and each counterexample they found is a bench case.
 - The hand-off views, built by `make views` from rel14_eco and committed in views/ (66ad630), equal a fresh build under sign-off's rebuilt check; the LEF is byte for byte that of releases 1.1 to 1.3.
@@ -195,10 +196,10 @@ Release 1.1 replaces it.
 - The scan stitch still lets a synchronizer first stage end a domain's segment within a chain, and the ECO stage moves it afterwards; on rel14 no chain needed it.
 - The case of P8 covers reads only, on an idle engine, at 12 fall points with the bench's fixed clock phases (4 of them in the window that failed), and it does not check that a response starting later than 3 `ring_clk` cycles after the fall has status 01. A simulation cannot show synchronizer metastability, so the order of the node's reset synchronizer and the cleared acknowledge rests on the reasoning in the specification and the RTL comment.
 - The ring reset still clears the address, write flag and write data that `csr_bank` captures without a synchronizer, the pattern of P8 in the other direction. It was left alone because the bank takes them within three `core_clk` cycles of the request toggle, well inside one `ring_clk` period at the allowed clock ratios, and because the cleared bus makes the access that the bank can still make after a ring reset a harmless read of ID. This rests on reasoning and was not tested.
-- The transmit rate against read latency was measured only in a scratch probe of the bench, not in a committed run: 16.61 `lnk_clk` cycles per chunk at 50 core cycles, 16.70 at 52 and 17.16 at 55, so this bench meets 17 up to about 53 core cycles, where the specification derives about 55.
+- The loop inside the block is 28 core cycles by measurement (81 less the read budget of 53), where the stages that the specification names come to about 26; the other 2 were not traced to a stage (runs: read_latency).
 - `run_workload` in the testbench ends its measuring loop on the receive side alone, so with reads of 50 core cycles or more in AR order the transmit figure is never taken and the run fails ("workload ended before its measurement window closed"). The sign-off's runs are not affected.
 - The software rule for retiring rows after a receiver reset takes TX_CHUNKS reaching the chunk total as the last chunk sent, but TX_CHUNKS counts a header when it enters the TX FIFO, where it may still wait for credits as the resend window starts.
-- The integration notes do not repeat the memory budgets (reads about 55 core cycles, write responses within 50 at a gather depth of two), which the specification gives.
+- The integration notes do not repeat the memory budgets (reads within 53 core cycles, write responses within 50 at a gather depth of two), which the specification gives.
 - The bench cases of the repairs rest on this RTL's timing in places: the dropped-copy case of test=errors fails on the old RTL only at one of its five starts, the one-cycle retrain case of test=limits shows the extra credit in five of its eight trials, the read issued in the first cycle of a stop shows at about one offset in 16, and the receive backlog case of test=backtoback passes at 198 core cycles against its bound of 200.
 - The link partner raises `tx_retrain` and `rx_retrain` together, so no case retrains one direction alone.
 - The bench cannot override parameters, so only a gather depth of two is simulated; depths of one and four were run once in scratch copies when the loopback repair was made, and not since.
