@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design.
-runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel13_eco, the release 1.3 run (rows copy_engine, which rel14_eco meets within 2%), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote on rel14_eco, the release 1.4 run (rows copy_engine), and on rel11_le, the release 1.2 run (rows copy_engine_le); sign-off's record check compares later runs with them.
 The rows of release 1.1's rel11_eco are those of commit d340f0f.
 WNS and TNS are setup figures for core_clk at SS in ps (lnk_clk in parentheses), after the last stage reached.
 Hold, overflow and DRC are blank where the stage was not reached.
@@ -312,7 +312,7 @@ Hold, overflow and DRC are blank where the stage was not reached.
      - :doc:`rel13`
    * - rel14 and rel14_eco, run A (release 1.4)
      - c4f823b, flow fdd1917
-     - GDS and views (committed in 66ad630); whole sign-off from 66ad630 PASS (30 checks), record 20 of 20; every project check passes
+     - GDS and views (committed in 66ad630); whole sign-off from 66ad630 PASS (30 checks), record 20 of 20; every project check passes; ``--release`` from f656428 PASS (31 checks, 9 of 9 faults), and ``--record`` wrote the copy_engine rows
      - +32.1 (func SS, sign-off)
      - 0
      - +2.1 (func and shift FF)

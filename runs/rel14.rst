@@ -66,7 +66,7 @@ With the views committed, ``signoff run signoff/copy_engine.toml -D variant=rel1
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS copy_engine: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The record check compares with the rows of rel13_eco, which were not written again (setup 32.1 ps against 19.3, within the 17.8 ps that 2% of the period allows).
+The record check compared with the rows of rel13_eco, not yet written again then (setup 32.1 ps against 19.3, within the 17.8 ps that 2% of the period allows).
 ``make own-checks xprop FLOW_VARIANT=rel14 NUM_CORES=4`` from 66ad630 passes on the same database.
 
 .. list-table::
@@ -121,4 +121,18 @@ Its sign-off::
 Its figures line is the same as run A's, figure for figure (setup_slack_ns=0.032065, hold_slack_ns=0.002072, power_mw=110.28, wire_length_um=4.6907e+05).
 The project's checks that ``make signoff`` runs after it passed with run A's figures (core_clk skew 69.7 ps, hold buffers 7.25%, SLVT 17.7%, 16 chains and 17,814 flops flushed, 21 outputs known), and the target ended with exit status 0 at 21:42.
 So release 1.4 is signed off by one ``make signoff`` from a clean checkout.
-``signoff run --release`` was not run: a try on run A's database beside run B's detailed route (``-j 3``) was stopped after crossings when free memory fell to 2 GB.
+``signoff run --release`` was not run then: a try on run A's database beside run B's detailed route (``-j 3``) was stopped after crossings when free memory fell to 2 GB.
+
+Release run and record
+----------------------
+
+Both ran alone on the machine, from a fresh clone of f656428 (66ad630's RTL, testbench, flow and views, with later documents) with build/ holding run A's databases, which run B rebuilt byte for byte.
+``signoff run signoff/copy_engine.toml -D variant=rel14 -D final=rel14_eco --release -j 8`` took 29 minutes (11.5 GB at most)::
+
+    PASS  faults       9 of 9 items passed, 244 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS copy_engine: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures line is run A's and run B's, figure for figure.
+The same command with ``--record`` in place of ``--release`` then gave SIGNOFF PASS with 29 checks and wrote the 18 rows of copy_engine in runs/signoff.csv, which held rel13_eco's until then: setup 0.032065 ns for 0.019253, hold 0.002072 for 0.002508, cell area 12,767.8 um2 for 12,707.9, synthesized cells 67,711 for 68,487, wire length 469,074 um for 467,857 and power 110.283 mW for 110.269; the other 12 rows are unchanged.
+The rows of copy_engine_le (release 1.2) are unchanged.

@@ -17,7 +17,7 @@ The floorplan after the clock tree of run rel13, with pin sides, rows, M5 to M7 
 
 Release 1.4 is **signed off**: `make signoff FLOW_VARIANT=rel14` from a fresh clone of 66ad630 with an empty build/ (run B, 19:01 to 21:42 UTC) rebuilt rel14_eco with databases byte for byte those of run A, whose views are the committed ones, and its sign-off gives SIGNOFF PASS with 30 checks passing (frozen, antenna, levels and faults not applicable), the rebuilt and record checks among them, and the project's checks pass (runs: rel14).
 The RTL, testbench, flow and views of release 1.4 are those of 66ad630, and the commits after it change documents and run records only.
-`signoff run --release`, which plants the [[fault]] entries, was not run for release 1.4: a try on run A's database beside run B was stopped when memory ran short.
+`signoff run --release` from f656428 on run A's database gives SIGNOFF PASS with 31 checks, all nine [[fault]] entries caught, and the record rows in runs/signoff.csv are now rel14_eco's (runs: rel14, section Release run and record).
 
 Release 1.4 mends one defect of release 1.3 (*Design review*, P8).
 A register read whose response left the ring node in the few `ring_clk` cycles before the node saw a core reset was answered with status 00 and data 0, because `csr_bank` cleared its read data on the reset while the node captured them.
@@ -192,7 +192,6 @@ Release 1.1 replaces it.
 ### Open
 
 - Whether the pin access pattern numbers of the global route stage caused rel13's rebuild to route differently was not tested; the one-thread stage was shown to repeat in two side-by-side runs and in runs A and B. Release 1.3 itself stays unsigned (section Release 1.3).
-- `signoff run --release` was not run for release 1.4, so its nine [[fault]] entries were not planted again on this RTL; the record rows in runs/signoff.csv are still rel13_eco's, which rel14_eco meets within 2%.
 - The scan stitch still lets a synchronizer first stage end a domain's segment within a chain, and the ECO stage moves it afterwards; on rel14 no chain needed it.
 - The case of P8 covers reads only, on an idle engine, at 12 fall points with the bench's fixed clock phases (4 of them in the window that failed), and it does not check that a response starting later than 3 `ring_clk` cycles after the fall has status 01. A simulation cannot show synchronizer metastability, so the order of the node's reset synchronizer and the cleared acknowledge rests on the reasoning in the specification and the RTL comment.
 - The ring reset still clears the address, write flag and write data that `csr_bank` captures without a synchronizer, the pattern of P8 in the other direction. It was left alone because the bank takes them within three `core_clk` cycles of the request toggle, well inside one `ring_clk` period at the allowed clock ratios, and because the cleared bus makes the access that the bank can still make after a ring reset a harmless read of ID. This rests on reasoning and was not tested.
