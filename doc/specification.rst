@@ -402,7 +402,7 @@ The link drains one flit per ``lnk_clk`` cycle, so the space covers a read loop 
 The loop inside the block takes about 28 of these.
 On the core side the free-space synchronizer and its two registers, read issue with up to three cycles of round robin, and the AR register take 9 cycles, and the R queue, staging and FIFO write take 6.
 On the link side the FIFO's read pointer, the write pointer synchronizer, the fetch into the show-ahead queue and the pin register take 9 ``lnk_clk`` cycles, or about 10 core cycles, and waiting for the edges of the two crossings adds about one more.
-The stages named here come to about 26 cycles, and the other 2 are measured, not traced to a stage.
+The stages named here come to about 26 cycles; the other 2 follow from the measured budget below and are not traced to a stage.
 This leaves 53 core cycles of memory latency at the AXI4 pins, the most at which the bench's loopback meets 17 ``lnk_clk`` cycles per chunk at each of 48 clock phases (run record *read_latency*).
 The testbench memory answers in 32 core cycles.
 
