@@ -24,7 +24,7 @@ The main phase of ``test=workload`` before it kept the bench's reads of 32 core 
 
 The copy was built with the command line of ``make bench`` (Verilator 5.046).
 The 48 phases are ``core_clk`` delayed by 0 to 0.777 ns in steps of 0.111 against ``lnk_clk`` delayed by 0 to 0.833 ns in steps of 1/6 ns, with ``ring_clk`` delayed by 1.37 ns more at each point, modulo 10 ns.
-Each point ran alone on one core, about 0.6 s each, four at a time:
+Each point ran on one thread, about 0.6 s each, four side by side and not pinned to cores, partly beside a sign-off run; the simulation does not depend on the host's timing:
 
 .. code-block:: console
 
